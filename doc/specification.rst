@@ -331,6 +331,11 @@ the last bit of its track at the output pins is therefore
 which is 174 core cycles (1,450 ns) at K = 2. The decision delay in slots
 must satisfy dec_delay >= win_off + W - 1 + 4.
 
+A resync clears every slot-buffer valid bit, every pipeline stage and the
+decision counters. Read slots 0 to K - 1 of the new grid find no frame of
+that grid and are missing, and read slots below 0 (the tracks of frames 0
+to 3) count as missing as well. The first frame after a resync is frame 0.
+
 10. Output link frame
 =====================
 
