@@ -34,18 +34,18 @@ towards minus infinity). No other rounding is used anywhere in the datapath.
 
 A candidate is a 256-bit record. Its fields are listed below.
 
-============  ===========  =======  =============================================
-Field         Bits         Type     Meaning
-============  ===========  =======  =============================================
-tag           [255:244]    u12      Event tag, the BC of the event mod 4096
-sector        [243:239]    u5       Sector 0 to 31
-hitmap        [238:233]    u6       Bit L set when layer L has a stub
-seed          [232:225]    s8       Coarse curvature seed
-reserved      [224:192]    33 bits  Zero when sent, ignored when received
-stub L        [32L+31:32L] 32 bits  Stub of layer L (L = 0 to 5)
-stub L phi    [32L+31:32L+16] s16   Phi relative to the sector centre
-stub L z      [32L+15:32L] s16      Z
-============  ===========  =======  =============================================
+============  ================  ========  =============================================
+Field         Bits              Type      Meaning
+============  ================  ========  =============================================
+tag           [255:244]         u12       Event tag, the BC of the event mod 4096
+sector        [243:239]         u5        Sector 0 to 31
+hitmap        [238:233]         u6        Bit L set when layer L has a stub
+seed          [232:225]         s8        Coarse curvature seed
+reserved      [224:192]         33 bits   Zero when sent, ignored when received
+stub L        [32L+31:32L]      32 bits   Stub of layer L (L = 0 to 5)
+stub L phi    [32L+31:32L+16]   s16       Phi relative to the sector centre
+stub L z      [32L+15:32L]      s16       Z
+============  ================  ========  =============================================
 
 A stub whose hit map bit is clear is ignored. The physical units of phi, z
 and the fit outputs are set by the model's geometry (section 12).
@@ -281,6 +281,8 @@ in no decision. It is kept in the DAQ record with its duplicate flag.
 There are eight cuts, j = 0 to 7. A track passes cut j when it is neither
 default, duplicate nor late, and
 
+::
+
     |invpt| <= invpt_max[j], |tanl| <= tanl_max[j], |z0| <= z0_max[j]
     and chi2 <= chi2_max[j].
 
@@ -432,6 +434,8 @@ Word address           Region
 =====================  =====================================================
 
 The register map within each region is given in the interface document.
+Region 0x000700 is answered inside the Ethernet port (section 21) and never
+reaches the core-domain bus.
 
 12.1 Bus protocol
 -----------------
@@ -497,17 +501,17 @@ The core-domain units hand data over at slot boundaries. A value "held in
 slot s" is registered by cycle 0 of slot s and stays unchanged to its
 cycle 23. The handovers of one candidate read in slot r are listed below.
 
-==========================  ======================================  ==========
-From, to                    Content                                 Held in
-==========================  ======================================  ==========
-Link receiver, residual     Record, slot state (present or missing) r (from C+2)
-Residual unit, engine       12 residuals, hit map, sector, seed     r + 1
-Engine, selector            Per lane: ran, parity error, pattern,   r + 2 (from
-                            invpt, phi0, tanl, z0, d0, chi2, dof    cycle 12)
-Selector, decision unit     Track result and DAQ candidate entry    r + 3
-Decision unit, frame        Frame N = r + 4 payload                 written
-builder, output link                                                in r + 3
-==========================  ======================================  ==========
+==========================  ========================================  ============
+From, to                    Content                                   Held in
+==========================  ========================================  ============
+Link receiver, residual     Record, slot state (present or missing)   r (from C+2)
+Residual unit, engine       12 residuals, hit map, sector, seed       r + 1
+Engine, selector            Per lane: ran, parity error, pattern,     r + 2 (from
+                            invpt, phi0, tanl, z0, d0, chi2, dof      cycle 12)
+Selector, decision unit     Track result and DAQ candidate entry      r + 3
+Decision unit, frame        Frame N = r + 4 payload                   written
+builder, output link                                                  in r + 3
+==========================  ========================================  ============
 
 13.1 Link receiver
 ------------------
@@ -552,3 +556,901 @@ reads and clears the decision bits of slot e = N - dec_delay and writes the
 272 bits of frame N = r + 4 before its CRC into the output buffer. The
 output link adds the CRC and sync words and sends frame N with its first bit
 50 ns after the start of core slot N.
+
+14. Latency budget
+==================
+
+14.1 Stages
+-----------
+
+The track latency of section 9 follows from the slot handovers of section
+13. Time is counted from the start of core slot n, where the first bit of
+input frame n is nominally at the pins. The read slot is r = n + K and the
+track leaves in output frame N = r + 4. The stages for K = 2 and C = 12 are
+listed below.
+
+=========================================  ================  ======  =====
+Stage                                      Ends at           Cycles  ns
+=========================================  ================  ======  =====
+Input frame on the wire                    slot n + 1, 0     24      200
+Gearing, alignment, deskew, CRC, write     slot n + 1, 12    12      100
+Read margin (drift window)                 slot r, C         24      200
+Record read and residual formation         slot r + 1, 0     12      100
+Fit in seven lanes                         slot r + 2, 12    36      300
+Best-fit select and duplicate removal      slot r + 3, 0     12      100
+Cuts, decisions and frame assembly         slot N, 0         24      200
+Crossing to out and output offset          slot N, 6         6       50
+Output frame on the wire                   slot N + 1, 6     24      200
+Total                                                        174     1,450
+=========================================  ================  ======  =====
+
+For other settings the second and third stages together take
+24 x (K - 1) + C cycles and the fourth takes 24 - C, so C cancels and the
+total is (K + 5) x 24 + 6 core cycles. At K = 2 every track leaves
+1,450 ns after its frame, 550 ns inside the 2 us limit of the requirements.
+K = 4 (222 cycles, 1,850 ns) is the largest value that meets the limit.
+
+The frame of slot N is written into the output buffer during slot N - 1.
+The 50 ns between the start of slot N and the first bit hold the crossing
+into the out domain and the serialiser pipeline (section 17).
+
+14.2 Receive path allowance
+---------------------------
+
+The link receiver must make frame n visible to the core read within
+12 core cycles (100 ns) of the last bit of the frame at the pins. This
+allowance is a design figure of the receiver. The expected path is listed
+below.
+
+==========================================  ==========  ==================
+Step                                        Clock       Delay
+==========================================  ==========  ==================
+Input gearing and register                  link sclk   2 cycles, 20 ns
+Sync search and lane deskew (up to 8 bits)  link sclk   2 cycles, 20 ns
+CRC check and slot-buffer write             link sclk   2 cycles, 20 ns
+Write pointer (Gray code) into the core     core        3 cycles, 25 ns
+Total                                                   85 ns
+==========================================  ==========  ==================
+
+14.3 Input phase window
+-----------------------
+
+The input phase phi is the time in core cycles from the start of core slot
+n to the first bit of frame n at the pins. It is 0 at the nominal position
+and drifts. Frame n is read correctly when phi meets three limits.
+
+* Read limit. The frame is visible by cycle C of slot n + K, so
+  24 + phi + 12 <= 24 x K + C, that is phi <= 24 x (K - 1) + C - 12.
+* Resync filter, new grid. A resync clears the valid bits, but frames of
+  the old grid can still be in flight. From one slot before slot 0 the
+  receiver therefore discards every frame whose first bit reached the pins
+  more than 6 core cycles (50 ns) before the start of core slot 0. Frame 0
+  of the new grid must pass, so phi > -6.
+* Resync filter, old grid. The last complete frame of the old grid starts
+  at phi - 24 and must be discarded, so phi < 18.
+
+For K = 2 and C = 12 the permitted range is -6 < phi < 18 core cycles. The
+first bit of a frame may therefore arrive from 50 ns before to 150 ns after
+the start of its core slot (both exclusive). The read limit alone would
+allow 24 cycles. The filter fixes where the 200 ns wide window lies, and
+K and C must put the read limit at or above its upper end. K sets the
+latency and C moves only the read limit. The 8-entry buffer gives a much
+looser early bound (frame n + 8 must not overwrite frame n before its read,
+phi > -154 at K = 2).
+
+The minimum arrival margin register of each link holds the smallest number
+of core cycles between a frame becoming visible and its read. A margin of
+m cycles means that the frames could have arrived m cycles later and still
+been read.
+
+15. Decision delay and event window
+===================================
+
+The decision bits of BCs 8e to 8e + 7 leave in frame N_e = e + dec_delay.
+The candidates of slot e are read in slots e + win_off to
+e + win_off + W - 1 and their tracks leave up to frame e + win_off + W + 3.
+Each of them counts in the decision only if that frame is not later than
+N_e, which gives the rule of section 9:
+
+    dec_delay >= win_off + W - 1 + 4
+
+The last bit of the decision frame leaves 200 x dec_delay + 250 -
+25 x (E mod 8) ns after the start of BC E. The pattern-recognition boards
+send the first candidates of slot e in frame e + win_off - K, so the share
+of this board, from the first bit of the earliest frame of the window to
+the last bit of the decision, is (dec_delay - win_off + K) x 200 + 250 ns.
+At the smallest dec_delay this is (W - 1) x 200 + 1,450 ns. The values at
+K = 2 are listed below.
+
+====  ===================  ===============  =============
+W     dec_delay - win_off  This board, ns   Within 2 us
+====  ===================  ===============  =============
+1     4                    1,450            yes
+2     5                    1,650            yes
+3     6                    1,850            yes
+4     7                    2,050            no
+8     11                   2,850            no
+====  ===================  ===============  =============
+
+Only W up to 3 keeps the decision inside 2 us. W is a figure of the
+pattern-recognition side. A larger W is run with dec_delay from the rule,
+and the decision then leaves later by the amount shown, while every track
+keeps its 1,450 ns. With the reset values (W = 3, win_off = 4) the rule
+gives dec_delay = 10, which is 1,850 ns for this board and 2,075 to
+2,250 ns after the start of the BC, of which 400 ns are spent before the
+first frame. The reset value of dec_delay (12) meets the rule with two
+slots to spare but gives 2,250 ns, so operation sets it to 10.
+
+A track of tag E read in slot r counts in the decision of E when it is
+read in slots N_E - 35 to N_E - 4 (d from 0 to 31 in section 8.3). With
+dec_delay set by the rule every track read inside its window counts. A
+track read later is late. It is sent with its late flag, counted in
+``late_tracks`` (0x000404) and in no decision, and is not in the DAQ
+record. Every track with d above 31 is late, whether it leaves after its
+decision or more than 31 slots before it.
+
+16. Link loss and rejoin
+========================
+
+16.1 Alignment
+--------------
+
+A lane is aligned when its sync word has been found at one bit position in
+four consecutive frames, and the link is aligned when all four lanes are
+aligned within 8 bits of each other. The receiver must align within five
+frame times (1 us) of the release of its reset. While aligned it writes a
+frame to the slot buffer only when its four sync words are in place. A lane
+that misses its sync word in four consecutive frames is no longer aligned.
+
+A resync moves the sender's frame boundary by 10 bits a lane for each BC of
+grid shift, and the lane skews stay as they were. The receiver must follow
+such a move without losing a frame of the new grid, because section 9
+counts frame 0 as present in read slot K. It takes the new boundary from
+the first frame that shows all four sync words at the known skews.
+
+16.2 Loss
+---------
+
+The core watches each link clock through a toggle flop clocked by link
+sclk and sampled in the core. The clock is lost when the sampled toggle has
+not changed for 16 core cycles (133 ns). On a clock loss or a loss of
+alignment the link leaves the joined state. The core then clears every
+valid bit of that slot buffer and every read slot of that chain is missing
+until the link rejoins (section 8.4). On a clock loss the core also holds
+the link domain in reset. The other chain is not affected.
+
+16.3 Rejoin and join slot
+-------------------------
+
+The reset stops sclk, so the core looks for the return of the clock by
+probing. It holds the reset for 128 core cycles and then releases it for a
+probe of 96 cycles. When the toggle has a 16-cycle gap after the first
+32 cycles of the probe, the core asserts the reset again and repeats.
+Otherwise the clock has returned and the link domain stays out of reset,
+with its gearing restarted by the reset, and the receiver aligns
+(section 16.1).
+
+A read of slot r is fresh when the entry is valid, its CRC is good, its
+type is 0x00 or 0x01 and its slot number equals (r - K) mod 256. A run of
+fresh reads therefore also has consecutive slot numbers. While the link is
+not joined the core counts consecutive fresh reads. Any other read, and a
+resync, sets the count to zero. Idle frames count like candidate frames,
+and no tag takes part, so the join does not depend on traffic. The read
+slot at which the count reaches 8 is the join slot J, and the link is
+joined from J on. Every read slot before J is missing.
+
+In read slots J to J + 7 a candidate of tag E is used only if its event
+window opened at or after J, that is when
+(floor(E/8) + win_off - J) mod 512 is below 256. Otherwise the candidate is
+dropped, counted in the link's dropped-candidate counter, and its read slot
+is missing. With W up to 8 every window that opened before J has closed by
+J + 6, so the test is not applied after J + 7. An event whose window
+straddles the join has missing slots before J or dropped slots from J on,
+and its decision carries ``dec_miss`` for that chain.
+
+16.4 Time budget
+----------------
+
+The worst case from the return of the clock, at K = 2 and C = 12, is
+listed below.
+
+===============================================  ===========  ==========
+Step                                             Time, us     Total, us
+===============================================  ===========  ==========
+Return found (a failed probe, hold and probe)    2.67         2.67
+Alignment (five frame times)                     1.00         3.67
+Next frame boundary and eight fresh frames       1.80         5.47
+Read of the eighth frame (at most 42 cycles)     0.35         5.82
+Last window opened before J closes (W = 8)       1.20         7.02
+===============================================  ===========  ==========
+
+The link rejoins at J within 5.9 us of the return of its clock and every
+event after that is complete within 7.1 us, against the 100 us of the
+requirements.
+
+17. Output strobe
+=================
+
+17.1 Phase measurement
+----------------------
+
+The out domain inverts a toggle flop on every out_sclk edge, and the core
+samples it on every core edge. Core cycles are taken in groups of six,
+which start at cycles 0, 6, 12 and 18 of the slot and last 50 ns, exactly
+five out_sclk periods. The quiet position g (0 to 5) is the cycle k of the
+group for which no out_sclk rising edge lies between the core edges that
+begin cycles k and k + 1. Exactly one such cycle exists in every group.
+Positions are counted as if the samples had no delay, and the core takes
+its synchroniser depth off. A group that does not show exactly one quiet
+position is discarded and the next one is used.
+
+With theta the time of an out_sclk edge after the start of the group,
+modulo 10 ns, the quiet position gives theta = 25g/3 - delta (mod 10) with
+0 <= delta < 5/3 ns.
+
+17.2 Launch and preload
+-----------------------
+
+The core launches the slot marker, a toggle, on the edge that begins core
+cycle c_L of slot L, where h = (c_L - g) mod 6 is 3 or 4. Both choices
+place the launch edge at least 10/3 ns from every out_sclk edge, so the
+marker is captured by the first out_sclk edge after the launch with no
+synchroniser. The routed delay of the marker and of the word that it
+qualifies must stay below 2 ns. Bit 0 of register 0x000504 selects h = 3
+(0) or h = 4 (1).
+
+The word, held from the cycle before the launch until the next re-arm,
+carries the number N = L + 1 of the first frame of the new arm and the
+preload
+
+    Q = 80 x (N - L) + 20 - floor((10 x c_L + 2h) / 3)   bits.
+
+The out domain starts frame N in the out_sclk cycle P = Q div 4 after the
+capture edge, with its first bit in bit time b = Q mod 4 of that cycle's
+word (the word's first bit on the wire is bit time 0). It then sends a
+frame every 20 out_sclk cycles and counts the frame number up. Fixed delays
+inside the out domain (capture register, buffer read, serialiser) are taken
+off P in the RTL, so that the first bit at the pins is where this section
+puts it.
+
+The first bit of frame N then leaves 50 ns + epsilon after the start of
+core slot N, with epsilon = (g mod 3) x 5/6 ns - delta, between -5/3 and
++5/3 ns. Epsilon depends neither on h nor on the launch cycle. The two
+CLKDIVF start edges, and a resync that moves the grid by an odd number of
+BCs, move theta by 5 ns, which moves g by 3 and keeps g mod 3 and delta.
+Every permitted launch cycle, either CLKDIVF start edge and every resync
+offset therefore give the same frame start, and the frames stay on the BC
+grid. The rule was checked numerically by sweeping theta over 10 ns in
+2.5 ps steps with both values of h, every launch cycle of the slot and both
+CLKDIVF edges. The RTL tests are listed in the test plan.
+
+17.3 Output PLL phase
+---------------------
+
+When theta lies on one of the group boundaries 5/3, 10/3, 20/3 or 25/3 ns
+(mod 10) the measured g can differ between re-arms, and the frame start
+then moves by one bit time (2.5 ns). Boundaries at theta = 0 and 5 ns have
+no effect. The output PLL phase is set, in steps of 1/8 of the VCO period
+(0.21 ns), so that theta is at least 0.4 ns (assumed figure for jitter,
+drift and metastability) from those four points. The frame start is then
+exact to within the bit time that this phase sets.
+
+17.4 Re-arm
+-----------
+
+The strobe is re-armed at every resync, core reset, out reset and lock of
+the core or output PLL. For a resync the core measures g on the new grid
+and launches in the slot before the new slot 0 (L = -1, N = 0), so that
+frame 0 of the new grid is sent. The resync command is therefore decoded
+within 8 BCs of its parity bit. Frame 0 is written into the output buffer
+during that slot. For every other re-arm L is the first slot after a valid
+measurement. Until the first frame of the new arm starts, the out domain
+keeps its previous arm, and the frame that it is sending at that moment is
+cut off.
+
+In a slot for which the buffer holds no frame with the expected number the
+out domain sends an idle frame. It has frame type 01, its own frame number,
+a correct CRC and all other payload bits zero.
+
+17.5 Margin
+-----------
+
+Register 0x000501 holds the smallest number of out_sclk cycles between a
+frame's write reaching the out domain and the read of that frame since the
+last reset or counter clear.
+
+18. Trigger-control BC phase
+============================
+
+18.1 BC phase
+-------------
+
+The core PLL has a 40 MHz output, bc_clk, whose rising edges come half a
+core period (4.17 ns) after the core edges aligned with the reference
+edges, so every bc_clk edge is at least 3 ns from every core edge. The core samples a toggle flop clocked by
+bc_clk on every core edge. That sample is never metastable, and because
+both clocks come from one PLL the result is the same after every core reset
+and every lock. A BC starts on the core cycle before the first sample that
+shows a change of the toggle. Core_cycle mod 3 is 0 on every BC start, and
+slot 0 starts only on a BC start.
+
+18.2 Sampling point
+-------------------
+
+The accept and command pairs are registered once per BC, on the core edge
+that begins cycle ``tc_phase`` of the BC (0 to 2, register 0x000309,
+reset 1). The bit of BC b is the one launched by the reference edge that
+starts BC b. The input budget below, with its assumed figures, sets the
+reset value.
+
+===============================================  =========================
+Item                                             Value, ns
+===============================================  =========================
+Sender launch after the reference edge,          0.5 to 3.0
+assumed
+Core edge after the reference edge, assumed      2.0 to 4.0
+(internal PLL feedback)
+Input register setup and hold (assumed)          0.5 each
+Data stable at the pins                          3.0 to 25.5
+tc_phase 0 samples at                            2.0 to 4.0, fails
+tc_phase 1 samples at                            10.3 to 12.3, margin 6.8
+tc_phase 2 samples at                            18.7 to 20.7, margin 4.3
+===============================================  =========================
+
+The value is set again from measured figures when they exist. A write to
+``tc_phase`` takes effect at the next BC start, and no bit is lost or read
+twice.
+
+19. Accepts and DAQ records
+===========================
+
+19.1 Accept pipeline
+--------------------
+
+An accept bit sampled in BC b (counted since slot 0 of the resync) accepts
+event E = b - ``acc_delay``. An accept with b below ``acc_delay`` refers to
+the grid before the resync and is ignored. Every other accept takes the
+next accept number, 0 for the first after a resync. While DAQ is enabled
+(0x000600 bit 0) it is queued in the derandomiser, which holds 16 accepts
+including the one being built.
+
+The accept pipeline keeps, for each chain and each of the last 128 read
+slots, the DAQ candidate entry handed over in slot r + 3 (section 13.3),
+and the decision bits of the last 128 frames. The decision of E leaves in
+frame N_E = floor(E/8) + ``dec_delay``. A record holds every present
+candidate with tag E read in slots N_E - 35 to N_E - 4. These are the
+read slots whose tracks count in that decision (section 15), so the late
+flag is never set in a record. Candidates are ordered by read slot with
+chain A first, and at most 16 are kept.
+
+The builder takes accepts in order and starts a record at slot N_E or
+later, because read slot N_E - 4 is handed over in slot N_E - 1. An accept
+arrives after that whenever ``acc_delay`` >= 8 x ``dec_delay`` + 7
+(103 BCs at the reset values). The builder examines at least two history
+entries and writes at least 8 bytes into the DAQ FIFO per core cycle, so a
+record with n candidates takes at most 34 + 8n core cycles (162 for
+n = 16).
+
+A record must start before its oldest read slot leaves the history, that
+is by slot N_E + 92. One accept starts by slot e + 32, because
+``acc_delay`` is at most 255. The longest queue is a burst of 16 accepts on
+consecutive BCs. Their events lie in at most three slots, their ranges
+cover at most 34 read slots and hold at most 68 candidates, so the 16
+records take at most 16 x 34 + 68 x 8 = 1,088 core cycles (45.3 slots).
+The last record starts by slot e + 78, against the limit
+e + ``dec_delay`` + 92 (e + 102 at ``dec_delay`` = 10). A 64-slot history
+(limit e + ``dec_delay`` + 28) would fail this case.
+
+The history takes 7 EBR, the decision history 1 and the FIFO 8.
+
+19.2 Record
+-----------
+
+A record is a 16-byte header followed by one 60-byte entry per candidate.
+All fields are big-endian. The header is listed below.
+
+=======  ====================================================================
+Bytes    Content
+=======  ====================================================================
+0-1      0x4C54
+2        Version, 0x01
+3        Flags: [0] cut to its header because the FIFO was full,
+         [1] ``dec_miss_a``, [2] ``dec_miss_b``, [3] more than 16
+         candidates, [4] cut to its header because its read slots had
+         left the history or a resync intervened, others 0
+4-7      Accept number, counting every accept since the resync from 0
+8-9      Event tag E in [11:0], [15:12] zero
+10       Decision bits of BC E, bit j is decision j
+11       Candidate count
+12-13    Decision frame number N_E mod 65536
+14-15    Zero
+=======  ====================================================================
+
+A candidate entry is listed below. Each fit value is sign-extended (or
+zero-extended for chi2) to 16 bits.
+
+=======  ====================================================================
+Bytes    Content
+=======  ====================================================================
+0-31     The 256-bit candidate record, bit 255 first
+32       Flags: [7] chain B, [6] default, [5] duplicate, [4] late,
+         [3] parity error in any lane, others 0
+33       Selected pattern id, 31 for the default result
+34-35    invpt
+36-37    phi0
+38-39    tanl
+40-41    z0
+42-43    chi2
+44-45    d0
+46-59    Lanes 0 to 6, two bytes each: [15:12] dof (0 for an idle lane),
+         [11:0] chi2
+=======  ====================================================================
+
+The flags ``dec_miss_a`` and ``dec_miss_b`` equal the status bits of frame
+N_E. A record is 16 + 60n bytes long, at most 976 bytes.
+
+19.3 Datagram
+-------------
+
+Each record is sent as the payload of one UDP datagram, after the 8-byte
+header listed below.
+
+=======  ==================================================================
+Bytes    Content
+=======  ==================================================================
+0-1      0x4C44
+2-3      Sequence number, one more for every datagram, 0 after an eth_tx
+         reset
+4-5      Record length in bytes
+6-7      Zero
+=======  ==================================================================
+
+19.4 FIFO depth
+---------------
+
+On the wire a datagram with a record of L bytes occupies L + 8 + 66 bytes.
+The 66 bytes are the UDP, IPv4 and Ethernet headers, the FCS, the preamble
+and the inter-frame gap. The largest record takes 8.40 us at 1 Gb/s, so at
+50 kHz the load is 0.42 when every record is the largest. Taking Poisson
+accepts and a fixed service time (an M/D/1 queue), the probability that an
+arriving record finds k records or more in the FIFO is listed below.
+
+====  ========================  =========================
+k     Every record 976 bytes    Every record 496 bytes
+====  ========================  =========================
+4     5.9e-3                    2.7e-4
+8     1.3e-5                    1.4e-8
+12    2.6e-8                    7.1e-13
+16    5.5e-11                   below 1e-15
+====  ========================  =========================
+
+The FIFO holds 16 KiB, room for 16 of the largest records. At 50 kHz with
+every record at its largest a record is cut about once in 4.2 days.
+
+19.5 Cuts and losses
+--------------------
+
+A record is never sent in part. The outcomes below keep the accept numbers
+continuous, so the host can account for every accept.
+
+* FIFO full. When a record starts and fewer than 976 bytes of the FIFO are
+  free, the record is cut to its header with flag [0]. Bytes 8 to 13 and
+  flags [1] to [3] are as in the full record. It is counted in 0x000603.
+* History overrun. A record that cannot start by slot N_E + 92, or that is
+  being built at a resync, is cut to its header with flag [4] and counted
+  in 0x000604.
+* Derandomiser full. The accept keeps its accept number but gets no record.
+  It is counted in 0x000605.
+* Resync. The derandomiser is emptied at slot 0. The accepts that it held
+  are counted in 0x000605, and accept numbers restart at 0.
+* eth_tx in reset. The FIFO is empty and accepts nothing. Every record that
+  would be written is dropped and counted in 0x000606.
+
+20. Clocks, resets and crossings
+================================
+
+20.1 Clocks
+-----------
+
+The clocks of the image are listed below.
+
+==================  =========  ============================================
+Clock               MHz        Source
+==================  =========  ============================================
+core                120        PLL UL CLKOP from tc_clk, VCO 600 MHz
+bc_clk              40         PLL UL, shifted 4.17 ns from core
+out_eclk, out_sclk  200, 100   Output PLL, ECLKSYNC and CLKDIVF /2, bank 2
+linka_eclk, _sclk   200, 100   Link A forwarded clock, bank 6
+linkb_eclk, _sclk   200, 100   Link B forwarded clock, bank 3
+eth_rx              125        PHY RXC
+eth_tx, eth_tx90    125        PLL UR from eth_rx, VCO 625 MHz
+osc                 2.42       OSCG, DIV = 128 (310 MHz nominal / 128)
+==================  =========  ============================================
+
+The OSCG tolerance is taken as +-15 % (assumed figure). The Ethernet port
+runs at 1000 Mb/s only, because the eth_tx PLL does not lock to the
+2.5 MHz and 25 MHz receive clocks of the slower modes.
+
+20.2 Resets
+-----------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously through two flops of its own clock. The sources are listed
+below. The reset-control bits are in register 0x000709 of the Ethernet
+port.
+
+=========  ================================================================
+Domain     Asserted by
+=========  ================================================================
+core       Configuration, core PLL not locked, reset-control bit 0
+link A     Configuration, link A clock lost (section 16), bit 1
+link B     Configuration, link B clock lost, bit 2
+out        Configuration, output PLL not locked, bit 3
+eth_rx     Configuration, PHY reset sequence running, eth PLL not locked
+eth_tx     Configuration, eth PLL not locked
+osc        Configuration only, because its clock never stops
+=========  ================================================================
+
+Core. The reset clears every core register to its reset value, every
+counter, the slot and BC counters, the slot-buffer valid bits and joined
+states, every pipeline stage, the decision counters, the accept history and
+the derandomiser. Coefficient, kphi, row-role, playback and spy memories
+keep their contents. After the release the core finds the BC phase, starts
+its slot counter on a BC start, re-arms the output strobe and is not
+running until run is set and a resync arrives. Both links must rejoin. The
+link domains stay aligned. The out domain sends idle frames while no frames
+are written. The Ethernet port answers requests to core regions with
+"domain in reset", and a record being written into the DAQ FIFO is
+discarded, because the FIFO commits a record only when it is complete.
+
+Link A or B. The reset stops the ECLKSYNC, holds CLKDIVF and clears the
+gearing, the aligner and the write side of the slot buffer. The core side
+(registers, valid bits, joined state) is in the core domain. It sees the
+link as lost, clears the valid bits and rejoins by section 16.3 after the
+release. The registers of the link stay readable. The other chain is not
+affected.
+
+Out. The reset stops the output ECLKSYNC and CLKDIVF, so the output link
+carries no clock and no data. The core keeps writing frames. A frame
+written while out is in reset is dropped and counted in 0x000502. After the
+release the strobe is re-armed (section 17.4).
+
+eth_rx. The reset clears the receive MAC, the request decoder and the flash
+controller, and drives the flash chip select high. The registers of region
+0x000700 are reset only at configuration, so a PHY reset keeps the board
+addresses. A request in progress
+is abandoned without a reply. A bus access already issued completes in the
+core. Words of a block write before the reset stay written. A flash page
+program cut off by the reset can leave a partly programmed page, which the
+mark-good check then refuses.
+
+eth_tx. The reset clears the transmit MAC, the reply path and the DAQ
+sender, and empties the DAQ FIFO. The records in it are lost (section
+19.5). While eth_tx is in reset no reply can leave, so eth_rx discards every
+request without executing it.
+
+osc. Its reset clears the PHY reset timer and the MDIO controller, and
+starts the PHY reset sequence.
+
+A resync and a core reset both re-arm the output strobe. A unit serves a
+request in the first cycle after its reset is released.
+
+20.3 Ports during reset
+-----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+outcome at each port is listed below.
+
+==============================  =========  ==================================
+Port                            Behind it  Outcome while in reset
+==============================  =========  ==================================
+Register bus slave of a unit    core       ``bus_err`` at once, nothing
+                                           changes
+Ethernet request to core        core       Reply "domain in reset"
+regions
+Slot-buffer write               link       Nothing written, reads missing
+Output buffer write             out        Frame dropped, counted (0x000502)
+DAQ FIFO write                  eth_tx     Record dropped, counted (0x000606)
+Ethernet request of any kind    eth_tx     Discarded, no reply, no effect
+MDIO request                    osc        Refused with "domain in reset"
+==============================  =========  ==================================
+
+20.4 PHY reset and MDIO
+-----------------------
+
+The PHY stops RXC while it is in reset, which stops eth_rx and, through
+its PLL, eth_tx. The PHY reset timer and MDIO therefore run in the osc
+domain from the ECP5 internal oscillator (OSCG). At configuration, and when
+bit 4 of register 0x000709 is written with 1, the osc domain drives
+``eth_rst_n`` low for 32,768 osc cycles (13.5 ms nominal, at least 11.7 ms
+at the fastest assumed oscillator), then waits 32,768 cycles more before
+the first MDIO access. The eth domains are held in reset from the start of
+the sequence until it has ended and the eth PLL has locked. MDC is osc / 2
+(1.21 MHz nominal, at most 1.4 MHz). A PHY reset request is refused with
+"busy" while a flash operation runs, because the flash controller is in the
+eth_rx domain.
+
+20.5 Crossings
+--------------
+
+Every clock crossing is listed below with its method and its routed-delay
+bound.
+
+=================  ==============================  ==================  ======
+From, to           Signal                          Method              Bound
+=================  ==============================  ==================  ======
+link sclk, core    Slot-buffer write pointer       Gray code, 2 flops  8 ns
+link sclk, core    Slot-buffer payload             Dual-clock EBR,     8 ns
+                                                   read after pointer
+link sclk, core    Clock-present toggle            2 flops             8 ns
+core, link sclk    Link domain reset               Async assert,       none
+                                                   2-flop release
+core, out          Frame buffer with frame number  Dual-clock EBR,     10 ns
+                                                   written a slot
+                                                   ahead
+core, out          Slot marker and preload word    Clear launch,       2 ns
+                                                   1 flop
+out, core          Phase toggle, lock and reset    2 flops             8 ns
+                   status
+bc_clk, core       BC toggle                       Clear edges, 1      3 ns
+                                                   flop
+eth_rx, core       Bus request                     Toggle handshake,   8 ns
+                                                   held data
+core, eth_rx       Bus answer and core reset       Toggle handshake,   8 ns
+                   status                          held data
+core, eth_tx       DAQ FIFO                        Dual-clock EBR,     8 ns
+                                                   Gray pointers
+eth_rx, eth_tx     Reply buffer                    Dual-clock EBR,     8 ns
+                                                   Gray pointers
+eth_rx, others     Reset-control bits              Async assert,       none
+                                                   2-flop release
+eth_rx, osc        MDIO request and PHY reset      Toggle handshake,   100 ns
+                   request                         held data
+osc, eth_rx        MDIO answer, sequence status    Toggle handshake    8 ns
+eth_rx, osc        RXC present (eth_rx / 1024)     2 flops             100 ns
+=================  ==============================  ==================  ======
+
+The trigger-control pairs and the link data lanes are sampled at the pins
+by their own clocks and are covered by the input budgets of sections 14
+and 18, not by this list.
+
+21. Ethernet port
+=================
+
+21.1 Frames
+-----------
+
+The port contains an RGMII MAC at 1000 Mb/s, full duplex. It receives
+frames addressed to the board MAC address or to broadcast, checks the FCS
+and drops everything else. It answers ARP requests for the board IPv4
+address and never sends ARP requests. It takes IPv4 datagrams without
+options or fragments, checks their header checksum, answers ICMP echo
+requests with up to 1,024 payload bytes, and passes UDP datagrams for the
+control port (0x000703) to the request handler. Received UDP checksums are
+checked when they are not zero. Sent UDP datagrams carry a zero checksum,
+which IPv4 permits, so a record passes the port once.
+
+21.2 Requests and replies
+-------------------------
+
+Every request is one UDP datagram to the control port and gets at most one
+reply, sent to its source MAC, IPv4 address and port. The port keeps no
+state between requests. The request header is listed below, big-endian.
+
+=======  ================================================================
+Bytes    Content
+=======  ================================================================
+0-1      0x4C52
+2-3      Sequence number, chosen by the host
+4        Opcode
+5        Zero
+6-7      Count, in words for bus opcodes and in bytes for flash opcodes
+8-11     Address, a word address in [23:0] for bus opcodes and a byte
+         address for flash opcodes
+12-      Data
+=======  ================================================================
+
+The reply header is listed below. Its data holds what was read.
+
+=======  ================================================================
+Bytes    Content
+=======  ================================================================
+0-1      0x4C41
+2-3      Sequence number of the request
+4        Opcode of the request
+5        Status
+6-7      Count done
+8-11     Address of the request
+12-      Data
+=======  ================================================================
+
+The opcodes are listed below.
+
+======  ====================  =============================================
+Code    Operation             Count and data
+======  ====================  =============================================
+0x01    Register read         Count 1. Reply carries 4 bytes
+0x02    Register write        Count 1. Request carries 4 bytes
+0x03    Block read            Count 1 to 256 words from consecutive
+                              addresses
+0x04    Block write           Count 1 to 256 words, 4 bytes each
+0x10    Flash read            Count 1 to 1,024 bytes
+0x11    Flash erase sector    Count 0, address 64 KiB aligned
+0x12    Flash page program    Count 256, address 256-byte aligned
+0x13    Flash status          Count 0. Reply carries 4 bytes, as 0x00070F
+0x14    Flash mark good       Count 264: CRC-32 and length of the field
+                              image (4 bytes each), then the 256 bytes of
+                              the mark page
+======  ====================  =============================================
+
+The status codes are listed below.
+
+======  ====================  ===============================================
+Code    Name                  Cause
+======  ====================  ===============================================
+0x00    OK
+0x01    Domain in reset       The target domain is in reset, or the request
+                              met ``bus_err`` outside the cases of 0x02
+0x02    Engine running        Write to coefficients, kphi, row roles or an
+                              enabled playback memory while running
+0x03    Address not mapped    No unit answered within 64 core cycles
+0x04    Flash region refused  Erase or program outside the field region, or
+                              a program of the mark page
+0x05    Busy                  Another request or a flash operation is in
+                              progress
+0x06    Bad request           Wrong magic, opcode, count, alignment or
+                              length
+0x07    Flash verify failed   CRC or read-back mismatch in mark good
+======  ====================  ===============================================
+
+A block transfer stops at its first failing word. Its reply gives the
+status of that word and the number of words done before it.
+
+21.3 Order and concurrency
+--------------------------
+
+The port executes one request at a time, in arrival order. A request that
+arrives while another one is executing, including a block transfer, is
+answered at once with "busy" and is not executed. The replies of executed
+requests leave in request order, but a "busy" reply can leave before the
+reply of the request that was running. A repeated sequence number has no
+meaning to the port, so a repeated request is executed again. A register
+read has no side effect, so a host can repeat reads safely. Replies and DAQ
+datagrams share the transmitter and are interleaved at frame boundaries,
+replies first.
+
+22. Flash map and field update
+==============================
+
+22.1 Map
+--------
+
+The flash holds a field image, a golden image and a jump sector in the
+layout written by ecpmulti. An uncompressed LFE5U-85F bitstream written by
+ecppack is 1,927,725 bytes (13,294 frames of 1,136 bits and commands), and
+ecpmulti puts 256 bytes of padding in front of each image. The map for a
+64 Mbit flash (assumed size) is listed below. It is taken from the
+multiboot image that the flow builds, and the layout check compares the two.
+
+=====================  ====================  ===============================
+Region                 Bytes                 Content
+=====================  ====================  ===============================
+Field region           0x000000 to 0x1FFFFF  Field image, 32 sectors
+Mark page              0x000100 to 0x0001FF  First bitstream page of the
+                                             field image
+Golden region          0x200000 to 0x3FFFFF  Golden image
+Unused                 0x400000 to 0x7EFFFF  Refused
+Jump sector            0x7F0000 to 0x7FFFFF  Jump to 0x200000 in its last
+                                             256 bytes
+=====================  ====================  ===============================
+
+22.2 Guard
+----------
+
+The flash controller accepts an erase or a page program only when every
+byte it touches lies in the field region. It refuses the golden region, the
+unused space and the jump sector with "flash region refused", and it
+refuses a page program of the mark page, which only mark good writes. The
+region limits are fixed in the image and are readable at 0x000710 to
+0x000714. Reads are allowed everywhere.
+
+22.3 Update
+-----------
+
+An update erases the field region, which also erases the mark page,
+programs every page except the mark page and then sends mark good. Mark
+good reads the field region back from 0 for the given length with the mark
+page still erased, computes its CRC-32 (IEEE 802.3) and compares it with
+the given value. Only when they match does it program the mark page and
+read it back. A mismatch in either step is answered with "flash verify
+failed". Mark good takes about 0.5 s at the SPI clock of 31.25 MHz, and
+other requests are answered with "busy" until it ends. Erase and program
+are answered when the command has been issued, and the host polls flash
+status until the operation has ended.
+
+22.4 Boot
+---------
+
+The mark page holds the bitstream preamble. An interrupted update leaves
+the mark page erased, or the field image incomplete with mark good refused,
+so the field image fails at boot and the device follows the jump to the
+golden image. A flash command from another host during an update is
+executed as usual. An erase or program that changes the field image makes
+the CRC of the following mark good fail. The boot behaviour of the device
+is not simulated.
+
+23. Playback and spy memories
+=============================
+
+Each input link has a memory of 512 entries and the output link one of
+256 entries. An entry holds a 288-bit payload and is reached on the bus
+as nine 32-bit words, word 0 holding bits [287:256]. The memories are
+listed below.
+
+=========  =======  ==========  ================================  ========
+Memory     Entries  Base        Captures                          EBR
+=========  =======  ==========  ================================  ========
+Input A    512      0x400000    Payload of every read slot as     8
+                                read, missing or not
+Input B    512      0x410000    The same for link B               8
+Output     256      0x420000    The 272 bits of every frame       4
+                                written, CRC bits zero
+=========  =======  ==========  ================================  ========
+
+Entry i, word w is at base + 16 x i + w. A memory takes one 36-bit word per
+core cycle over 8 cycles of a slot, so a memory of 64 entries fits one EBR.
+
+Spy. Arming a memory (control bit 1) starts a capture at entry 0 at the
+next slot boundary. The capture fills every entry, one per slot, then stops
+and sets done. The status register gives the 16-bit frame count of entry 0.
+
+Playback. When playback is enabled for an input (control bit 0), the core
+takes the payload of read slot r from entry (r - K) mod 512 instead of the
+slot buffer, starting at the next resync. The entry is treated as a valid
+entry, and every check of section 13.1 applies to it. The link counts as
+joined, and nothing else in the chain changes. A memory in playback
+captures nothing. Writes to it are refused with "engine running" while
+playback is enabled. Reads of a memory during a capture return either the
+old or the new entry.
+
+24. Register reset values
+=========================
+
+The reset values and meanings of the registers of section 12.2 that the
+sections above do not give are listed below. Counters are 32 bits wide
+and saturate. They are cleared by a core reset and by the counter-clear
+register (0x000003). The engine parity counters are 16 bits wide and
+read zero-extended.
+
+==========  ==========  =================================================
+Address     Reset       Meaning
+==========  ==========  =================================================
+0x000002    0           Run (bit 0) starts the engines and data frames
+                        at the next resync and stops them at once when
+                        cleared. Each coefficient written while parity
+                        inject (bit 1) is set gets a wrong parity bit
+0x000100    0           Clock present and aligned follow section 16,
+                        joined is set from J to the next loss
+0x000101    0           Frames written with a CRC error
+0x000102    0           Reads with a type other than 0x00 and 0x01
+0x000103    0           Candidates with a sector of the other chain
+0x000104    0           Missing read slots while running, for any cause
+0x000105    255         Section 14.3, measured while joined
+0x000200    as link A   Link B registers, as 0x000100 to 0x000105
+0x000306    0           Commands with an unknown code
+0x000307    0           Commands with bad parity or reserved bits
+0x000308    0           Resync commands executed
+0x000400    0x00000006  a = 6, b = 0, b_en = 0, offset = 0
+0x000401    0x00000006  As 0x000400
+0x000402    0x00000006  As 0x000400
+0x000404    0           Late tracks (section 15)
+0x000405    0           Bad coefficient words read by engine A
+0x000406    0           Bad coefficient words read by engine B
+==========  ==========  =================================================
+
+Writes to 0x000300 to 0x000305 (K, C, ``dec_delay``, W, ``win_off`` and
+``acc_delay``) read back at once but take effect at the next resync, so the
+grid and the latency never change in mid-run. The score, duplicate and cut
+registers take effect at the next slot boundary. The kphi and row-role
+tables, like the coefficient RAMs, are written only while run is 0, and a
+write while run is 1 is answered with ``bus_err``.

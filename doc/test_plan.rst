@@ -1,0 +1,199 @@
+.. ===========================================================================
+.. test_plan.rst  Testbench tests, scripts and runs
+.. ===========================================================================
+
+===========================================
+Level-1 Track Fitter Image: Test Plan
+===========================================
+
+1. Testbench
+============
+
+The top-level testbench ``tb_top`` runs in Verilator 5 with ``--timing``
+and selects its test with ``+test=NAME``. It drives the LVDS bit streams of
+both links with their forwarded clocks, the trigger-control pairs with the
+reference clock, and RGMII through a PHY model. It compares the output link
+frames and the DAQ records with the test vectors that the integer model
+writes for the case (``python3 -m ltf.vectors --case NAME``). Registers are
+written through the test backdoor until the Ethernet port exists. Link
+clocks drift inside the input window of the specification, section 14.3,
+unless a test says otherwise.
+
+A test passes only when every assertion held and every expected frame and
+record was seen. A missing vector file, an unparsed line, a time-out or a
+crash is a failure.
+
+2. Tests
+========
+
+The tests are listed below. "Needs" names the units a test cannot run
+without. Every test is planned and none exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 40 20
+
+   * - Test
+     - Drives
+     - Asserts, pass criterion
+     - Needs
+   * - smoke
+     - Both links with short candidate streams, idle gaps and a few CRC
+       errors, one resync, drifting link clocks
+     - Every output frame from the first checked frame equals the model,
+       bit for bit, and no control output is unknown after reset
+     - Core datapath, link receivers, output link, slot timer, clock and
+       PHY models, model vectors
+   * - latency
+     - Candidates at every read slot with the link phase swept from -5 to
+       +17 core cycles, at K = 2 and K = 3
+     - The last bit of every track leaves exactly (K + 5) x 24 + 6 core
+       cycles (174 and 198) after the nominal start of its input frame,
+       within the output bit placement of +-5/3 ns
+     - As smoke
+   * - resync_offsets
+     - A resync at each of the 8 BC offsets of the grid, with traffic
+     - After every resync the first bit of frame N is 50 ns after core slot
+       N within +-5/3 ns, with the same offset for all 8, the latency is
+       174 cycles, frames 0 to 3 carry missing tracks, and all frames equal
+       the model
+     - As smoke
+   * - resync_tie
+     - Output clock phase set where the two launch cycles are equally
+       clear, and at the boundaries theta = 0 and 5 ns. Resyncs with launch
+       choice 0 and 1 (register 0x000504)
+     - The first-bit time of every frame is the same for both choices and
+       across all resyncs
+     - Output link, slot timer, clock model with settable phase
+   * - clkdivf_phase
+     - Two power-ups, one on each CLKDIVF start edge of the output link,
+       each with odd and even resync offsets
+     - The first-bit time and the frame contents are the same for both
+       power-ups
+     - Output link, out_phy model with selectable CLKDIVF start
+   * - link_loss
+     - Link A clock stopped for 40 us in mid-traffic, then restored
+     - Chain B frames equal the model throughout. Chain A slots are missing
+       with ``trk_miss_a`` and ``dec_miss_a`` as modelled, J follows the
+       rule, J comes within 5.9 us of the clock's return, and the loss,
+       join and J registers match
+     - As smoke
+   * - stale_frames
+     - A 40 us loss with 12 us of realignment, the clock present with dead
+       lanes for 200 us, and a resync with old slot numbers 250 to 5
+     - No stale frame reaches the output: every frame equals the model,
+       which never uses one
+     - As smoke
+   * - relock_mid_event
+     - The link A clock returns so that J falls inside a five-slot event
+       window
+     - The candidates of windows opened before J are dropped and counted
+       (0x000109), their slots are missing, the straddling event carries
+       ``dec_miss_a``, and the next event is complete
+     - As smoke
+   * - relock_idle
+     - The link A clock returns while only idle frames are sent
+     - The link joins at J within 5.9 us, the joined bit is set, and the
+       first candidate after J is used
+     - As smoke
+   * - event_window
+     - Events spanning W = 1 to 8 slots with dec_delay = win_off + W + 3,
+       and tracks that arrive after their decision
+     - Decision bits and late flags equal the model, and ``late_tracks``
+       equals the number of late tracks
+     - As smoke
+   * - dec_miss
+     - Missing slots of each cause (invalid entry, wrong slot number, CRC,
+       type, sector) inside and outside event windows
+     - ``trk_miss`` and ``dec_miss`` bits of every frame and the DAQ header
+       flags equal the model
+     - As smoke, DAQ builder for the record flags
+   * - tc_phase
+     - ``tc_phase`` 0, 1 and 2 with the trigger-control bits moved across
+       the BC, repeated core resets and core PLL locks
+     - The BC phase is the same after every reset and lock. With the data
+       inside the budget window, tc_phase 1 and 2 decode every accept and
+       command, and slot 0 starts 16 BCs after the parity bit on a BC start
+     - Slot timer and trigger-control decoder, clock model with bc_clk
+   * - daq_rate
+     - Long run outside CI: 50 kHz random accepts for at least 10,000
+       accepts, two candidates a slot, W = 8
+     - Every record equals the model, accept numbers are continuous, the
+       cut-record counts are reported (0 expected), and the maximum
+       derandomiser and FIFO occupancies are reported
+     - DAQ builder, Ethernet port, PHY model
+   * - daq_burst
+     - 17 accepts on consecutive BCs with ``acc_delay`` = 8, so that all of
+       them wait for slot N_E, and full candidate occupancy
+     - 16 full records equal the model, the 17th accept is counted in
+       0x000605, and no record is cut (0x000603 and 0x000604 are 0)
+     - DAQ builder, Ethernet port, PHY model
+   * - flash_guard
+     - A 64 Mbit SPI flash model holding a multiboot image. Erases and
+       programs at the golden base, in the jump sector, of the mark page
+       and from the field base to the end of flash. An update interrupted by
+       an eth_rx reset, mark good with a wrong CRC, then a good update
+     - Every refused command gets its status, the golden region and jump
+       sector are unchanged, the mark page stays erased after the failed
+       and interrupted updates and is programmed after the good one
+     - Ethernet port, flash controller, SPI flash model
+   * - eth_no_ref
+     - The reference clock stopped, so the core is in reset
+     - ARP and ICMP echo are answered, region 0x000700 and flash status and
+       read work, a core register read gets "domain in reset", and a core
+       read works once the reference returns
+     - Ethernet port, flash controller, PHY model
+   * - phy_reset
+     - A write of bit 4 of 0x000709, with a PHY model that stops RXC while
+       in reset
+     - ``eth_rst_n`` stays low for at least 32,768 osc cycles, the eth
+       domains are held in reset, a request after the sequence is
+       answered, an MDIO read returns the model's register, and the board
+       addresses are kept
+     - Ethernet port, osc domain, PHY model
+
+3. Scripts and runs
+===================
+
+The checks below run outside the testbench. They are listed with their pass
+criteria.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Pass criterion
+     - Needs
+   * - Multiboot layout check (script)
+     - In the built multiboot image the field bitstream starts at 0x100 with
+       its preamble in the mark page and ends below 0x200000, the golden
+       bitstream lies in its region, the last 256 bytes hold a jump to
+       0x200000, and the registers of specification, section 22.1 match.
+       It fails on a missing or unparsable image and is shown to fail on a
+       corrupted one
+     - The flow's multiboot target
+   * - Trial placement of the pin plan (run)
+     - The real top-level I/O and clock structure places with every port on
+       its ball and standard, the link clocks on PCLK pins, tc_clk on the
+       PLL UL input, and the output PLL driving the bank 2 edge clock
+     - Pin and bank plan, I/O wrappers, LPF
+   * - Out-of-context fit engine run
+     - One fit engine alone uses 40 MULT18 and 40 EBR and reaches at least
+       160 MHz, a third above 120 MHz
+     - Fit engine
+   * - Full-device placement
+     - Every clock is met, hold included, on the committed seed and on one
+       of three others, all four reported, and each engine's multipliers
+       lie in its own half of DSP rows 34 and 58
+     - Whole design, floorplan constraints
+
+4. Not yet covered
+==================
+
+The requirements ask for a test of each domain reset alone, in
+mid-traffic, and of an access in the first cycle after each reset ends. No
+named test covers the resets of specification, section 20.2, the port
+outcomes of section 20.3 or the cases of the interface document, section 9.
+The four-state Icarus run, the smoke test on the synthesized netlist and
+the line coverage of the testbench have no entry here yet.
