@@ -1,0 +1,60 @@
+# ===========================================================================
+# Makefile  Build, test and implementation targets
+# ===========================================================================
+SHELL  := /bin/bash
+PYTHON ?= python3
+SEEDS  ?= 1 2 3 4
+
+.PHONY: test lint model-test prim-test unit-test tb-smoke synth pack \
+        full pnr ooc-fit trial-io resolution clean
+
+# ---------------------------------------------------------------------------
+# CI test command
+# ---------------------------------------------------------------------------
+test:
+	scripts/run_checks.sh
+
+lint:
+	scripts/lint.sh
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+prim-test:
+	tests/prim/run.sh
+
+unit-test:
+	tb/fit/run.sh
+	tb/link/run.sh
+	tb/core/run.sh
+
+tb-smoke:
+	tb/top/run.sh smoke build/vectors/smoke real
+
+synth:
+	flow/synth.sh
+
+pack: synth
+	PACK_ONLY=1 flow/pnr.sh
+
+# ---------------------------------------------------------------------------
+# Full-size runs, outside CI
+# ---------------------------------------------------------------------------
+full: synth
+	@for seed in $(SEEDS); do flow/pnr.sh $$seed > build/pnr-seed$$seed.out 2>&1 & done; wait; \
+	 for seed in $(SEEDS); do tail -n 30 build/pnr-seed$$seed.out; done
+
+pnr: synth
+	flow/pnr.sh 1
+
+ooc-fit:
+	flow/ooc_fit.sh
+
+trial-io:
+	flow/trial_io.sh
+
+resolution:
+	PYTHONPATH=model $(PYTHON) -m ltf.resolution --candidates 100000 --seed 1 --out runs/model-resolution.md
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# synth.sh  Whole-design synthesis for the LFE5U-85F
+# ===========================================================================
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/flow/stage.sh"
+out=${OUT:-$root/build/synth}
+
+mapfile -t files < <(grep -v -e '^#' -e '^\s*$' "$root/rtl/files.f" | sed "s|^|$root/|")
+stage_key "$out" "${files[@]}" "$0" "$root/rtl/files.f"
+if stage_fresh "$out"; then
+    echo "synth: up to date ($out)"
+    exit 0
+fi
+stage_begin "$out"
+
+# synthesis
+start=$(date +%s)
+yosys -q -l "$out/yosys.log" -p "
+    read_verilog -DSYNTHESIS ${files[*]}
+    synth_ecp5 -top ltf_top -nowidelut -json $out/ltf_top.json
+    tee -o $out/stat.txt stat
+"
+echo "synth: $(( $(date +%s) - start )) s"
+
+# utilisation summary
+python3 "$root/scripts/utilisation.py" "$out/stat.txt" | tee "$out/utilisation.txt"
+stage_done "$out"
