@@ -1,0 +1,237 @@
+.. ===========================================================================
+.. clocks.rst  Clock and reset plan
+.. ===========================================================================
+
+=============================================
+Track Fitter Image: Clock and Reset Plan
+=============================================
+
+1. Design
+=========
+
+Two PLLs make every internal clock. PLL UL takes the 40 MHz reference from
+its dedicated input (A4) and gives the core clock, the bunch-crossing clock
+and the output link edge clock. PLL UR takes the PHY receive clock and gives
+the two Ethernet transmit clocks, so the Ethernet port keeps running when
+the reference is absent. The input links bring their own forwarded clocks.
+The internal oscillator runs the PHY reset timer and the management
+interface. PLLs LL and LR are unused.
+
+The clocks of the design are listed below.
+
+============  =========  ===================================================  =========
+Clock         Frequency  Source                                               Network
+============  =========  ===================================================  =========
+ref           40 MHz     tc_clk, ball A4, ULC GPLL input                      PLL input
+core_clk      120 MHz    PLL UL CLKOP                                         primary
+bc_clk        40 MHz     PLL UL CLKOS2 through a DCCA                         primary
+out_eclk      200 MHz    PLL UL CLKOS, ECLKBRIDGECS, bank 2 ECLK1             edge
+out_sclk      100 MHz    CLKDIVF of right-side ECLK1                          primary
+linka_eclk    200 MHz    linka_clk, ball G2 (PCLKT6_1), bank 6 ECLK0          edge
+linka_sclk    100 MHz    CLKDIVF of left-side ECLK0                           primary
+linkb_eclk    200 MHz    linkb_clk, ball L20 (PCLKT3_1), bank 3 ECLK0         edge
+linkb_sclk    100 MHz    CLKDIVF of right-side ECLK0                          primary
+eth_rx_clk    125 MHz    eth_rxc, ball B11 (PCLKT0_0)                         primary
+eth_tx_clk    125 MHz    PLL UR CLKOP                                         primary
+eth_tx90_clk  125 MHz    PLL UR CLKOS, 2.0 ns after eth_tx_clk                primary
+osc_clk       2.42 MHz   OSCG, DIV 128, nominal                               primary
+============  =========  ===================================================  =========
+
+2. PLL Settings
+===============
+
+The settings below are those of ``rtl/io/ltf_clocks.v``. The VCO runs at
+the input frequency divided by CLKI_DIV and multiplied by CLKFB_DIV and by
+the divider of the feedback output. A phase is counted in VCO cycles from
+DIV - 1 (the vendor's zero phase) plus FPHASE eighths of a VCO cycle.
+
+============  =====  ========  ==========  =====  ======  ======  ===========  ========
+PLL, output   CLKI   CLKI_DIV  CLKFB_DIV   DIV    CPHASE  FPHASE  Phase        Output
+============  =====  ========  ==========  =====  ======  ======  ===========  ========
+UL CLKOP      40     1         3           5      4       0       0            120 MHz
+UL CLKOS      40     1         3           3      2       0       0            200 MHz
+UL CLKOS2     40     1         3           15     16      4       2.5 cycles   40 MHz
+UR CLKOP      125    1         1           5      4       0       0            125 MHz
+UR CLKOS      125    1         1           5      5       2       1.25 cycles  125 MHz
+============  =====  ========  ==========  =====  ======  ======  ===========  ========
+
+Both PLLs feed back from CLKOP over the primary network (FEEDBK_PATH
+"CLKOP"), which aligns CLKOP at the registers with the input. The VCO of
+PLL UL runs at 40 x 3 x 5 = 600 MHz (1.667 ns a cycle) and that of PLL UR
+at 125 x 1 x 5 = 625 MHz (1.6 ns a cycle).
+
+The bc_clk rising edge is 2.5 VCO cycles (4.17 ns) after a core rising
+edge and therefore 4.17 ns before the next one, against the 3 ns that a
+deterministic sample of a bc_clk toggle needs. A whole number of cycles
+would give at most 2 cycles (3.33 ns), so the fine phase is used. The
+vendor convention takes DIV - 1 of each output as its zero, while the
+Trellis PLL calculator takes the CLKOP phase as the zero of every output.
+The two differ by 10 VCO cycles for DIV 15 against DIV 5, which is two
+whole core periods, so both give the same 4.17 ns. The phase of bc_clk
+against the reference edge assumes that the output dividers and the
+feedback divider start together. In the simulation model bc_clk rises
+4.17 ns after the reference edge.
+
+eth_tx90_clk is 1.25 VCO cycles (2.0 ns, 90 degrees) after eth_tx_clk.
+
+bc_clk has a single load, so nextpnr would route it in fabric. A DCCA puts
+it on a primary clock, where its insertion delay matches that of core_clk.
+
+3. Edge Clocks
+==============
+
+Each of the banks 2, 3, 6 and 7 has two edge clocks (ECLK0, ECLK1), each
+driven by an ECLKSYNC. The sources that an ECLKSYNC input can select are
+listed below, as the Trellis database gives them (tiles ECLK_L and ECLK_R).
+
+=====  ======  ==================================================================
+Side   Banks   ECLKSYNC input sources
+=====  ======  ==================================================================
+Left   6, 7    PLL UL and LL (CLKOP, CLKOS), PCLKT6_0, PCLKT6_1, PCLKT7_0,
+               PCLKT7_1, fabric
+Right  2, 3    PLL UR and LR (CLKOP, CLKOS), PCLKT2_0, PCLKT2_1, PCLKT3_0,
+               PCLKT3_1, fabric
+=====  ======  ==================================================================
+
+An edge clock of index n can also take the ECLKSYNC output of the other
+bank on its side, or the output of a bridge. The right-side ECLKBRIDGECS
+drives index 0 and the left-side one drives index 1, in all four banks.
+
+Each side of the device has two CLKDIVF cells. The right-side CLKDIVF of
+ECLK index n divides either bank 2 ECLKn or bank 3 ECLKn, so the output link
+(bank 2) and link B (bank 3) must use different indices. nextpnr 0.11.1
+gives each bank its first free ECLK index, and only an edge clock that
+arrives from the left-side ECLKBRIDGECS is put on index 1. PLL LR and PLL
+UR can drive bank 2 ECLKSYNC directly, but both were refused for this
+reason, as the run record shows. The output link edge clock therefore
+comes from PLL UL CLKOS through the left-side bridge.
+
+The edge clock cells of the placement are listed below.
+
+==========  ===================================  ======================  ======================
+Link        Source                               ECLKSYNC                CLKDIVF
+==========  ===================================  ======================  ======================
+Link A      G2, PCLKT6_1                         X0/Y47/ECLKSYNC0_BK6    X0/Y46/CLKDIV0
+Link B      L20, PCLKT3_1                        X126/Y47/ECLKSYNC0_BK3  X126/Y46/CLKDIV0
+Output      PLL UL CLKOS, X0/Y46/ECLKBRIDGECS1   X0/Y46/BRGECLKSYNC1     X126/Y46/CLKDIV1
+==========  ===================================  ======================  ======================
+
+The reset of a link or of the output link drives both STOP of its
+ECLKSYNCB and RST of its CLKDIVF. The edge clock is assumed to restart on
+the second falling edge after STOP falls, as the simulation model does, so
+the divider leaves reset while the edge clock is still stopped, and SCLK
+starts in a fixed relation to ECLK. Which ECLK cycle SCLK starts on is not known, and the simulation
+model powers up with either start phase (``+CLKDIVF_PHASE=0`` or ``1``).
+
+4. Resets
+=========
+
+Every domain has its own reset, asserted asynchronously and released on
+its own clock through two registers. The resets are listed below.
+
+==========  ============  ==========================================================
+Domain      Clock         Asserted by
+==========  ============  ==========================================================
+core        core_clk      PLL UL not locked
+link A, B   linkx_sclk    phy_rst of the link receiver (core reset, clock lost, probe
+                          window off), which also stops the edge clock
+out         out_sclk      PLL UL not locked, or core reset. PLL UL not locked also
+                          stops the output edge clock
+eth_rx      eth_rx_clk    PLL UR not locked or PHY in reset
+eth_tx      eth_tx_clk    PLL UR not locked
+osc         osc_clk       none, the registers start from their configuration values
+==========  ============  ==========================================================
+
+The link domain reset is asserted while its clock is stopped and released
+on the second sclk edge after phy_rst falls.
+
+5. Clock Crossings
+==================
+
+Every crossing of the design is listed below with its synchroniser and the
+bound on its routed delay. A delay is measured from the clock pin of the
+launching register to the data pin of the first register in the other
+domain. The bounds of the output marker and the phase tick (1.4 ns) and of
+the bc_clk toggle (3.5 ns) are derived in section 6. A single bit into two
+registers is bounded by one period of the faster clock less 0.3 ns, so at
+most one edge of a toggle or one bit of a Gray code is in flight when it is
+sampled. Held fields are bounded by the time they are held before use.
+
+=======================  ==========================================  =============================================  ========
+From, to                 Signals                                     Synchroniser                                   Bound
+=======================  ==========================================  =============================================  ========
+link sclk, core          Slot buffer write pointer (3 bits)          Gray code, two registers (sync_bit)            8.0 ns
+link sclk, core          Slot buffer entries (distributed RAM)       Read only after the pointer has passed         16.0 ns
+link sclk, core          Link clock toggle (loss watch)              Two registers, loss after no change            8.0 ns
+link sclk, core          Aligned and ready flags                     Two registers                                  8.0 ns
+link sclk, core          CRC, type, sector, resync events            Toggle and two registers (event_sync)          8.0 ns
+core, link sclk          phy_rst to ECLKSYNCB, CLKDIVF, IDDRX2F      Asynchronous assert, release through STOP      5.0 ns
+core, out_sclk           Frame buffer entries and their toggles      Toggle per entry, two registers                20.0 ns
+core, out_sclk           Slot marker toggle                          Two registers, launch clear of out edges       1.4 ns
+core, out_sclk           Marker frame, delay and offset              Held a slot around the toggle                  20.0 ns
+out_sclk, core           Phase tick (out_tick)                       Two registers, measured beat                   1.4 ns
+out_sclk, core           Armed, alive and margin flags, late event   Two registers, toggle for the event            8.0 ns
+bc_clk, core             BC phase toggle                             Two registers, edge 4.17 ns from core edges    3.5 ns
+tc pins, core            tc_accept, tc_command                       One register on a selected core cycle          6.0 ns
+core, eth_tx             Register bus answer toggle                  Two registers                                  7.7 ns
+eth_tx, core             Register bus request toggle                 Two registers                                  7.7 ns
+eth_tx, core             Register bus address, data, write flag      Held until the answer                          15.0 ns
+eth_rx, eth_tx           Receive frame FIFO pointers                 Gray code, two registers                       7.7 ns
+osc_clk, eth_tx          PHY reset done                              Two registers                                  7.7 ns
+=======================  ==========================================  =============================================  ========
+
+The phy_rst bound is the skew between its arrival at STOP and at RST.
+ECLKSYNCB waits two falling edges (at least one edge clock cycle, 5 ns)
+before it restarts the clock, and RST must be released within that time. The
+accept and command pins are sampled on the core edge 16.7 ns after the
+reference rising edge. With the sender's clock-to-output delay and the board
+assumed at 8 ns at most, a pin-to-register delay of 6.0 ns leaves 2.2 ns
+for setup and skew. The Ethernet rows belong to the Ethernet port, which is
+not yet built.
+
+nextpnr does not time paths between clocks, so every bound must be checked
+on the routed design. The trial placement (run record "Pin plan
+placement") reports the largest cross-domain delays of its own dummy logic
+only, and no script yet compares the routed delays of the full design with
+the table above.
+
+6. Core and Output Phase
+========================
+
+core_clk and out_sclk both come from PLL UL, but out_sclk starts on either
+edge of out_eclk and crosses the device on the edge clock network, so their
+phase is measured at run time. out_tick toggles on every out_sclk edge and
+is sampled in the core through two registers. Six core cycles (50 ns) hold
+five out_sclk edges, so exactly one core cycle in six sees no change, and
+its place in the six-cycle beat gives the out phase to one sixth of the out
+period (1.67 ns).
+
+The slot marker is launched on the core edge two cycles after the one that
+closes the quiet cycle. That edge is at least 3.33 ns from every out_sclk
+edge as the measurement sees it. The measurement sees each out edge late by
+the tick delay, and the marker reaches the out registers late by its own
+delay, so the sum of the two delays, the register setup time (0.2 ns,
+assumed) and the skew between the primary clocks at the four registers
+(0.3 ns, assumed) must stay within 3.33 ns. A bound of 1.4 ns for each
+delay meets this with 0.03 ns to spare. The bc_clk toggle is launched
+4.17 ns before the next core edge, so with the same setup and skew its
+delay may reach 3.67 ns, bounded at 3.5 ns.
+
+The output strobe is re-armed from a new marker at every resync, at every
+lock of PLL UL and at every core or out reset. A resync is armed one slot
+ahead, so frame 0 of the new grid is already placed. A 2-bit start offset
+in the serialiser keeps the frame on the BC grid when a resync moves it
+by an odd number of BCs, because 25 ns is 10 bit times.
+
+7. Verification
+===============
+
+``tests/prim/run.sh`` runs the simulation models of the ECP5 primitives and
+``rtl/io`` under Icarus and Verilator. ``tb_io_clocks`` checks the
+frequencies and phases of this plan on ``ltf_clocks``, including the
+4.17 ns bc_clk offset, and the loss of lock when the reference stops.
+``tb_io_loopback`` sends random words from ``out_phy`` into ``link_phy``
+with both CLKDIVF start phases and checks the bit order and the
+edge-aligned forwarded clock. The PLL models are ideal: they lock after a
+set number of input cycles and have no jitter, so the phase figures above
+are design values and were not measured on a device.
