@@ -1,0 +1,412 @@
+// ===========================================================================
+// decision_unit.v  Cuts, decision bits, late tracks and frame payload
+// ===========================================================================
+`default_nettype none
+
+module decision_unit (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [8:0]   core_slot,
+    input  wire [4:0]   core_cycle,
+    input  wire         resync,
+    input  wire         run,
+    input  wire [8:0]   cfg_dec_delay,
+    input  wire [3:0]   cfg_window,
+    input  wire [8:0]   cfg_win_off,
+
+    output wire [2:0]   cut_select,
+    input  wire [48:0]  cut_limits,
+    input  wire [15:0]  cut_mult,
+
+    input  wire [95:0]  track_a_word,
+    input  wire [11:0]  track_a_tag,
+    input  wire         track_a_duplicate,
+    input  wire         track_a_missing,
+    input  wire [95:0]  track_b_word,
+    input  wire [11:0]  track_b_tag,
+    input  wire         track_b_duplicate,
+    input  wire         track_b_missing,
+
+    output reg          frame_we,
+    output reg  [271:0] frame_bits,
+    output reg          late_a,
+    output reg          late_b,
+    output reg  [31:0]  late_tracks
+);
+
+    // -----------------------------------------------------------------------
+    // Slot schedule
+    // -----------------------------------------------------------------------
+    // Cycle numbers within slot N-1, in which the tracks of read slot N-4
+    // are held at the inputs.
+    localparam [4:0] CYCLE_TAKE       = 5'd0;
+    localparam [4:0] CYCLE_COUNT_LATE = 5'd1;
+    localparam [4:0] CYCLE_READ_A     = 5'd9;
+    localparam [4:0] CYCLE_WRITE_A    = 5'd11;
+    localparam [4:0] CYCLE_READ_B     = 5'd12;
+    localparam [4:0] CYCLE_WRITE_B    = 5'd14;
+    localparam [4:0] CYCLE_READ_EVEN  = 5'd15;
+    localparam [4:0] CYCLE_READ_ODD   = 5'd16;
+    localparam [4:0] CYCLE_CLEAR_EVEN = 5'd17;
+    localparam [4:0] CYCLE_CLEAR_ODD  = 5'd18;
+    localparam [4:0] CYCLE_FRAME      = 5'd19;
+
+    wire [8:0] frame_number = core_slot + 9'd1;
+
+    // -----------------------------------------------------------------------
+    // Track intake
+    // -----------------------------------------------------------------------
+    // A resync arrives in cycle 0 of slot 0, so the inputs of that cycle
+    // still belong to the old grid and are taken as missing.
+    reg [95:0] word_a, word_b;
+    reg [7:0]  tag_a, tag_b;
+    reg        missing_a, missing_b;
+    reg        sent_a, sent_b;
+    reg        count_a, count_b;
+    reg [12:0] abs_invpt_a, abs_invpt_b;
+    reg [11:0] abs_tanl_a, abs_tanl_b;
+    reg [11:0] abs_z0_a, abs_z0_b;
+
+    wire present_a = track_a_word[95] & ~track_a_duplicate & ~track_a_missing & ~resync;
+    wire present_b = track_b_word[95] & ~track_b_duplicate & ~track_b_missing & ~resync;
+
+    wire [8:0] distance_a = track_a_tag[11:3] + cfg_dec_delay - frame_number;
+    wire [8:0] distance_b = track_b_tag[11:3] + cfg_dec_delay - frame_number;
+    wire       too_late_a = (distance_a > 9'd31);
+    wire       too_late_b = (distance_b > 9'd31);
+
+    function [12:0] magnitude13;
+        input [12:0] value;
+        magnitude13 = value[12] ? (~value + 13'd1) : value;
+    endfunction
+
+    function [11:0] magnitude12;
+        input [11:0] value;
+        magnitude12 = value[11] ? (~value + 12'd1) : value;
+    endfunction
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            word_a      <= 96'd0;
+            word_b      <= 96'd0;
+            tag_a       <= 8'd0;
+            tag_b       <= 8'd0;
+            missing_a   <= 1'b1;
+            missing_b   <= 1'b1;
+            sent_a      <= 1'b0;
+            sent_b      <= 1'b0;
+            late_a      <= 1'b0;
+            late_b      <= 1'b0;
+            count_a     <= 1'b0;
+            count_b     <= 1'b0;
+            abs_invpt_a <= 13'd0;
+            abs_invpt_b <= 13'd0;
+            abs_tanl_a  <= 12'd0;
+            abs_tanl_b  <= 12'd0;
+            abs_z0_a    <= 12'd0;
+            abs_z0_b    <= 12'd0;
+        end else if (core_cycle == CYCLE_TAKE) begin
+            word_a      <= track_a_word;
+            word_b      <= track_b_word;
+            tag_a       <= track_a_tag[7:0];
+            tag_b       <= track_b_tag[7:0];
+            missing_a   <= track_a_missing | resync;
+            missing_b   <= track_b_missing | resync;
+            sent_a      <= present_a;
+            sent_b      <= present_b;
+            late_a      <= present_a & too_late_a;
+            late_b      <= present_b & too_late_b;
+            count_a     <= present_a & ~too_late_a & ~track_a_word[94];
+            count_b     <= present_b & ~too_late_b & ~track_b_word[94];
+            abs_invpt_a <= magnitude13(track_a_word[74:62]);
+            abs_invpt_b <= magnitude13(track_b_word[74:62]);
+            abs_tanl_a  <= magnitude12(track_a_word[48:37]);
+            abs_tanl_b  <= magnitude12(track_b_word[48:37]);
+            abs_z0_a    <= magnitude12(track_a_word[36:25]);
+            abs_z0_b    <= magnitude12(track_b_word[36:25]);
+        end
+    end
+
+    wire [32:0] late_sum = {1'b0, late_tracks} + {32'd0, late_a} + {32'd0, late_b};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            late_tracks <= 32'd0;
+        else if (core_cycle == CYCLE_COUNT_LATE)
+            late_tracks <= late_sum[32] ? 32'hFFFF_FFFF : late_sum[31:0];
+    end
+
+    // -----------------------------------------------------------------------
+    // Cuts, one per cycle in cycles 1 to 8
+    // -----------------------------------------------------------------------
+    // cut_limits is {chi2_max, z0_max, tanl_max, invpt_max} of cut_select,
+    // registered a cycle ahead of its compare.
+    reg [48:0] limits;
+
+    assign cut_select = core_cycle[2:0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            limits <= 49'd0;
+        else
+            limits <= cut_limits;
+    end
+
+    wire pass_now_a = (abs_invpt_a <= limits[12:0]) && (abs_tanl_a <= limits[24:13])
+                   && (abs_z0_a <= limits[36:25]) && (word_a[24:13] <= limits[48:37]);
+    wire pass_now_b = (abs_invpt_b <= limits[12:0]) && (abs_tanl_b <= limits[24:13])
+                   && (abs_z0_b <= limits[36:25]) && (word_b[24:13] <= limits[48:37]);
+
+    reg [7:0] pass_a, pass_b;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pass_a <= 8'd0;
+            pass_b <= 8'd0;
+        end else if (core_cycle >= 5'd1 && core_cycle <= 5'd8) begin
+            pass_a <= {pass_now_a & count_a, pass_a[7:1]};
+            pass_b <= {pass_now_b & count_b, pass_b[7:1]};
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Decision counters
+    // -----------------------------------------------------------------------
+    // Word w holds BCs 4w to 4w+3 (mod 256), 16 bits each, two saturating
+    // bits per cut. After a reset or resync every word is swept to zero
+    // before the first track can be counted (slot 4 at the earliest). Read
+    // data is registered twice because the EBR output is slow.
+    reg [63:0] counter_mem [0:63];
+    reg [63:0] counter_read;
+    reg [63:0] counter_data;
+    reg [5:0]  counter_raddr;
+    reg        counter_we;
+    reg [5:0]  counter_waddr;
+    reg [63:0] counter_wdata;
+
+    reg        sweep_active;
+    reg [5:0]  sweep_addr;
+
+    always @(posedge clk) begin
+        if (counter_we)
+            counter_mem[counter_waddr] <= counter_wdata;
+        counter_read <= counter_mem[counter_raddr];
+        counter_data <= counter_read;
+    end
+
+    wire [8:0] decided_full = frame_number - cfg_dec_delay;
+    wire [4:0] decided_slot = decided_full[4:0];
+
+    function [63:0] counted;
+        input [63:0] word;
+        input [1:0]  bc;
+        input [7:0]  pass;
+        integer b, j;
+        reg [1:0] value;
+        begin
+            counted = word;
+            for (b = 0; b < 4; b = b + 1)
+                for (j = 0; j < 8; j = j + 1) begin
+                    value = word[16*b + 2*j +: 2];
+                    if (bc == b[1:0] && pass[j] && value != 2'd3)
+                        counted[16*b + 2*j +: 2] = value + 2'd1;
+                end
+        end
+    endfunction
+
+    always @* begin
+        counter_raddr = 6'd0;
+        case (core_cycle)
+            CYCLE_READ_A:    counter_raddr = tag_a[7:2];
+            CYCLE_READ_B:    counter_raddr = tag_b[7:2];
+            CYCLE_READ_EVEN: counter_raddr = {decided_slot, 1'b0};
+            CYCLE_READ_ODD:  counter_raddr = {decided_slot, 1'b1};
+            default:         counter_raddr = 6'd0;
+        endcase
+    end
+
+    wire       update_b     = (core_cycle == CYCLE_WRITE_B);
+    wire [7:0] update_tag   = update_b ? tag_b : tag_a;
+    wire [7:0] update_pass  = update_b ? pass_b : pass_a;
+    wire       update_count = update_b ? count_b : count_a;
+
+    always @* begin
+        counter_we    = 1'b0;
+        counter_waddr = 6'd0;
+        counter_wdata = 64'd0;
+        if (sweep_active) begin
+            counter_we    = 1'b1;
+            counter_waddr = sweep_addr;
+        end else begin
+            case (core_cycle)
+                CYCLE_WRITE_A, CYCLE_WRITE_B: begin
+                    counter_we    = update_count;
+                    counter_waddr = update_tag[7:2];
+                    counter_wdata = counted(counter_data, update_tag[1:0], update_pass);
+                end
+                CYCLE_CLEAR_EVEN: begin
+                    counter_we    = 1'b1;
+                    counter_waddr = {decided_slot, 1'b0};
+                end
+                CYCLE_CLEAR_ODD: begin
+                    counter_we    = 1'b1;
+                    counter_waddr = {decided_slot, 1'b1};
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sweep_active <= 1'b1;
+            sweep_addr   <= 6'd0;
+        end else if (resync) begin
+            sweep_active <= 1'b1;
+            sweep_addr   <= 6'd0;
+        end else if (sweep_active) begin
+            sweep_addr   <= sweep_addr + 6'd1;
+            sweep_active <= (sweep_addr != 6'd63);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Decision bits of slot e = N - dec_delay
+    // -----------------------------------------------------------------------
+    reg [63:0] counters_even;
+    reg [63:0] decisions;
+
+    function [7:0] decide;
+        input [15:0] counts;
+        input [15:0] mult;
+        input        enable;
+        integer j;
+        begin
+            for (j = 0; j < 8; j = j + 1)
+                decide[j] = enable && (mult[2*j +: 2] != 2'd0)
+                         && (counts[2*j +: 2] >= mult[2*j +: 2]);
+        end
+    endfunction
+
+    // An idle frame (run = 0) carries no decisions, tracks or flags
+    wire decide_enable = run & ~sweep_active;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            counters_even <= 64'd0;
+            decisions     <= 64'd0;
+        end else if (resync) begin
+            decisions     <= 64'd0;
+        end else begin
+            if (core_cycle == CYCLE_CLEAR_EVEN)
+                counters_even <= counter_data;
+            if (core_cycle == CYCLE_CLEAR_ODD)
+                decisions <= {decide(counters_even[15:0],  cut_mult, decide_enable),
+                              decide(counters_even[31:16], cut_mult, decide_enable),
+                              decide(counters_even[47:32], cut_mult, decide_enable),
+                              decide(counters_even[63:48], cut_mult, decide_enable),
+                              decide(counter_data[15:0],   cut_mult, decide_enable),
+                              decide(counter_data[31:16],  cut_mult, decide_enable),
+                              decide(counter_data[47:32],  cut_mult, decide_enable),
+                              decide(counter_data[63:48],  cut_mult, decide_enable)};
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Missing read slots
+    // -----------------------------------------------------------------------
+    // Entry r mod 512 holds {chain A, chain B} missing for read slot r. An
+    // entry older than the resync is not read from the RAM but taken as
+    // missing, so the RAM needs no clearing. The window of up to 16 read
+    // slots is read in cycles 1 to 16 and complete in cycle 19.
+    reg [1:0]  history_mem [0:511];
+    reg [1:0]  history_read;
+    reg [1:0]  history_data;
+    reg [9:0]  history_count;
+    reg [3:0]  index_read, index_data;
+    reg [8:0]  age_read, age_data;
+    reg        active_read, active_data;
+    reg [1:0]  window_missing;
+
+    wire       history_we    = (core_cycle == CYCLE_TAKE);
+    wire [8:0] history_waddr = core_slot - 9'd3;
+    wire [1:0] history_wdata = {track_a_missing | resync, track_b_missing | resync};
+    wire [3:0] read_index    = core_cycle[3:0] - 4'd1;
+    wire       read_cycle    = (core_cycle >= 5'd1) && (core_cycle <= 5'd16);
+    wire [8:0] history_raddr = frame_number - cfg_dec_delay + cfg_win_off + {5'd0, read_index};
+
+    always @(posedge clk) begin
+        if (history_we)
+            history_mem[history_waddr] <= history_wdata;
+        history_read <= history_mem[history_raddr];
+        history_data <= history_read;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            history_count  <= 10'd0;
+            index_read     <= 4'd0;
+            index_data     <= 4'd0;
+            age_read       <= 9'd0;
+            age_data       <= 9'd0;
+            active_read    <= 1'b0;
+            active_data    <= 1'b0;
+            window_missing <= 2'b00;
+        end else begin
+            // The resync cycle writes the entry of read slot -3 and counts it
+            if (resync)
+                history_count <= 10'd1;
+            else if (history_we && history_count != 10'd512)
+                history_count <= history_count + 10'd1;
+
+            active_read <= read_cycle;
+            index_read  <= read_index;
+            age_read    <= cfg_dec_delay - cfg_win_off - 9'd4 - {5'd0, read_index};
+            active_data <= active_read;
+            index_data  <= index_read;
+            age_data    <= age_read;
+
+            if (resync)
+                window_missing <= {2{cfg_window != 4'd0}};
+            else if (core_cycle == 5'd2)
+                window_missing <= 2'b00;
+            else if (active_data && index_data < cfg_window)
+                window_missing <= window_missing
+                                | (({1'b0, age_data} >= history_count) ? 2'b11 : history_data);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Frame payload
+    // -----------------------------------------------------------------------
+    // Frame 0 is due in the slot before the resync is known, so it is
+    // written again in cycle 2 of slot 0, when every register behind the
+    // payload has taken its resync value.
+    reg resync_frame;
+
+    wire [7:0]  slot_field  = resync_frame ? 8'd0 : frame_number[7:0];
+    wire [7:0]  status      = run ? {2'b00, missing_a, missing_b, window_missing, 2'b00}
+                                  : 8'h40;
+    wire [95:0] sent_word_a = (sent_a & run) ? {word_a[95:94], late_a, word_a[92:0]} : 96'd0;
+    wire [95:0] sent_word_b = (sent_b & run) ? {word_b[95:94], late_b, word_b[92:0]} : 96'd0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, word_a[93], word_b[93], decided_full[8:5]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            resync_frame <= 1'b0;
+            frame_we     <= 1'b0;
+            frame_bits   <= 272'd0;
+        end else begin
+            resync_frame <= resync;
+            frame_we     <= resync_frame || (core_cycle == CYCLE_FRAME);
+            if (resync_frame || core_cycle == CYCLE_FRAME)
+                frame_bits <= {slot_field, status, decisions, sent_word_a, sent_word_b};
+        end
+    end
+
+endmodule
+
+`default_nettype wire
