@@ -9,6 +9,7 @@ module decision_unit (
     input  wire [8:0]   core_slot,
     input  wire [4:0]   core_cycle,
     input  wire         resync,
+    input  wire         resync_soon,
     input  wire         run,
     input  wire [8:0]   cfg_dec_delay,
     input  wire [3:0]   cfg_window,
@@ -379,14 +380,18 @@ module decision_unit (
     // -----------------------------------------------------------------------
     // Frame payload
     // -----------------------------------------------------------------------
-    // Frame 0 is due in the slot before the resync is known, so it is
-    // written again in cycle 2 of slot 0, when every register behind the
-    // payload has taken its resync value.
-    reg resync_frame;
+    // Frame 0 leaves 50 ns after slot 0 starts, too soon for a write in
+    // slot 0 to cross to the output domain, so it is written one slot early
+    // on resync_soon. Its content is fixed: every slot it reports precedes
+    // the new grid. The old grid's own write in that slot is held back so
+    // that no second frame races frame 0 into the output buffer.
+    reg resync_pending;
+    reg soon_frame;
 
-    wire [7:0]  slot_field  = resync_frame ? 8'd0 : frame_number[7:0];
     wire [7:0]  status      = run ? {2'b00, missing_a, missing_b, window_missing, 2'b00}
                                   : 8'h40;
+    wire [7:0]  status_zero = run ? {2'b00, 2'b11, {2{cfg_window != 4'd0}}, 2'b00}
+                                  : {2'b01, 6'd0};
     wire [95:0] sent_word_a = (sent_a & run) ? {word_a[95:94], late_a, word_a[92:0]} : 96'd0;
     wire [95:0] sent_word_b = (sent_b & run) ? {word_b[95:94], late_b, word_b[92:0]} : 96'd0;
 
@@ -396,14 +401,22 @@ module decision_unit (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            resync_frame <= 1'b0;
-            frame_we     <= 1'b0;
-            frame_bits   <= 272'd0;
+            resync_pending <= 1'b0;
+            soon_frame     <= 1'b0;
+            frame_we       <= 1'b0;
+            frame_bits     <= 272'd0;
         end else begin
-            resync_frame <= resync;
-            frame_we     <= resync_frame || (core_cycle == CYCLE_FRAME);
-            if (resync_frame || core_cycle == CYCLE_FRAME)
-                frame_bits <= {slot_field, status, decisions, sent_word_a, sent_word_b};
+            if (resync_soon)
+                resync_pending <= 1'b1;
+            else if (resync)
+                resync_pending <= 1'b0;
+            soon_frame <= resync_soon;
+
+            frame_we <= soon_frame || (core_cycle == CYCLE_FRAME && !resync_pending && !resync_soon);
+            if (soon_frame)
+                frame_bits <= {8'd0, status_zero, 256'd0};
+            else if (core_cycle == CYCLE_FRAME && !resync_pending && !resync_soon)
+                frame_bits <= {frame_number[7:0], status, decisions, sent_word_a, sent_word_b};
         end
     end
 

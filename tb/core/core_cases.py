@@ -849,15 +849,16 @@ def case_resync(rng):
     second = Segment(40, K=3, tail=0, pre=0, abrupt=True)
     fill_random(second, rng, busy=0.9, tags=near_tags(second, rng))
     for chain in (0, 1):
-        for r in (first.slots - 4, first.slots - 3):
+        for r in (first.slots - 3, first.slots - 2):
             record = random_record(rng, chain, hitmap=SIX)
             first.put(chain, r, SlotIn(present=True, record=record,
                                        lanes=fit_lanes(rng, SIX, parity_rate=0)))
         for r in range(3):
             second.put(chain, r, random_candidate(rng, chain))
-        # the last kept tracks before the resync leave the history at age 7
-        second.put(chain, 3, first.links[chain][first.slots - 4])
-        second.put(chain, 4, first.links[chain][first.slots - 3])
+        # the last kept tracks before the resync leave the history at age 7;
+        # the resync comes one slot after its resync_soon mark
+        second.put(chain, 3, first.links[chain][first.slots - 3])
+        second.put(chain, 4, first.links[chain][first.slots - 2])
     third = Segment(40, K=1, tail=23, pre=7, reset=True)
     random_kphi(third, rng)
     third.write(ADDR_CONTROL, 1)

@@ -22,6 +22,9 @@ module tb_core;
     reg [4:0]  core_cycle = 5'd7;
     reg        resync = 1'b0;
     reg        resync_request = 1'b0;
+    reg        resync_soon = 1'b0;
+    integer    soon_count = 0;
+    reg        soon_armed = 1'b0;
     integer    seg_slot = 0;
 
     reg [2:0]  cfg_k = 3'd2;
@@ -338,7 +341,7 @@ module tb_core;
 
     decision_unit decision (
         .clk(clk), .rst(rst), .core_slot(core_slot), .core_cycle(core_cycle),
-        .resync(resync), .run(run), .cfg_dec_delay(cfg_dec_delay),
+        .resync(resync), .resync_soon(resync_soon), .run(run), .cfg_dec_delay(cfg_dec_delay),
         .cfg_window(cfg_window), .cfg_win_off(cfg_win_off),
         .cut_select(cut_select), .cut_limits(cut_limits), .cut_mult(cut_mult),
         .track_a_word(track_word[0]), .track_a_tag(track_tag[0]),
@@ -436,8 +439,8 @@ module tb_core;
     task check_frame;
         integer number;
         begin
-            number = (seg_slot == 0 && cycle_now == 2) ? 0 : seg_slot + 1;
-            if (!(seg_slot == 0 && cycle_now == 2) && cycle_now != 20)
+            number = seg_slot + 1;
+            if (cycle_now != 20)
                 fail("frame written at an unexpected cycle", number);
             if (number > seg_slots[segment]) begin
                 fail("frame beyond the segment", number);
@@ -487,9 +490,16 @@ module tb_core;
     endfunction
 
     always @(negedge clk) begin
-        // the cycle now starting
+        // the cycle now starting; the slot timer marks a resync one slot early
+        soon_armed   = (soon_count > 0);
+        resync_soon <= 1'b0;
         if (resync_request) begin
             resync_request = 1'b0;
+            resync_soon   <= 1'b1;
+            soon_count     = 24;
+        end
+        if (soon_count == 1) begin
+            soon_count = 0;
             next_slot  = 0;
             next_cycle = 0;
             resync    <= 1'b1;
@@ -499,6 +509,8 @@ module tb_core;
             // late_tracks is compared as its increase from the resync cycle on
             late_base  = late_tracks;
         end else begin
+            if (soon_count > 1)
+                soon_count = soon_count - 1;
             resync    <= 1'b0;
             next_cycle = (core_cycle == 5'd23) ? 0 : core_cycle + 1;
             next_slot  = (core_cycle == 5'd23) ? (core_slot + 1) % 512 : core_slot;
@@ -525,6 +537,17 @@ module tb_core;
             // a write seen in the resync cycle was launched by the old grid
             if (frame_we && !(seg_slot == 0 && cycle_now == 0))
                 check_frame;
+        end
+
+        // frame 0 is written in the slot before the resync
+        if (soon_armed && frame_we && !rst) begin
+            checks = checks + 1;
+            fr_seen[seg_base[segment]] = fr_seen[seg_base[segment]] + 1;
+            if (frame_bits !== fr_bits[seg_base[segment]]) begin
+                fail("frame", 0);
+                if (errors <= 20)
+                    $display("      got      %h\n      expected %h", frame_bits, fr_bits[seg_base[segment]]);
+            end
         end
 
         // link receivers read at C and present the record at C+2
@@ -649,7 +672,9 @@ module tb_core;
             cfg_window = seg_w[s];
             cfg_win_off = seg_o[s];
             fit_cycle = seg_f[s];
-            repeat (seg_pre[s]) @(negedge clk);
+            // the resync lands seg_pre cycles after the settings, as before; its
+            // resync_soon mark goes out one slot ahead of it
+            repeat ((seg_pre[s] > 24) ? seg_pre[s] - 24 : 0) @(negedge clk);
 
             // resync: the cycle after the next falling edge is cycle 0 of slot 0
             segment = s;

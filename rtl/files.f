@@ -1,0 +1,33 @@
+# Synthesis and simulation file list of ltf_top, one path per line from the
+# repository root. Include directory: rtl/fit.
+rtl/lib/sync_bit.v
+rtl/lib/event_sync.v
+rtl/lib/gray_counter.v
+rtl/lib/gray_to_binary.v
+rtl/lib/crc16_update.v
+rtl/io/reset_sync.v
+rtl/io/ltf_clocks.v
+rtl/io/link_phy.v
+rtl/io/out_phy.v
+rtl/io/rgmii_phy.v
+rtl/io/flash_io.v
+rtl/timing/tc_decoder.v
+rtl/timing/slot_timer.v
+rtl/link/link_lane.v
+rtl/link/link_rx.v
+rtl/link/out_tx.v
+rtl/fit/mult18.v
+rtl/fit/fit_coef_ram.v
+rtl/fit/fit_square.v
+rtl/fit/fit_decode.v
+rtl/fit/fit_row_unit.v
+rtl/fit/fit_engine.v
+rtl/core/residual_unit.v
+rtl/core/fit_select.v
+rtl/core/dup_filter.v
+rtl/core/decision_unit.v
+rtl/core/core_regs.v
+rtl/fit_chain.v
+rtl/eth/phy_reset.v
+rtl/test_backdoor.v
+rtl/ltf_top.v

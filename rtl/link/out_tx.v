@@ -1,0 +1,716 @@
+// ===========================================================================
+// out_tx.v  Output link frame buffer, slot strobe and serialiser feed
+// ===========================================================================
+`default_nettype none
+
+module out_tx #(
+    parameter integer LAUNCH_LATE = 0,
+    parameter integer PHY_DELAY   = 1
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         core_locked,
+    input  wire [8:0]   core_slot,
+    input  wire         slot_start,
+    input  wire         resync,
+    input  wire         resync_soon,
+    input  wire         frame_we,
+    input  wire [271:0] frame_bits,
+
+    input  wire         out_sclk,
+    input  wire         out_rst,
+    output reg  [15:0]  data,
+    output wire [3:0]   clk_pattern,
+
+    input  wire         bus_req,
+    input  wire         bus_we,
+    input  wire [23:0]  bus_addr,
+    input  wire [31:0]  bus_wdata,
+    output reg          bus_ack,
+    output reg          bus_err,
+    output reg  [31:0]  bus_rdata
+);
+
+    // =======================================================================
+    // Core clock domain
+    // =======================================================================
+
+    // -----------------------------------------------------------------------
+    // Crossings into the core
+    // -----------------------------------------------------------------------
+    reg  out_tick;
+    reg  out_armed;
+    reg  margin_toggle;
+    reg  [5:0] margin_minimum;
+    wire late_frame;
+
+    wire out_domain_rst;
+    wire tick_synced;
+    wire armed_synced;
+    wire margin_synced;
+    wire locked_synced;
+    wire late_event;
+
+    reg  out_alive;
+    wire out_running;
+
+    sync_bit out_alive_sync (
+        .clk  (clk),
+        .arst (rst),
+        .d    (out_alive),
+        .q    (out_running)
+    );
+
+    sync_bit #(
+        .WIDTH (4)
+    ) status_sync (
+        .clk  (clk),
+        .arst (rst),
+        .d    ({out_tick, out_armed, margin_toggle, core_locked}),
+        .q    ({tick_synced, armed_synced, margin_synced, locked_synced})
+    );
+
+    // -----------------------------------------------------------------------
+    // Out clock phase
+    // -----------------------------------------------------------------------
+    // Six core cycles hold five out_sclk edges, so exactly one cycle of six
+    // sees no change of out_tick. Its beat gives the out phase to 1.7 ns.
+    reg [2:0] beat;
+    reg [2:0] quiet_beat;
+    reg [2:0] quiet_cycles;
+    reg [2:0] phase;
+    reg       phase_valid;
+    reg       tick_previous;
+
+    wire       tick_change   = tick_synced ^ tick_previous;
+    wire [2:0] window_quiet  = quiet_cycles + {2'd0, !tick_change};
+    wire [2:0] window_beat   = tick_change ? quiet_beat : beat;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            beat          <= 3'd0;
+            quiet_beat    <= 3'd0;
+            quiet_cycles  <= 3'd0;
+            phase         <= 3'd0;
+            phase_valid   <= 1'b0;
+            tick_previous <= 1'b0;
+        end else begin
+            tick_previous <= tick_synced;
+            beat          <= (beat == 3'd5) ? 3'd0 : beat + 3'd1;
+            if (beat == 3'd5) begin
+                quiet_cycles <= 3'd0;
+                if (window_quiet == 3'd1)
+                    phase <= window_beat;
+                phase_valid <= (window_quiet == 3'd1);
+            end else begin
+                quiet_cycles <= window_quiet;
+                if (!tick_change)
+                    quiet_beat <= beat;
+            end
+        end
+
+    // -----------------------------------------------------------------------
+    // Launch plan
+    // -----------------------------------------------------------------------
+    // The marker leaves on the core edge LAUNCH_EDGE cycles after the edge
+    // that closed the quiet interval, which keeps it 3.3 ns or more from
+    // every out_sclk edge. Edges 2 and 3 are both clear and give the same
+    // frame start. The out domain counts from its capture edge to the
+    // first eclk rising edge at or after slot start plus 50 ns. The plan
+    // for a launch x cycles after the reference cycle, with E the launch
+    // edge, is
+    //   ticks  = ceil((10 (E + 23 - x) + 60) / 6) - 2 E    (5 ns ticks)
+    //   delay  = ticks / 2 - 4 - PHY_DELAY                   (out cycles)
+    //   offset = 2 (ticks mod 2)                             (bits)
+    localparam integer LAUNCH_EDGE = 2 + LAUNCH_LATE;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [7:0] launch_plan;
+        input integer cycle;
+        integer ticks;
+        integer delay;
+        begin
+            ticks       = (10 * (LAUNCH_EDGE + 23 - cycle) + 60 + 5) / 6 - 2 * LAUNCH_EDGE;
+            delay       = ticks / 2 - 4 - PHY_DELAY;
+            launch_plan = {(ticks % 2 == 1) ? 2'd2 : 2'd0, delay[5:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    localparam [7:0] PLAN_0 = launch_plan(0);
+    localparam [7:0] PLAN_1 = launch_plan(1);
+    localparam [7:0] PLAN_2 = launch_plan(2);
+    localparam [7:0] PLAN_3 = launch_plan(3);
+    localparam [7:0] PLAN_4 = launch_plan(4);
+    localparam [7:0] PLAN_5 = launch_plan(5);
+
+    wire [2:0] launch_beat = (LAUNCH_LATE == 0) ? phase :
+                             (phase == 3'd5)    ? 3'd0  : phase + 3'd1;
+
+    // -----------------------------------------------------------------------
+    // Re-arm
+    // -----------------------------------------------------------------------
+    // A resync is armed from resync_soon, one slot before slot 0, so frame
+    // 0 of the new grid is already placed. Any other re-arm targets the
+    // frame of the next slot.
+    reg       arming;
+    reg [2:0] arm_cycle;
+    reg [7:0] arm_frame;
+    reg       rearm_wanted;
+    reg       resync_pending;
+    reg [5:0] holdoff;
+    reg       locked_previous;
+    reg       running_previous;
+
+    reg       marker;
+    reg [7:0] marker_frame;
+    reg [5:0] marker_delay;
+    reg [1:0] marker_offset;
+    reg [2:0] marker_beat;
+
+    wire measure_ok   = phase_valid && out_running;
+    wire start_resync = resync_soon && measure_ok;
+    wire start_normal = slot_start && rearm_wanted && measure_ok && !resync_pending && !arming;
+    wire starting     = start_resync || start_normal;
+    wire in_window    = starting || arming;
+
+    wire [2:0] plan_cycle  = starting ? 3'd0 : arm_cycle;
+    wire [7:0] plan_frame  = start_resync ? 8'd0 :
+                             start_normal ? core_slot[7:0] + 8'd1 : arm_frame;
+    wire       launch_now  = in_window && (beat == launch_beat);
+
+    reg [7:0] plan;
+
+    always @* begin
+        case (plan_cycle)
+        3'd0:    plan = PLAN_0;
+        3'd1:    plan = PLAN_1;
+        3'd2:    plan = PLAN_2;
+        3'd3:    plan = PLAN_3;
+        3'd4:    plan = PLAN_4;
+        default: plan = PLAN_5;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            arming           <= 1'b0;
+            arm_cycle        <= 3'd0;
+            arm_frame        <= 8'd0;
+            rearm_wanted     <= 1'b1;
+            resync_pending   <= 1'b0;
+            holdoff          <= 6'd0;
+            locked_previous  <= 1'b0;
+            running_previous <= 1'b0;
+            marker           <= 1'b0;
+            marker_frame     <= 8'd0;
+            marker_delay     <= 6'd0;
+            marker_offset    <= 2'd0;
+            marker_beat      <= 3'd0;
+        end else begin
+            locked_previous  <= locked_synced;
+            running_previous <= out_running;
+
+            if (resync_soon)
+                resync_pending <= 1'b1;
+            else if (resync)
+                resync_pending <= 1'b0;
+
+            if (holdoff != 6'd0)
+                holdoff <= holdoff - 6'd1;
+
+            if (launch_now) begin
+                marker        <= ~marker;
+                marker_frame  <= plan_frame;
+                marker_delay  <= plan[5:0];
+                marker_offset <= plan[7:6];
+                marker_beat   <= beat;
+                arming        <= 1'b0;
+                rearm_wanted  <= 1'b0;
+                holdoff       <= 6'd63;
+            end else if (starting) begin
+                arming        <= 1'b1;
+                arm_cycle     <= 3'd1;
+                arm_frame     <= plan_frame;
+            end else if (arming) begin
+                arm_cycle     <= arm_cycle + 3'd1;
+            end
+
+            if ((locked_synced && !locked_previous) || (out_running && !running_previous)
+                    || (resync_soon && !measure_ok)
+                    || (out_running && !armed_synced && !arming && holdoff == 6'd0))
+                rearm_wanted <= 1'b1;
+        end
+
+    // -----------------------------------------------------------------------
+    // Frame write
+    // -----------------------------------------------------------------------
+    // Entry N mod 8 holds ten words of 32 bits. Word p (0 to 8) carries
+    // payload nibbles 2p and 2p+1 of every lane, as the out domain sends
+    // them, and word 9 the frame number and CRC. Word 0 is written from
+    // frame_bits in the frame_we cycle and the entry is marked at once,
+    // because the out domain reads the words no faster than they follow.
+    reg [271:0] held;
+    reg [2:0]   entry;
+    reg [3:0]   word;
+    reg         writing;
+    reg [15:0]  crc;
+    reg [7:0]   entry_toggle;
+    reg [15:0]  dropped;
+
+    wire accept_frame = frame_we && out_running;
+
+    function [31:0] pair_word;
+        input [31:0] lanes;
+        begin
+            pair_word = {lanes[3:0], lanes[11:8],  lanes[19:16], lanes[27:24],
+                         lanes[7:4], lanes[15:12], lanes[23:20], lanes[31:28]};
+        end
+    endfunction
+
+    // Byte p of each lane, lane 0 in the top byte
+    function [31:0] lane_bytes;
+        input [271:0] bits;
+        input [3:0]   pair;
+        begin
+            case (pair)
+            4'd0:    lane_bytes = {bits[271:264], bits[199:192], bits[127:120], bits[55:48]};
+            4'd1:    lane_bytes = {bits[263:256], bits[191:184], bits[119:112], bits[47:40]};
+            4'd2:    lane_bytes = {bits[255:248], bits[183:176], bits[111:104], bits[39:32]};
+            4'd3:    lane_bytes = {bits[247:240], bits[175:168], bits[103:96],  bits[31:24]};
+            4'd4:    lane_bytes = {bits[239:232], bits[167:160], bits[95:88],   bits[23:16]};
+            4'd5:    lane_bytes = {bits[231:224], bits[159:152], bits[87:80],   bits[15:8]};
+            4'd6:    lane_bytes = {bits[223:216], bits[151:144], bits[79:72],   bits[7:0]};
+            4'd7:    lane_bytes = {bits[215:208], bits[143:136], bits[71:64],   8'd0};
+            default: lane_bytes = {bits[207:200], bits[135:128], bits[63:56],   8'd0};
+            endcase
+        end
+    endfunction
+
+    wire [31:0] first_word = pair_word(lane_bytes(frame_bits, 4'd0));
+    wire [31:0] held_word  = pair_word(lane_bytes(held, word));
+    wire [31:0] step_word  = accept_frame ? first_word : held_word;
+    wire [15:0] crc_base;
+    wire [15:0] crc_state  = accept_frame ? crc_base : crc;
+
+    // CRC over the four lane bytes of one word. Lane 3 is stepped back 16
+    // bits because its payload ends two words before the other lanes.
+    wire [15:0] crc_lane0;
+    wire [15:0] crc_lane1;
+    wire [15:0] crc_lane2;
+    wire [15:0] crc_lane3;
+
+    crc16_update #(
+        .WIDTH       (1),
+        .STATE_SHIFT (199)
+    ) crc_start (
+        .state      (16'hFFFF),
+        .data       (1'b0),
+        .next_state (crc_base)
+    );
+
+    crc16_update #(
+        .WIDTH      (8),
+        .DATA_SHIFT (200)
+    ) crc_step0 (
+        .state      (crc_state),
+        .data       ({step_word[3:0], step_word[19:16]}),
+        .next_state (crc_lane0)
+    );
+
+    crc16_update #(
+        .WIDTH      (8),
+        .DATA_SHIFT (128)
+    ) crc_step1 (
+        .state      (16'h0000),
+        .data       ({step_word[7:4], step_word[23:20]}),
+        .next_state (crc_lane1)
+    );
+
+    crc16_update #(
+        .WIDTH      (8),
+        .DATA_SHIFT (56)
+    ) crc_step2 (
+        .state      (16'h0000),
+        .data       ({step_word[11:8], step_word[27:24]}),
+        .next_state (crc_lane2)
+    );
+
+    crc16_update #(
+        .WIDTH      (8),
+        .DATA_SHIFT (-16)
+    ) crc_step3 (
+        .state      (16'h0000),
+        .data       ({step_word[15:12], step_word[31:28]}),
+        .next_state (crc_lane3)
+    );
+
+    wire        ram_we    = accept_frame || writing;
+    wire [6:0]  ram_waddr = accept_frame ? {frame_bits[266:264], 4'd0} : {entry, word};
+    wire [31:0] ram_wdata = (!accept_frame && word == 4'd9) ? {8'd0, held[271:264], crc}
+                                                              : step_word;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            held         <= 272'd0;
+            entry        <= 3'd0;
+            word         <= 4'd0;
+            writing      <= 1'b0;
+            crc          <= 16'd0;
+            entry_toggle <= 8'd0;
+            dropped      <= 16'd0;
+        end else begin
+            if (!out_running)
+                entry_toggle <= 8'd0;
+            if (frame_we && !out_running)
+                dropped <= dropped + 16'd1;
+            if (accept_frame) begin
+                held    <= frame_bits;
+                entry   <= frame_bits[266:264];
+                word    <= 4'd1;
+                writing <= 1'b1;
+                crc     <= crc_lane0 ^ crc_lane1 ^ crc_lane2 ^ crc_lane3;
+                entry_toggle[frame_bits[266:264]] <= ~entry_toggle[frame_bits[266:264]];
+            end else if (writing) begin
+                word <= word + 4'd1;
+                if (word == 4'd9)
+                    writing <= 1'b0;
+                else
+                    crc <= crc_lane0 ^ crc_lane1 ^ crc_lane2 ^ crc_lane3;
+            end
+        end
+
+    reg [31:0] frame_store [0:127];
+    reg [31:0] ram_data;
+    wire [6:0] ram_raddr;
+
+    integer address;
+
+    initial begin
+        for (address = 0; address < 128; address = address + 1)
+            frame_store[address] = 32'd0;
+        ram_data = 32'd0;
+    end
+
+    always @(posedge clk)
+        if (ram_we)
+            frame_store[ram_waddr] <= ram_wdata;
+
+    always @(posedge out_sclk)
+        ram_data <= frame_store[ram_raddr];
+
+    // -----------------------------------------------------------------------
+    // Core counters
+    // -----------------------------------------------------------------------
+    reg [5:0]  margin_seen;
+    reg [15:0] late_frames;
+    reg        margin_previous;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            margin_seen     <= 6'h3F;
+            margin_previous <= 1'b0;
+            late_frames     <= 16'd0;
+        end else begin
+            margin_previous <= margin_synced;
+            if (margin_synced != margin_previous)
+                margin_seen <= margin_minimum;
+            if (late_event)
+                late_frames <= late_frames + 16'd1;
+        end
+
+    // =======================================================================
+    // Out clock domain
+    // =======================================================================
+
+    // -----------------------------------------------------------------------
+    // Reset and crossings
+    // -----------------------------------------------------------------------
+    wire       marker_synced;
+    wire [7:0] toggle_synced;
+
+    sync_bit #(
+        .RESET_VALUE (1)
+    ) out_reset (
+        .clk  (out_sclk),
+        .arst (out_rst),
+        .d    (1'b0),
+        .q    (out_domain_rst)
+    );
+
+    sync_bit #(
+        .WIDTH (9)
+    ) marker_sync (
+        .clk  (out_sclk),
+        .arst (out_domain_rst),
+        .d    ({marker, entry_toggle}),
+        .q    ({marker_synced, toggle_synced})
+    );
+
+    event_sync late_crossing (
+        .source_clk   (out_sclk),
+        .source_rst   (out_domain_rst),
+        .source_event (late_frame),
+        .dest_clk     (clk),
+        .dest_rst     (rst),
+        .dest_event   (late_event)
+    );
+
+    always @(posedge out_sclk or posedge out_domain_rst)
+        if (out_domain_rst) begin
+            out_tick  <= 1'b0;
+            out_alive <= 1'b0;
+        end else begin
+            out_tick  <= ~out_tick;
+            out_alive <= 1'b1;
+        end
+
+    // -----------------------------------------------------------------------
+    // Slot strobe
+    // -----------------------------------------------------------------------
+    // The marker fields are stable for a slot around each toggle. Changes
+    // seen in the first cycles after reset are taken as the starting state.
+    reg [1:0] settling;
+    reg       marker_previous;
+    reg [5:0] countdown;
+    reg [7:0] next_frame;
+    reg [1:0] next_offset;
+    reg [4:0] position;
+    reg [7:0] number;
+
+    wire marker_seen = (settling == 2'd0) && (marker_synced != marker_previous);
+    wire restart     = (countdown == 6'd1);
+
+    always @(posedge out_sclk or posedge out_domain_rst)
+        if (out_domain_rst) begin
+            settling        <= 2'd3;
+            marker_previous <= 1'b0;
+            countdown       <= 6'd0;
+            next_frame      <= 8'd0;
+            next_offset     <= 2'd0;
+            position        <= 5'd0;
+            number          <= 8'd0;
+            out_armed       <= 1'b0;
+        end else begin
+            if (settling != 2'd0)
+                settling <= settling - 2'd1;
+            marker_previous <= marker_synced;
+            if (marker_seen) begin
+                countdown   <= marker_delay;
+                next_frame  <= marker_frame;
+                next_offset <= marker_offset;
+            end else if (countdown != 6'd0) begin
+                countdown <= countdown - 6'd1;
+            end
+            if (restart) begin
+                position  <= 5'd0;
+                number    <= next_frame;
+                out_armed <= 1'b1;
+            end else if (position == 5'd19) begin
+                position <= 5'd0;
+                number   <= number + 8'd1;
+            end else begin
+                position <= position + 5'd1;
+            end
+        end
+
+    // -----------------------------------------------------------------------
+    // Entry readiness and margin
+    // -----------------------------------------------------------------------
+    // An entry is fresh when it has been written since its last visit, so a
+    // frame written twice before its turn is still taken. A re-arm clears
+    // every entry, and the frame number must match as well. A write seen in
+    // the check cycle itself counts, which lets frame 0, written in cycle 1
+    // of slot 0, reach its check 35 ns after slot start.
+    reg [7:0] fresh;
+    reg [7:0] toggle_previous;
+    reg [5:0] now;
+    reg [5:0] stamp [0:7];
+    reg       frame_real;
+    reg [15:0] crc_held;
+    reg [15:0] upper_held;
+
+    wire [2:0] current    = number[2:0];
+    wire       check      = (position == 5'd2);
+    wire [7:0] written    = toggle_synced ^ toggle_previous;
+    wire [7:0] stored     = {ram_data[3:0], ram_data[19:16]};
+    wire       ready      = fresh[current] || written[current];
+    wire       take_entry = out_armed && ready && (stored == number);
+    wire       use_entry  = check ? take_entry : frame_real;
+    wire [5:0] waited     = now - stamp[current];
+
+    assign late_frame = check && out_armed && !take_entry;
+
+    integer slot;
+
+    always @(posedge out_sclk or posedge out_domain_rst)
+        if (out_domain_rst) begin
+            fresh           <= 8'd0;
+            toggle_previous <= 8'd0;
+            now             <= 6'd0;
+            frame_real      <= 1'b0;
+            margin_minimum  <= 6'h3F;
+            margin_toggle   <= 1'b0;
+            crc_held        <= 16'd0;
+            upper_held      <= 16'd0;
+            for (slot = 0; slot < 8; slot = slot + 1)
+                stamp[slot] <= 6'd0;
+        end else begin
+            now             <= now + 6'd1;
+            toggle_previous <= toggle_synced;
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (written[slot])
+                    stamp[slot] <= now;
+                if (settling != 2'd0 || marker_seen)
+                    fresh[slot] <= 1'b0;
+                else if (written[slot])
+                    fresh[slot] <= 1'b1;
+                else if (check && current == slot[2:0])
+                    fresh[slot] <= 1'b0;
+            end
+            if (marker_seen) begin
+                margin_minimum <= 6'h3F;
+                margin_toggle  <= ~margin_toggle;
+            end else if (check && take_entry && waited < margin_minimum) begin
+                margin_minimum <= waited;
+                margin_toggle  <= ~margin_toggle;
+            end
+            if (check)
+                frame_real <= take_entry;
+            if (position == 5'd15)
+                crc_held <= ram_data[15:0];
+            upper_held <= ram_data[31:16];
+        end
+
+    // -----------------------------------------------------------------------
+    // Frame stream
+    // -----------------------------------------------------------------------
+    // Odd positions read the word for the next two nibbles, even positions
+    // read word 9, whose CRC is kept at position 15.
+    wire [3:0] pair_index = (position[0]) ? position[4:1] : 4'd9;
+    wire [4:0] nibble     = position - 5'd2;
+
+    assign ram_raddr = {current, pair_index};
+
+    wire [15:0] idle_crc;
+
+    crc16_update #(
+        .WIDTH       (16),
+        .STATE_SHIFT (256),
+        .DATA_SHIFT  (256)
+    ) idle_crc_calc (
+        .state      (16'hFFFF),
+        .data       ({number, 8'h40}),
+        .next_state (idle_crc)
+    );
+
+    wire [15:0] crc_value = use_entry ? crc_held : idle_crc;
+    reg  [3:0]  crc_nibble;
+    reg  [15:0] idle_word;
+    reg  [15:0] stream_word;
+
+    always @* begin
+        case (nibble[1:0])
+        2'd2:    crc_nibble = crc_value[15:12];
+        2'd3:    crc_nibble = crc_value[11:8];
+        2'd0:    crc_nibble = crc_value[7:4];
+        default: crc_nibble = crc_value[3:0];
+        endcase
+    end
+
+    always @* begin
+        case (nibble)
+        5'd0:    idle_word = {12'd0, number[7:4]};
+        5'd1:    idle_word = {12'd0, number[3:0]};
+        5'd2:    idle_word = 16'h0004;
+        default: idle_word = 16'h0000;
+        endcase
+    end
+
+    always @* begin
+        if (position == 5'd0)
+            stream_word = 16'hEEEE;
+        else if (position == 5'd1)
+            stream_word = 16'h8421;
+        else if (!use_entry)
+            stream_word = idle_word;
+        else if (nibble[0])
+            stream_word = upper_held;
+        else
+            stream_word = ram_data[15:0];
+        if (nibble >= 5'd14 && position > 5'd1)
+            stream_word[15:12] = crc_nibble;
+    end
+
+    // -----------------------------------------------------------------------
+    // Start offset
+    // -----------------------------------------------------------------------
+    reg [15:0] stream;
+    reg [15:0] stream_previous;
+    reg [1:0]  stream_offset;
+    reg [1:0]  frame_offset;
+
+    integer lane;
+
+    always @(posedge out_sclk or posedge out_domain_rst)
+        if (out_domain_rst) begin
+            stream          <= 16'd0;
+            stream_previous <= 16'd0;
+            stream_offset   <= 2'd0;
+            frame_offset    <= 2'd0;
+            data            <= 16'd0;
+        end else begin
+            if (restart)
+                frame_offset <= next_offset;
+            stream          <= stream_word;
+            stream_offset   <= frame_offset;
+            stream_previous <= stream;
+            for (lane = 0; lane < 4; lane = lane + 1)
+                case (stream_offset)
+                2'd0:    data[4*lane +: 4] <= stream[4*lane +: 4];
+                2'd1:    data[4*lane +: 4] <= {stream_previous[4*lane],     stream[4*lane+3 -: 3]};
+                2'd2:    data[4*lane +: 4] <= {stream_previous[4*lane +: 2], stream[4*lane+3 -: 2]};
+                default: data[4*lane +: 4] <= {stream_previous[4*lane +: 3], stream[4*lane+3]};
+                endcase
+        end
+
+    assign clk_pattern = 4'b1010;
+
+    // =======================================================================
+    // Register bus
+    // =======================================================================
+    wire       bus_hit  = bus_req && (bus_addr[23:8] == 16'h0005);
+    wire [7:0] register = bus_addr[7:0];
+
+    always @* bus_err = bus_hit && rst;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused = &{1'b0, bus_wdata, core_slot[8]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg [31:0] read_value;
+
+    always @* begin
+        case (register)
+        8'h00:   read_value = {18'd0, marker_delay, 2'd0, marker_offset, rearm_wanted,
+                               phase_valid, armed_synced, out_running};
+        8'h01:   read_value = {26'd0, margin_seen};
+        8'h02:   read_value = {16'd0, dropped};
+        8'h03:   read_value = {21'd0, marker_beat, 5'd0, phase};
+        8'h04:   read_value = {16'd0, late_frames};
+        default: read_value = 32'd0;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            bus_ack   <= 1'b0;
+            bus_rdata <= 32'd0;
+        end else begin
+            bus_ack   <= bus_hit;
+            bus_rdata <= (bus_hit && !bus_we) ? read_value : 32'd0;
+        end
+
+endmodule
+
+`default_nettype wire

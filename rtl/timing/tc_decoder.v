@@ -1,0 +1,124 @@
+// ===========================================================================
+// tc_decoder.v  Bunch-crossing phase, accept and command decoder
+// ===========================================================================
+`default_nettype none
+
+module tc_decoder (
+    input  wire       clk,
+    input  wire       rst,
+    input  wire       bc_clk,
+    input  wire       tc_accept,
+    input  wire       tc_command,
+    input  wire [1:0] tc_phase,
+
+    output wire       bc_next_first,
+    output wire       bc_seen,
+    output wire       accept_bit,
+    output wire       resync_command,
+    output wire       unknown_command,
+    output wire       command_error
+);
+
+    // -----------------------------------------------------------------------
+    // BC phase
+    // -----------------------------------------------------------------------
+    // bc_clk edges are kept at least 3 ns from every core edge, so the
+    // toggle is always sampled cleanly and phase 0 falls on the same core
+    // cycle of each BC after every reset.
+    reg bc_toggle;
+
+    always @(posedge bc_clk or posedge rst)
+        if (rst)
+            bc_toggle <= 1'b0;
+        else
+            bc_toggle <= ~bc_toggle;
+
+    wire       toggle_synced;
+    reg        toggle_previous;
+    reg        phase_locked;
+    reg  [1:0] bc_phase;
+
+    sync_bit bc_sync (
+        .clk  (clk),
+        .arst (rst),
+        .d    (bc_toggle),
+        .q    (toggle_synced)
+    );
+
+    wire bc_edge = toggle_synced ^ toggle_previous;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            toggle_previous <= 1'b0;
+            phase_locked    <= 1'b0;
+            bc_phase        <= 2'd0;
+        end else begin
+            toggle_previous <= toggle_synced;
+            if (bc_edge)
+                phase_locked <= 1'b1;
+            if (bc_edge)
+                bc_phase <= 2'd1;
+            else if (bc_phase == 2'd2)
+                bc_phase <= 2'd0;
+            else
+                bc_phase <= bc_phase + 2'd1;
+        end
+
+    assign bc_next_first = !bc_edge && (bc_phase == 2'd2);
+    assign bc_seen       = phase_locked;
+
+    // -----------------------------------------------------------------------
+    // Pin sampling
+    // -----------------------------------------------------------------------
+    reg accept_pin;
+    reg command_pin;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            accept_pin  <= 1'b0;
+            command_pin <= 1'b0;
+        end else begin
+            accept_pin  <= tc_accept;
+            command_pin <= tc_command;
+        end
+
+    wire sample = phase_locked && (bc_phase == tc_phase);
+
+    assign accept_bit = sample && accept_pin;
+
+    // -----------------------------------------------------------------------
+    // Command frames
+    // -----------------------------------------------------------------------
+    // Start bit, 4-bit code, two zero bits and even parity, one bit per BC.
+    reg       receiving;
+    reg [2:0] bits_taken;
+    reg [6:0] frame_head;
+
+    wire [7:0] frame      = {frame_head, command_pin};
+    wire       frame_end  = sample && receiving && (bits_taken == 3'd7);
+    wire       frame_good = !(^frame) && (frame[2:1] == 2'b00);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            receiving  <= 1'b0;
+            bits_taken <= 3'd0;
+            frame_head <= 7'd0;
+        end else if (sample) begin
+            if (!receiving) begin
+                receiving  <= command_pin;
+                bits_taken <= 3'd1;
+                frame_head <= {6'd0, command_pin};
+            end else begin
+                receiving  <= (bits_taken != 3'd7);
+                bits_taken <= bits_taken + 3'd1;
+                frame_head <= frame[6:0];
+            end
+        end
+
+    assign resync_command  = frame_end && frame_good && (frame[6:3] == 4'h1);
+    assign unknown_command = frame_end && frame_good && (frame[6:3] != 4'h1);
+    assign command_error   = frame_end && !frame_good;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,172 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# run.sh  Lint and testbenches of the link and timing units
+# ===========================================================================
+# Every testbench runs on good input and must pass, then once with +fault
+# and must fail. Exits non-zero on any deviation.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+work=build/link/run
+mkdir -p "$work"
+status=0
+
+for tool in verilator make g++ timeout; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "FAIL  $tool not found"
+        exit 1
+    fi
+done
+
+lib=(rtl/lib/sync_bit.v rtl/lib/gray_counter.v rtl/lib/gray_to_binary.v rtl/lib/event_sync.v
+     rtl/lib/crc16_update.v)
+for path in "${lib[@]}" rtl/link/link_lane.v rtl/link/link_rx.v rtl/link/out_tx.v \
+            rtl/timing/tc_decoder.v rtl/timing/slot_timer.v; do
+    if [ ! -f "$path" ]; then
+        echo "FAIL  $path not found"
+        exit 1
+    fi
+done
+
+# ---------------------------------------------------------------------------
+# Lint
+# ---------------------------------------------------------------------------
+lint() {
+    local top=$1
+    shift
+    if verilator --lint-only -Wall --top-module "$top" "$@" > "$work/lint-$top.log" 2>&1; then
+        echo "PASS  lint $top"
+    else
+        echo "FAIL  lint $top"
+        head -20 "$work/lint-$top.log"
+        status=1
+    fi
+}
+
+lint link_rx    rtl/link/link_rx.v rtl/link/link_lane.v "${lib[@]}"
+lint out_tx     rtl/link/out_tx.v "${lib[@]}"
+lint slot_timer rtl/timing/slot_timer.v rtl/timing/tc_decoder.v rtl/lib/sync_bit.v
+
+# ---------------------------------------------------------------------------
+# Builds
+# ---------------------------------------------------------------------------
+# build NAME TOP EXTRA_FLAGS SOURCES...
+build() {
+    local name=$1 top=$2 flags=$3
+    shift 3
+    if timeout 900 verilator --binary --timing -j 2 --timescale 1ns/1fs -Wno-fatal -Wno-lint \
+            -Wno-style $flags --top-module "$top" -Mdir "$work/$name" -o "$name" "$@" \
+            > "$work/build-$name.log" 2>&1; then
+        return 0
+    fi
+    echo "FAIL  build $name, see $work/build-$name.log"
+    tail -10 "$work/build-$name.log"
+    status=1
+    return 1
+}
+
+# expect NAME BINARY pass|fail PLUSARGS...
+expect() {
+    local name=$1 binary=$2 outcome=$3
+    shift 3
+    local log="$work/$name.log"
+    if [ ! -x "$binary" ]; then
+        echo "FAIL  $name: $binary not built"
+        status=1
+        return
+    fi
+    timeout 900 "$binary" "$@" > "$log" 2>&1
+    local code=$?
+    local passed=0
+    if [ $code -eq 0 ] && grep -q '^PASS ' "$log"; then
+        passed=1
+    fi
+    if [ $code -eq 124 ]; then
+        echo "FAIL  $name: time-out"
+        status=1
+    elif [ "$outcome" = pass ] && [ $passed = 1 ]; then
+        echo "PASS  $name"
+    elif [ "$outcome" = fail ] && [ $passed = 0 ] && grep -q '^FAIL ' "$log"; then
+        echo "PASS  $name (fails as intended: $(grep -m1 '^FAIL ' "$log" | cut -c7-90))"
+    else
+        echo "FAIL  $name: expected $outcome"
+        grep -E '^(FAIL|INFO)' "$log" | head -10
+        status=1
+    fi
+}
+
+tb=tb/link
+
+build tb_crc tb_crc "" $tb/tb_crc.sv rtl/lib/crc16_update.v
+build tb_timing tb_timing "" $tb/tb_timing.sv rtl/timing/slot_timer.v rtl/timing/tc_decoder.v \
+    rtl/lib/sync_bit.v
+build tb_link_rx tb_link_rx "" $tb/tb_link_rx.sv $tb/phy_models.sv rtl/link/link_rx.v \
+    rtl/link/link_lane.v "${lib[@]}"
+build tb_link_rx_b tb_link_rx "+define+CHAIN1" $tb/tb_link_rx.sv $tb/phy_models.sv \
+    rtl/link/link_rx.v rtl/link/link_lane.v "${lib[@]}"
+build tb_out_early tb_out_tx "" $tb/tb_out_tx.sv $tb/phy_models.sv rtl/link/out_tx.v "${lib[@]}"
+build tb_out_late tb_out_tx "+define+LAUNCH_LATE" $tb/tb_out_tx.sv $tb/phy_models.sv \
+    rtl/link/out_tx.v "${lib[@]}"
+
+# ---------------------------------------------------------------------------
+# CRC cell
+# ---------------------------------------------------------------------------
+expect crc        $work/tb_crc/tb_crc pass
+expect crc-fault  $work/tb_crc/tb_crc fail +fault
+
+# ---------------------------------------------------------------------------
+# Slot timer and trigger control
+# ---------------------------------------------------------------------------
+for offset in 3.0 4.1667 5.3; do
+    expect "timing-bc$offset" $work/tb_timing/tb_timing pass +bc_offset=$offset
+done
+expect timing-fault $work/tb_timing/tb_timing fail +fault
+
+# ---------------------------------------------------------------------------
+# Link receiver
+# ---------------------------------------------------------------------------
+# Sender phases across the range the resync drop window is built for, with
+# and without drift.
+expect link-phase30   $work/tb_link_rx/tb_link_rx pass
+expect link-chain-b   $work/tb_link_rx_b/tb_link_rx_b pass
+expect link-phase-55  $work/tb_link_rx/tb_link_rx pass +phase=-55 +drift=0
+expect link-phase115  $work/tb_link_rx/tb_link_rx pass +phase=115 +drift=0
+expect link-phase90   $work/tb_link_rx/tb_link_rx pass +phase=90
+expect link-fault     $work/tb_link_rx/tb_link_rx fail +fault
+grep -s '^INFO' $work/link-phase30.log | sed 's/^/      /'
+
+# ---------------------------------------------------------------------------
+# Output link
+# ---------------------------------------------------------------------------
+# eclk phase 0.8333 ns puts the two permitted launch cycles at a tie. The
+# frame start must not depend on the launch cycle or the divider phase.
+for phase in 0.8333 2.1 4.1; do
+    starts=()
+    for build_name in tb_out_early tb_out_late; do
+        for divider in 0 1; do
+            name="out-$phase-${build_name#tb_out_}-div$divider"
+            args=(+eclk_phase=$phase)
+            [ $divider = 1 ] && args+=(+divider1)
+            expect "$name" $work/$build_name/$build_name pass "${args[@]}"
+            starts+=("$(grep -s -m1 'frame start' "$work/$name.log" | awk '{print $4}')")
+        done
+    done
+    unique=$(printf '%s\n' "${starts[@]}" | sort -u)
+    if [ -n "${starts[0]}" ] && [ "$(printf '%s\n' "$unique" | wc -l)" = 1 ]; then
+        echo "PASS  out-$phase frame start ${starts[0]} ns in all four runs"
+    else
+        echo "FAIL  out-$phase frame start differs: ${starts[*]}"
+        status=1
+    fi
+done
+expect out-fault $work/tb_out_early/tb_out_early fail +fault
+grep -s '^INFO' $work/out-0.8333-early-div0.log | sed 's/^/      /'
+
+echo
+if [ $status = 0 ]; then
+    echo "tb/link: all checks passed"
+else
+    echo "tb/link: FAILED"
+fi
+exit $status

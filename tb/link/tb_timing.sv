@@ -1,0 +1,374 @@
+// ===========================================================================
+// tb_timing.sv  Slot timer and trigger-control decoder testbench
+// ===========================================================================
+`default_nettype none
+
+module tb_timing;
+
+    // -----------------------------------------------------------------------
+    // Clocks
+    // -----------------------------------------------------------------------
+    // bc_clk rises BC_OFFSET after a core edge. The trigger-control lines
+    // change LAUNCH_DELAY after each bc_clk rising edge.
+    localparam real CORE_PERIOD  = 25.0 / 3.0;
+    localparam real BC_PERIOD    = 25.0;
+    localparam real LAUNCH_DELAY = 2.0;
+
+    real bc_offset = 4.1667;
+
+    logic clk    = 1'b0;
+    logic bc_clk = 1'b0;
+    logic rst    = 1'b1;
+
+    initial begin : core_clock
+        longint edge_index = 0;
+        forever begin
+            #(edge_index * CORE_PERIOD / 2.0 - $realtime);
+            clk = ~clk;
+            edge_index++;
+        end
+    end
+
+    longint bc_index  = 0;
+    longint latest_bc = -1;
+    real    bc_edge_time [0:65535];
+
+    initial begin : bunch_clock
+        forever begin
+            #(bc_offset + bc_index * BC_PERIOD - $realtime);
+            bc_clk = 1'b1;
+            latest_bc = bc_index;
+            bc_edge_time[bc_index[15:0]] = $realtime;
+            #(BC_PERIOD / 2.0);
+            bc_clk = 1'b0;
+            bc_index++;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Trigger-control source
+    // -----------------------------------------------------------------------
+    // One bit per BC on each line, queued by BC number.
+    logic tc_accept  = 1'b0;
+    logic tc_command = 1'b0;
+    bit   accept_plan  [longint];
+    bit   command_plan [longint];
+
+    always @(posedge bc_clk) begin
+        longint launching;
+        launching = latest_bc;
+        #(LAUNCH_DELAY);
+        tc_accept  <= accept_plan.exists(launching)  ? accept_plan[launching]  : 1'b0;
+        tc_command <= command_plan.exists(launching) ? command_plan[launching] : 1'b0;
+    end
+
+    task automatic send_command(input longint first_bc, input [3:0] code,
+                                input bit bad_parity, input bit bad_zero);
+        logic [7:0] frame;
+        frame = {1'b1, code, bad_zero, 1'b0, 1'b0};
+        frame[0] = ^frame[7:1] ^ bad_parity;
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+            command_plan[first_bc + bit_index] = frame[7 - bit_index];
+    endtask
+
+    // -----------------------------------------------------------------------
+    // DUT
+    // -----------------------------------------------------------------------
+    logic [8:0]  core_slot;
+    logic [4:0]  core_cycle;
+    logic [11:0] core_bc;
+    logic [15:0] frame_count;
+    logic        slot_start, resync, resync_soon, accept;
+    logic [11:0] accept_bc;
+    logic [2:0]  cfg_k;
+    logic [4:0]  cfg_c;
+    logic [8:0]  cfg_dec_delay, cfg_win_off;
+    logic [3:0]  cfg_window;
+    logic [7:0]  cfg_acc_delay;
+    logic        bus_req = 1'b0, bus_we = 1'b0;
+    logic [23:0] bus_addr = 24'd0;
+    logic [31:0] bus_wdata = 32'd0;
+    logic        bus_ack, bus_err;
+    logic [31:0] bus_rdata;
+
+    slot_timer dut (
+        .clk (clk), .rst (rst), .bc_clk (bc_clk),
+        .tc_accept (tc_accept), .tc_command (tc_command),
+        .core_slot (core_slot), .core_cycle (core_cycle), .core_bc (core_bc),
+        .frame_count (frame_count), .slot_start (slot_start), .resync (resync),
+        .resync_soon (resync_soon), .accept (accept), .accept_bc (accept_bc),
+        .cfg_k (cfg_k), .cfg_c (cfg_c), .cfg_dec_delay (cfg_dec_delay),
+        .cfg_window (cfg_window), .cfg_win_off (cfg_win_off), .cfg_acc_delay (cfg_acc_delay),
+        .bus_req (bus_req), .bus_we (bus_we), .bus_addr (bus_addr), .bus_wdata (bus_wdata),
+        .bus_ack (bus_ack), .bus_err (bus_err), .bus_rdata (bus_rdata)
+    );
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+    int  failures = 0;
+    int  checks   = 0;
+    bit  fault    = 0;
+
+    task automatic fail(input string text);
+        failures++;
+        $display("FAIL  %0t  %s", $time, text);
+    endtask
+
+    // Core cycle start times and the latest bc_clk edge earlier each.
+    real    cycle_start;
+    longint cycle_bc;
+
+    always @(posedge clk) begin
+        cycle_start = $realtime;
+        cycle_bc    = latest_bc;
+    end
+
+    // Phase 0 must sit the same distance after a bc_clk edge on every run.
+    real phase_delay = -1.0;
+    bit  phase_known = 0;
+
+    always @(posedge clk) begin
+        real delay;
+        #0.001;
+        if (!rst && dut.running && core_cycle % 3 == 0) begin
+            delay = cycle_start - bc_edge_time[cycle_bc[15:0]];
+            if (!phase_known) begin
+                phase_known = 1;
+                phase_delay = delay;
+            end else if (delay < phase_delay - 0.01 || delay > phase_delay + 0.01) begin
+                fail($sformatf("BC phase 0 at %.3f ns after bc_clk, expected %.3f", delay, phase_delay));
+            end
+        end
+    end
+
+    // Counter consistency
+    always @(posedge clk) begin
+        #0.001;
+        if (!rst && dut.running) begin
+            if (core_bc !== {core_slot, 3'(core_cycle / 3)})
+                fail($sformatf("core_bc %0d does not match slot %0d cycle %0d", core_bc, core_slot,
+                               core_cycle));
+            if (slot_start !== (core_cycle == 0))
+                fail("slot_start not on cycle 0");
+            if (core_slot !== frame_count[8:0])
+                fail("frame_count low bits differ from core_slot");
+        end
+    end
+
+    // Event log
+    longint slot_bc = 0;
+    real resync_time = -1.0, soon_time = -1.0;
+    int  resync_seen = 0, soon_seen = 0;
+    int  accept_seen = 0;
+    logic [11:0] last_accept_bc;
+    real accept_time;
+
+    always @(posedge clk) begin
+        #0.001;
+        if (slot_start)
+            slot_bc = cycle_bc;
+        if (resync) begin
+            resync_seen++;
+            resync_time = cycle_start;
+            if (core_slot !== 9'd0 || core_cycle !== 5'd0 || frame_count !== 16'd0)
+                fail("counters not zero with resync");
+        end
+        if (resync_soon) begin
+            soon_seen++;
+            soon_time = cycle_start;
+        end
+        if (accept) begin
+            accept_seen++;
+            last_accept_bc = accept_bc;
+            accept_time = cycle_start;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Register bus
+    // -----------------------------------------------------------------------
+    task automatic bus_access(input bit write, input [23:0] address, input [31:0] value,
+                              output [31:0] result);
+        @(negedge clk);
+        bus_req = 1'b1; bus_we = write; bus_addr = address; bus_wdata = value;
+        @(negedge clk);
+        bus_req = 1'b0;
+        if (!bus_ack) fail($sformatf("no bus_ack for 0x%06x", address));
+        result = bus_rdata;
+        @(negedge clk);
+        if (bus_rdata !== 32'd0) fail("bus_rdata not zero after the answer");
+    endtask
+
+    task automatic write_register(input [23:0] address, input [31:0] value);
+        logic [31:0] ignored;
+        bus_access(1'b1, address, value, ignored);
+    endtask
+
+    task automatic expect_register(input [23:0] address, input [31:0] value);
+        logic [31:0] result;
+        bus_access(1'b0, address, 32'd0, result);
+        checks++;
+        if (result !== value)
+            fail($sformatf("register 0x%06x is 0x%0x, expected 0x%0x", address, result, value));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Expected resync time
+    // -----------------------------------------------------------------------
+    // The core samples in the cycle at phase tc_phase of its BC, which
+    // starts phase_delay after bc_clk edge q. The bit launched in BC p is on
+    // the pin register from LAUNCH_DELAY after edge p to LAUNCH_DELAY after
+    // edge p+1, and slot 0 starts at phase 0 of BC q+16.
+    function automatic longint sampling_bc(input longint launch_bc, input int tc_phase);
+        real capture_offset;
+        capture_offset = phase_delay + tc_phase * CORE_PERIOD;
+        if (capture_offset < LAUNCH_DELAY)
+            return launch_bc + 1;
+        else if (capture_offset >= BC_PERIOD + LAUNCH_DELAY)
+            return launch_bc - 1;
+        return launch_bc;
+    endfunction
+
+    task automatic run_resync(input int tc_phase, input int grid_shift, input bit corrupt);
+        longint parity_bc, first_bc, sample_bc;
+        real    expected;
+        int     earlier;
+        // Place the command so that slot 0 of the new grid is grid_shift BCs
+        // past a slot boundary of the running grid.
+        repeat (30) @(posedge clk);
+        parity_bc = latest_bc + 12;
+        sample_bc = sampling_bc(parity_bc, tc_phase);
+        parity_bc = parity_bc + ((grid_shift - (sample_bc + 16 - slot_bc)) % 8 + 8) % 8;
+        sample_bc = sampling_bc(parity_bc, tc_phase);
+        first_bc  = parity_bc - 7;
+        send_command(first_bc, 4'h1, corrupt, 1'b0);
+        earlier    = resync_seen;
+        while (latest_bc < parity_bc + 20) @(posedge clk);
+        expected = bc_edge_time[(sample_bc + 16) % 65536] + phase_delay;
+        checks++;
+        if (resync_seen != earlier + 1)
+            fail($sformatf("tc_phase %0d shift %0d: %0d resyncs, expected one", tc_phase, grid_shift,
+                           resync_seen - earlier));
+        else if (resync_time < expected - 0.01 || resync_time > expected + 0.01)
+            fail($sformatf("tc_phase %0d shift %0d: slot 0 at %.3f ns, expected %.3f ns",
+                           tc_phase, grid_shift, resync_time, expected));
+        else if (soon_time < resync_time - 24 * CORE_PERIOD - 0.01
+                 || soon_time > resync_time - 24 * CORE_PERIOD + 0.01)
+            fail("resync_soon not one slot earlier slot 0");
+        else
+            $display("INFO  tc_phase %0d shift %0d: slot 0 at bc_clk edge %0d + %.2f ns",
+                     tc_phase, grid_shift, sample_bc + 16, phase_delay);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Sequence
+    // -----------------------------------------------------------------------
+    initial begin
+        int cases;
+        if ($test$plusargs("fault")) fault = 1;
+        if ($value$plusargs("bc_offset=%f", bc_offset)) ;
+
+        // core resets at different bc_clk phases keep one phase 0
+        for (int start = 0; start < 3; start++) begin
+            rst = 1'b1;
+            #(37.0 + 11.0 * start);
+            @(negedge clk);
+            rst = 1'b0;
+            repeat (200) @(posedge clk);
+        end
+
+        expect_register(24'h000300, 32'd2);
+        expect_register(24'h000301, 32'd12);
+        expect_register(24'h000302, 32'd12);
+        expect_register(24'h000303, 32'd3);
+        expect_register(24'h000304, 32'd4);
+        expect_register(24'h000305, 32'd200);
+        expect_register(24'h000309, 32'd1);
+
+        // resync at every BC offset of the grid and every sampling phase
+        cases = 0;
+        for (int tc_phase = 0; tc_phase < 3; tc_phase++) begin
+            write_register(24'h000309, tc_phase);
+            for (int shift = 0; shift < 8; shift++) begin
+                run_resync(tc_phase, shift, fault && tc_phase == 1 && shift == 5);
+                cases++;
+            end
+        end
+        expect_register(24'h000308, 32'(cases));
+
+        // accepts
+        write_register(24'h000309, 32'd1);
+        write_register(24'h000305, 32'd37);
+        for (int trial = 0; trial < 20; trial++) begin
+            longint launch, sample_bc;
+            int earlier;
+            logic [11:0] expected_bc;
+            @(posedge clk);
+            launch = latest_bc + 5 + trial;
+            accept_plan[launch] = 1'b1;
+            earlier = accept_seen;
+            while (latest_bc < launch + 3) @(posedge clk);
+            sample_bc = sampling_bc(launch, 1);
+            checks++;
+            if (accept_seen != earlier + 1) begin
+                fail($sformatf("accept %0d: %0d strobes", trial, accept_seen - earlier));
+            end else begin
+                // core BC of the sampling BC, from the time of its phase 0 cycle
+                real phase0;
+                longint elapsed;
+                phase0  = bc_edge_time[sample_bc % 65536] + phase_delay;
+                elapsed = longint'((phase0 - resync_time) / BC_PERIOD);
+                expected_bc = 12'(elapsed - 37);
+                if (last_accept_bc !== expected_bc)
+                    fail($sformatf("accept %0d: event BC %0d, expected %0d", trial, last_accept_bc,
+                                   expected_bc));
+            end
+        end
+
+        // unknown codes and bad frames
+        begin
+            longint start_bc;
+            int resyncs;
+            resyncs  = resync_seen;
+            start_bc = latest_bc + 4;
+            send_command(start_bc,      4'h6, 1'b0, 1'b0);
+            send_command(start_bc + 10, 4'h1, 1'b1, 1'b0);
+            send_command(start_bc + 20, 4'h1, 1'b0, 1'b1);
+            send_command(start_bc + 30, 4'h3, 1'b0, 1'b0);
+            while (latest_bc < start_bc + 60) @(posedge clk);
+            checks++;
+            if (resync_seen != resyncs) fail("a bad or unknown command caused a resync");
+            expect_register(24'h000306, 32'd2);
+            expect_register(24'h000307, 32'd2);
+        end
+
+        // register write and read back, and bus_err in reset
+        write_register(24'h000300, 32'd5);
+        expect_register(24'h000300, 32'd5);
+        expect_register(24'h0003F0, 32'd0);
+        @(negedge clk);
+        rst = 1'b1; bus_req = 1'b1; bus_addr = 24'h000300; bus_we = 1'b0;
+        #0.1;
+        checks++;
+        if (!bus_err) fail("no bus_err while in reset");
+        @(negedge clk);
+        bus_req = 1'b0; rst = 1'b0;
+        repeat (20) @(posedge clk);
+        expect_register(24'h000300, 32'd2);
+
+        $display("%0d checks, %0d failures", checks, failures);
+        if (failures != 0)
+            $fatal(1, "tb_timing failed");
+        $display("PASS  tb_timing");
+        $finish;
+    end
+
+    initial begin
+        #2ms;
+        $fatal(1, "time-out");
+    end
+
+endmodule
+
+`default_nettype wire
