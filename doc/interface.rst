@@ -355,7 +355,8 @@ The accept and command pairs carry one bit per BC. Accepts select event
 E = b - ``acc_delay`` and commands are 8-bit frames, with the resync as
 code 0x1 (specification, section 11). Both pairs are sampled at
 ``tc_phase`` of each BC (specification, section 18). Slot 0 of a new grid
-starts 16 BCs after the parity bit of the resync.
+starts at the start of BC p + 16, where BC p carries the parity bit of the
+resync.
 
 7. Output link
 ==============

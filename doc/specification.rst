@@ -405,8 +405,9 @@ of 1, a 4-bit code, two zero bits and a parity bit that makes the number of
 ones in the frame even. The line is 0 between commands. Code 0x1 is a
 resync. Other codes are counted in ``cmd_unknown`` and ignored, and frames
 with bad parity or non-zero reserved bits are counted in ``cmd_errors`` and
-ignored. Slot 0 of the new grid starts 16 BCs after the BC that carried the
-parity bit of the resync.
+ignored. When BC p carries the parity bit of a resync, slot 0 of the new
+grid starts at the start of BC p + 16, that is 400 ns after the reference
+edge that launched the parity bit.
 
 12. Register bus
 ================
