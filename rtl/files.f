@@ -30,4 +30,5 @@ rtl/core/core_regs.v
 rtl/fit_chain.v
 rtl/eth/phy_reset.v
 rtl/test_backdoor.v
+rtl/jtag_bridge.v
 rtl/ltf_top.v

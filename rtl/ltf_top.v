@@ -62,7 +62,9 @@ module ltf_top (
     // =======================================================================
     // Register bus
     // =======================================================================
-    // The test backdoor is the only master until the Ethernet port is built.
+    // Two masters share the bus: the JTAG bridge on the ER1 chain, and in
+    // simulation the test backdoor, whose outputs are tied to zero otherwise.
+    // The Ethernet port will be the third. Only one is active at a time.
     wire        bus_req, bus_we;
     wire [23:0] bus_addr;
     wire [31:0] bus_wdata;
@@ -76,13 +78,37 @@ module ltf_top (
     wire [31:0] bus_rdata = regs_rdata | timer_rdata | linka_rdata | linkb_rdata
                           | resa_rdata | resb_rdata | out_rdata;
 
+    wire        backdoor_req, backdoor_we;
+    wire [23:0] backdoor_addr;
+    wire [31:0] backdoor_wdata;
+    wire        jtag_req, jtag_we;
+    wire [23:0] jtag_addr;
+    wire [31:0] jtag_wdata;
+
+    assign bus_req   = backdoor_req   | jtag_req;
+    assign bus_we    = backdoor_we    | jtag_we;
+    assign bus_addr  = backdoor_addr  | jtag_addr;
+    assign bus_wdata = backdoor_wdata | jtag_wdata;
+
     test_backdoor backdoor (
         .clk       (core_clk),
         .rst       (core_rst),
-        .bus_req   (bus_req),
-        .bus_we    (bus_we),
-        .bus_addr  (bus_addr),
-        .bus_wdata (bus_wdata),
+        .bus_req   (backdoor_req),
+        .bus_we    (backdoor_we),
+        .bus_addr  (backdoor_addr),
+        .bus_wdata (backdoor_wdata),
+        .bus_ack   (bus_ack),
+        .bus_err   (bus_err),
+        .bus_rdata (bus_rdata)
+    );
+
+    jtag_bridge jtag (
+        .clk       (core_clk),
+        .rst       (core_rst),
+        .bus_req   (jtag_req),
+        .bus_we    (jtag_we),
+        .bus_addr  (jtag_addr),
+        .bus_wdata (jtag_wdata),
         .bus_ack   (bus_ack),
         .bus_err   (bus_err),
         .bus_rdata (bus_rdata)

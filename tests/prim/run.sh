@@ -28,6 +28,7 @@ tests=(
     "tb_io_clocks"
     "tb_io_loopback +CLKDIVF_PHASE=0"
     "tb_io_loopback +CLKDIVF_PHASE=1"
+    "tb_jtag_bridge"
 )
 
 failures=0
@@ -58,14 +59,14 @@ declare -A built_icarus built_verilator
 for entry in "${tests[@]}"; do
     bench=${entry%% *}
     [ -n "${built_icarus[$bench]:-}" ] && continue
-    if iverilog -g2012 -o "$out/$bench.vvp" -y "$models" -y "$root/rtl/io" \
+    if iverilog -g2012 -o "$out/$bench.vvp" -y "$models" -y "$root/rtl/io" -y "$root/rtl" \
             "$here/$bench.sv" > "$out/$bench.icarus-build.log" 2>&1; then
         built_icarus[$bench]=yes
     else
         built_icarus[$bench]=no
         fail "$bench Icarus build (see $out/$bench.icarus-build.log)"
     fi
-    if verilator --binary --timing -j 2 -Wno-fatal -y "$models" -y "$root/rtl/io" \
+    if verilator --binary --timing -j 2 -Wno-fatal -y "$models" -y "$root/rtl/io" -y "$root/rtl" \
             --top-module "$bench" --Mdir "$out/$bench.obj" -o "$bench" \
             "$here/$bench.sv" > "$out/$bench.verilator-build.log" 2>&1; then
         built_verilator[$bench]=yes
