@@ -16,10 +16,13 @@ fi
 stage_begin "$out"
 
 # synthesis
+# Inferred multipliers stay in LUTs (-nodsp): the only MULT18X18D cells are
+# the fit engines' own instances, because Yosys would otherwise spend a DSP
+# on every small index product.
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -DSYNTHESIS ${files[*]}
-    synth_ecp5 -top ltf_top -nowidelut -json $out/ltf_top.json
+    synth_ecp5 -top ltf_top -nowidelut -nodsp -json $out/ltf_top.json
     tee -o $out/stat.txt stat
 "
 echo "synth: $(( $(date +%s) - start )) s"
