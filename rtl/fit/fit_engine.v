@@ -1,0 +1,375 @@
+// ============================================================================
+// fit_engine.v   Seven-lane track fit engine of one chain
+// ============================================================================
+
+`default_nettype none
+
+module fit_engine (
+  input  wire         clk,
+  input  wire         rst,
+
+  // Candidate
+  input  wire         start,
+  input  wire [215:0] residuals,
+  input  wire [5:0]   hitmap,
+  input  wire [3:0]   sector,
+  input  wire [7:0]   seed,
+  input  wire [107:0] roles,
+
+  // Lane results
+  output reg          fit_done,
+  output reg  [6:0]   lane_ran,
+  output reg  [6:0]   lane_parity_error,
+  output reg  [34:0]  lane_pattern,
+  output reg  [90:0]  lane_invpt,
+  output reg  [90:0]  lane_phi0,
+  output reg  [83:0]  lane_tanl,
+  output reg  [83:0]  lane_z0,
+  output reg  [90:0]  lane_d0,
+  output reg  [83:0]  lane_chi2,
+  output reg  [27:0]  lane_dof,
+
+  // Coefficient port
+  input  wire         run,
+  input  wire         parity_inject,
+  input  wire         coef_req,
+  input  wire         coef_we,
+  input  wire [5:0]   coef_ram,
+  input  wire [9:0]   coef_addr,
+  input  wire [16:0]  coef_wdata,
+  output reg          coef_ack,
+  output reg  [17:0]  coef_rdata,
+  output reg  [15:0]  parity_errors
+);
+
+  `include "fit_patterns.vh"
+
+  // ==========================================================================
+  // Candidate capture and schedule
+  // ==========================================================================
+
+  // stage[k] is high k cycles after start. The units are configured from the
+  // candidate inputs in the start cycle and issue their beats from cycle 1.
+  // Their last results settle in cycle 35, when the lane outputs are loaded,
+  // and fit_done is high in cycle 36.
+  localparam integer SEED_STAGE   = 6;
+  localparam integer RESULT_STAGE = 12;
+  localparam integer DONE_STAGE   = 35;
+
+  reg  [DONE_STAGE:1] stage;
+  reg  [215:0]        residuals_held;
+  reg  [5:0]          hitmap_held;
+  reg  [7:0]          seed_held;
+
+  always @(posedge clk) begin
+    if (rst)
+      stage <= {DONE_STAGE{1'b0}};
+    else
+      stage <= {stage[DONE_STAGE - 1:1], start};
+
+    if (start) begin
+      residuals_held <= residuals;
+      hitmap_held    <= hitmap;
+      seed_held      <= seed;
+    end
+  end
+
+  // The rows of one candidate reach their accumulators between cycles 9
+  // and 28, and the next candidate's from cycle 33, so the seed is copied
+  // once in between.
+  reg  [7:0] row_seed;
+
+  always @(posedge clk)
+    if (stage[SEED_STAGE])
+      row_seed <= seed_held;
+
+  wire [7:0]  unit_active;
+  wire [15:0] unit_option;
+
+  fit_decode issue_decode (
+    .hitmap (hitmap),
+    .active (unit_active),
+    .option (unit_option)
+  );
+
+  // ==========================================================================
+  // Coefficient port
+  // ==========================================================================
+
+  reg         request;
+  reg         request_refused;
+  reg         request_write;
+  reg  [5:0]  request_ram;
+  reg  [9:0]  request_address;
+  reg  [17:0] request_word;
+
+  // Request capture
+  always @(posedge clk) begin
+    request <= coef_req && !rst;
+    if (coef_req) begin
+      request_refused <= run;
+      request_write   <= coef_we;
+      request_ram     <= coef_ram;
+      request_address <= coef_addr;
+      request_word    <= {^coef_wdata ^ parity_inject, coef_wdata};
+    end
+  end
+
+  reg         port_busy;
+  reg  [39:0] port_write;
+  reg  [39:0] port_read;
+  reg  [9:0]  port_address;
+  reg  [17:0] port_word;
+  reg  [3:0]  answer;
+  reg  [2:0]  reading;
+
+  // RAM strobes
+  integer ram;
+  always @(posedge clk) begin
+    for (ram = 0; ram < 40; ram = ram + 1) begin
+      port_write[ram] <= !rst && request && !request_refused && request_write &&
+                         request_ram == ram[5:0];
+      port_read[ram]  <= !rst && request && !request_refused && !request_write &&
+                         request_ram == ram[5:0];
+    end
+    port_busy    <= !rst && request && !request_refused && !request_write;
+    port_address <= request_address;
+    port_word    <= request_word;
+
+    answer  <= rst ? 4'd0 : {answer[2:0], request};
+    reading <= {reading[1:0], port_busy};
+  end
+
+  // ==========================================================================
+  // Row units
+  // ==========================================================================
+
+  wire [143:0] unit_port_data;
+  wire [23:0]  unit_bad_words;
+  wire [207:0] unit_chi_sum;
+  wire [7:0]   unit_parity_error;
+  wire [519:0] unit_parameters;
+  wire [39:0]  unit_written;
+  wire [159:0] unit_written_row;
+
+  genvar unit;
+  generate
+    for (unit = 0; unit < 8; unit = unit + 1) begin : row
+      fit_row_unit #(
+        .UNIT (unit)
+      ) row_unit (
+        .clk          (clk),
+        .rst          (rst),
+        .configure    (start),
+        .active       (unit_active[unit]),
+        .option       (unit_option[2 * unit +: 2]),
+        .sector       (sector),
+        .roles        (roles),
+        .residuals    (residuals_held),
+        .seed         (row_seed),
+        .port_busy    (port_busy),
+        .port_write   (port_write[5 * unit +: 5]),
+        .port_read    (port_read[5 * unit +: 5]),
+        .port_address (port_address),
+        .port_word    (port_word),
+        .port_data    (unit_port_data[18 * unit +: 18]),
+        .bad_words    (unit_bad_words[3 * unit +: 3]),
+        .chi_sum      (unit_chi_sum[26 * unit +: 26]),
+        .parity_error (unit_parity_error[unit]),
+        .parameters   (unit_parameters[65 * unit +: 65]),
+        .written      (unit_written[5 * unit +: 5]),
+        .written_row  (unit_written_row[20 * unit +: 20])
+      );
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Coefficient read-back
+  // ==========================================================================
+
+  integer source;
+  reg [17:0] read_back;
+
+  always @* begin
+    read_back = 18'd0;
+    for (source = 0; source < 8; source = source + 1)
+      read_back = read_back | unit_port_data[18 * source +: 18];
+  end
+
+  // The RAM outputs carry fit words unless a read was taken, so a refused
+  // read answers zero.
+  always @(posedge clk) begin
+    coef_ack   <= answer[3] && !rst;
+    coef_rdata <= (answer[3] && reading[2] && !rst) ? read_back : 18'd0;
+  end
+
+  // ==========================================================================
+  // Parity error count
+  // ==========================================================================
+
+  reg [5:0] bad_sum;
+  reg [5:0] bad_total;
+
+  integer counted;
+  always @* begin
+    bad_sum = 6'd0;
+    for (counted = 0; counted < 8; counted = counted + 1)
+      bad_sum = bad_sum + {3'd0, unit_bad_words[3 * counted +: 3]};
+  end
+
+  always @(posedge clk)
+    bad_total <= rst ? 6'd0 : bad_sum;
+
+  wire [16:0] parity_sum = {1'b0, parity_errors} + {11'd0, bad_total};
+
+  always @(posedge clk)
+    if (rst)
+      parity_errors <= 16'd0;
+    else
+      parity_errors <= parity_sum[16] ? 16'hFFFF : parity_sum[15:0];
+
+  // ==========================================================================
+  // Lane results
+  // ==========================================================================
+
+  // Pattern id and degrees of freedom of every unit option
+  /* verilator lint_off UNUSEDSIGNAL */
+  function [159:0] pattern_table;
+    input integer unused_argument;
+    integer unit_number, option_number, value;
+    begin
+      pattern_table = 160'd0;
+      for (unit_number = 0; unit_number < 8; unit_number = unit_number + 1)
+        for (option_number = 0; option_number < 4; option_number = option_number + 1) begin
+          value = unit_pattern(unit_number, option_number);
+          pattern_table[5 * (4 * unit_number + option_number) +: 5] = value[4:0];
+        end
+    end
+  endfunction
+
+  function [127:0] dof_table;
+    input integer unused_argument;
+    integer unit_number, option_number, value;
+    begin
+      dof_table = 128'd0;
+      for (unit_number = 0; unit_number < 8; unit_number = unit_number + 1)
+        for (option_number = 0; option_number < unit_options(unit_number);
+             option_number = option_number + 1) begin
+          value = 2 * pattern_size(unit_pattern(unit_number, option_number)) - 4;
+          dof_table[4 * (4 * unit_number + option_number) +: 4] = value[3:0];
+        end
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam [159:0] PATTERN_TABLE = pattern_table(0);
+  localparam [127:0] DOF_TABLE     = dof_table(0);
+
+  // The lane map is decoded again for the results and held from cycle 13
+  // to cycle 36, past the output load in cycle 35.
+  wire [7:0]  result_active;
+  wire [15:0] result_option;
+
+  fit_decode result_decode (
+    .hitmap (hitmap_held),
+    .active (result_active),
+    .option (result_option)
+  );
+
+  reg  [6:0]  lane_active;
+  reg  [34:0] lane_pattern_held;
+  reg  [27:0] lane_dof_held;
+
+  // Unit 1 always runs the same pattern as unit 0
+  wire unused_unit_one = &{1'b0, result_option[3:2], result_active[1]};
+
+  // Lane 0 takes each parameter from the higher row that carries its role,
+  // which is unit 1 when both units wrote it and its local row is not lower.
+  reg  [64:0] lane_zero_parameters;
+
+  integer role;
+  always @* begin
+    lane_zero_parameters = 65'd0;
+    for (role = 0; role < 5; role = role + 1)
+      if (unit_written[5 + role] &&
+          (!unit_written[role] ||
+           unit_written_row[20 + 4 * role +: 4] >= unit_written_row[4 * role +: 4]))
+        lane_zero_parameters[13 * role +: 13] = unit_parameters[65 + 13 * role +: 13];
+      else if (unit_written[role])
+        lane_zero_parameters[13 * role +: 13] = unit_parameters[13 * role +: 13];
+  end
+
+  wire [25:0] lane_zero_chi_sum = unit_chi_sum[25:0] + unit_chi_sum[51:26];
+
+  // Done strobe
+  always @(posedge clk)
+    if (rst)
+      fit_done <= 1'b0;
+    else
+      fit_done <= stage[DONE_STAGE];
+
+  // Unit 0 stands for lane 0, unit k + 1 for lane k. A lane that did not run
+  // reports zero in every field.
+  genvar lane;
+  generate
+    for (lane = 0; lane < 7; lane = lane + 1) begin : result
+      localparam [2:0] UNIT = (lane == 0) ? 3'd0 : lane + 1;
+
+      wire [1:0]  selected   = result_option[2 * UNIT +: 2];
+      wire [25:0] chi_sum    = (lane == 0) ? lane_zero_chi_sum : unit_chi_sum[26 * UNIT +: 26];
+      wire [64:0] parameters = (lane == 0) ? lane_zero_parameters :
+                                             unit_parameters[65 * UNIT +: 65];
+      wire        bad        = (lane == 0) ? |unit_parity_error[1:0] : unit_parity_error[UNIT];
+      wire [11:0] chi2       = (chi_sum[25:16] != 10'd0) ? 12'hFFF : chi_sum[15:4];
+
+      always @(posedge clk)
+        if (stage[RESULT_STAGE]) begin
+          lane_active[lane]                <= result_active[UNIT];
+          lane_pattern_held[5 * lane +: 5] <= PATTERN_TABLE[5 * {UNIT, selected} +: 5];
+          lane_dof_held[4 * lane +: 4]     <= DOF_TABLE[4 * {UNIT, selected} +: 4];
+        end
+
+      // Each lane has its own load and clear registers, placed beside its
+      // outputs, because one control net to all 600 output registers is too
+      // slow at 160 MHz. An idle lane is cleared through the synchronous
+      // reset of its registers, which keeps the lane map off the data inputs.
+      reg load;
+      reg clear;
+
+      always @(posedge clk) begin
+        load  <= !rst && stage[DONE_STAGE - 1];
+        clear <= !rst && stage[DONE_STAGE - 1] && !lane_active[lane];
+      end
+
+      always @(posedge clk)
+        if (rst || clear) begin
+          lane_ran[lane]               <= 1'b0;
+          lane_parity_error[lane]      <= 1'b0;
+          lane_pattern[5 * lane +: 5]  <= 5'd0;
+          lane_dof[4 * lane +: 4]      <= 4'd0;
+          lane_invpt[13 * lane +: 13]  <= 13'd0;
+          lane_phi0[13 * lane +: 13]   <= 13'd0;
+          lane_tanl[12 * lane +: 12]   <= 12'd0;
+          lane_z0[12 * lane +: 12]     <= 12'd0;
+          lane_d0[13 * lane +: 13]     <= 13'd0;
+          lane_chi2[12 * lane +: 12]   <= 12'd0;
+        end else if (load) begin
+          lane_ran[lane]               <= 1'b1;
+          lane_parity_error[lane]      <= bad;
+          lane_pattern[5 * lane +: 5]  <= lane_pattern_held[5 * lane +: 5];
+          lane_dof[4 * lane +: 4]      <= lane_dof_held[4 * lane +: 4];
+          lane_invpt[13 * lane +: 13]  <= parameters[12:0];
+          lane_phi0[13 * lane +: 13]   <= parameters[25:13];
+          lane_tanl[12 * lane +: 12]   <= parameters[37:26];
+          lane_z0[12 * lane +: 12]     <= parameters[50:39];
+          lane_d0[13 * lane +: 13]     <= parameters[64:52];
+          lane_chi2[12 * lane +: 12]   <= chi2;
+        end
+
+      wire unused_bits = &{1'b0, parameters[51], parameters[38], chi_sum[3:0]};
+    end
+  endgenerate
+
+endmodule
+
+`default_nettype wire
