@@ -5,7 +5,7 @@ rtl/lib/event_sync.v
 rtl/lib/gray_counter.v
 rtl/lib/gray_to_binary.v
 rtl/lib/crc16_update.v
-rtl/io/reset_sync.v
+rtl/lib/domain_reset.v
 rtl/io/ltf_clocks.v
 rtl/io/link_phy.v
 rtl/io/out_phy.v

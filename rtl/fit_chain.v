@@ -92,6 +92,18 @@ module fit_chain #(
     // -----------------------------------------------------------------------
     // Fit engine
     // -----------------------------------------------------------------------
+    // The engine resets synchronously, so it takes its own copy of rst and
+    // rst stays a purely asynchronous net. The copy is released one cycle
+    // after rst, before the first coefficient request of core_regs reaches
+    // the engine.
+    reg engine_rst;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            engine_rst <= 1'b1;
+        else
+            engine_rst <= 1'b0;
+
     wire         fit_done;
     wire [6:0]   lane_ran, lane_parity_error;
     wire [34:0]  lane_pattern;
@@ -101,7 +113,7 @@ module fit_chain #(
 
     fit_engine engine (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (engine_rst),
         .start             (start),
         .residuals         (residuals),
         .hitmap            (hitmap),

@@ -54,10 +54,10 @@ module ltf_top (
     wire core_rst, out_rst, eth_tx_rst, osc_rst;
     wire out_sclk;
 
-    reset_sync core_reset (.clk(core_clk),   .arst(!core_locked),            .rst(core_rst));
-    reset_sync out_reset  (.clk(out_sclk),   .arst(!out_locked || core_rst), .rst(out_rst));
-    reset_sync tx_reset   (.clk(eth_tx_clk), .arst(!eth_locked),             .rst(eth_tx_rst));
-    reset_sync osc_reset  (.clk(osc_clk),    .arst(1'b0),                    .rst(osc_rst));
+    domain_reset core_reset (.clk(core_clk),   .arst(!core_locked),            .rst(core_rst));
+    domain_reset out_reset  (.clk(out_sclk),   .arst(!out_locked || core_rst), .rst(out_rst));
+    domain_reset tx_reset   (.clk(eth_tx_clk), .arst(!eth_locked),             .rst(eth_tx_rst));
+    domain_reset osc_reset  (.clk(osc_clk),    .arst(1'b0),                    .rst(osc_rst));
 
     // =======================================================================
     // Register bus

@@ -380,13 +380,17 @@ module decision_unit (
     // -----------------------------------------------------------------------
     // Frame payload
     // -----------------------------------------------------------------------
-    // Frame 0 leaves 50 ns after slot 0 starts, too soon for a write in
-    // slot 0 to cross to the output domain, so it is written one slot early
-    // on resync_soon. Its content is fixed: every slot it reports precedes
-    // the new grid. The old grid's own write in that slot is held back so
-    // that no second frame races frame 0 into the output buffer.
-    reg resync_pending;
-    reg soon_frame;
+    // Frame 0 of a new grid is written in cycle 19 of its slot -1, which
+    // begins with resync_soon, like any frame in the slot before its own.
+    // Its content is fixed: every slot it reports precedes the new grid.
+    // The old grid's own write in that slot is held back so that no second
+    // frame races frame 0 into the output buffer. The output strobe is
+    // re-armed earlier in that slot, and a re-arm clears the entries that
+    // the out domain has seen written.
+    reg       resync_pending;
+    reg [4:0] soon_cycle;
+
+    wire soon_frame = resync_pending && (soon_cycle == CYCLE_FRAME);
 
     wire [7:0]  status      = run ? {2'b00, missing_a, missing_b, window_missing, 2'b00}
                                   : 8'h40;
@@ -402,7 +406,7 @@ module decision_unit (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             resync_pending <= 1'b0;
-            soon_frame     <= 1'b0;
+            soon_cycle     <= 5'd0;
             frame_we       <= 1'b0;
             frame_bits     <= 272'd0;
         end else begin
@@ -410,7 +414,7 @@ module decision_unit (
                 resync_pending <= 1'b1;
             else if (resync)
                 resync_pending <= 1'b0;
-            soon_frame <= resync_soon;
+            soon_cycle <= resync_soon ? 5'd1 : soon_cycle + 5'd1;
 
             frame_we <= soon_frame || (core_cycle == CYCLE_FRAME && !resync_pending && !resync_soon);
             if (soon_frame)

@@ -85,6 +85,19 @@ module residual_unit #(
 
     wire kphi_write = bus_req & bus_we & bus_hit & ~rst;
 
+    // The table is zero from configuration and no reset changes it
+    integer initial_sector;
+
+    initial
+        for (initial_sector = 0; initial_sector < 16; initial_sector = initial_sector + 1) begin
+            kphi_mem0[initial_sector] = 18'd0;
+            kphi_mem1[initial_sector] = 18'd0;
+            kphi_mem2[initial_sector] = 18'd0;
+            kphi_mem3[initial_sector] = 18'd0;
+            kphi_mem4[initial_sector] = 18'd0;
+            kphi_mem5[initial_sector] = 18'd0;
+        end
+
     always @(posedge clk) begin
         if (kphi_write && bus_layer == 3'd0) kphi_mem0[bus_sector] <= bus_wdata[17:0];
         if (kphi_write && bus_layer == 3'd1) kphi_mem1[bus_sector] <= bus_wdata[17:0];

@@ -69,10 +69,13 @@ module link_rx #(
     // Lanes
     // -----------------------------------------------------------------------
     wire        resync_marker;
-    wire        resync_move;
-    reg  [2:0]  resync_shift;
+    wire        hunting;
+    wire        adopt;
+    wire [6:0]  adopt_shift;
     wire [3:0]  lane_locked;
     wire [3:0]  lane_done;
+    wire [2:0]  lane_moved   [0:3];
+    wire [20:0] lane_shift   [0:3];
     wire [71:0] lane_payload [0:3];
     wire [15:0] lane_crc     [0:3];
 
@@ -87,10 +90,13 @@ module link_rx #(
                 .clk         (sclk),
                 .rst         (link_rst),
                 .nibble      (data[4*lane+3:4*lane]),
-                .shift_apply (resync_move),
-                .shift_bcs   (resync_shift),
+                .hunt        (hunting),
+                .adopt       (adopt),
+                .adopt_shift (adopt_shift),
                 .locked      (lane_locked[lane]),
                 .done        (lane_done[lane]),
+                .moved       (lane_moved[lane]),
+                .moved_shift (lane_shift[lane]),
                 .payload     (lane_payload[lane]),
                 .crc_part    (lane_crc[lane])
             );
@@ -98,6 +104,46 @@ module link_rx #(
     endgenerate
 
     wire all_locked = &lane_locked;
+
+    // -----------------------------------------------------------------------
+    // Boundary move at a resync
+    // -----------------------------------------------------------------------
+    // The sender may move its frame boundary by any number of bits at a
+    // resync, so the lanes keep their lock and also hunt for the first frame
+    // whose four sync words all sit at one new boundary, which keeps the
+    // lane skews. A lane that saw its sync word first reports it for two
+    // more cycles, which covers the 8 bits of permitted skew.
+    function lane_shows;
+        input [2:0]  moved;
+        input [20:0] shifts;
+        input [6:0]  shift;
+        begin
+            lane_shows = (moved[0] && shifts[6:0]   == shift)
+                      || (moved[1] && shifts[13:7]  == shift)
+                      || (moved[2] && shifts[20:14] == shift);
+        end
+    endfunction
+
+    reg [3:0] agree;
+    reg [6:0] agreed_shift;
+
+    integer lead, other;
+
+    always @* begin
+        agree        = 4'd0;
+        agreed_shift = 7'd0;
+        for (lead = 3; lead >= 0; lead = lead - 1) begin
+            agree[lead] = lane_moved[lead][0];
+            for (other = 0; other < 4; other = other + 1)
+                if (!lane_shows(lane_moved[other], lane_shift[other], lane_shift[lead][6:0]))
+                    agree[lead] = 1'b0;
+            if (agree[lead])
+                agreed_shift = lane_shift[lead][6:0];
+        end
+    end
+
+    assign adopt       = hunting && all_locked && (|agree);
+    assign adopt_shift = agreed_shift;
 
     // -----------------------------------------------------------------------
     // Deskew and frame assembly
@@ -145,7 +191,7 @@ module link_rx #(
                 first_dropped <= dropping;
             ready_dropped <= (pending == 4'd0) ? dropping : first_dropped;
 
-            if (frame_complete || !all_locked) begin
+            if (frame_complete || !all_locked || adopt) begin
                 pending     <= 4'd0;
                 skew_cycles <= 2'd0;
             end else if (|gathered) begin
@@ -196,23 +242,28 @@ module link_rx #(
     // not written. Such a frame started more than 50 ns before slot 0, so
     // it belongs to the old grid, and its entry would become valid after
     // the resync has cleared the buffer. Earlier frames are written and
-    // passed before B, because the old grid still reads them. The lanes
-    // move to the new frame boundaries at B - 60 ns, after the last of
-    // those earlier frames has completed on every lane.
+    // passed before B, because the old grid still reads them. The hunt for
+    // a moved boundary runs from the marker to B + 200 ns, past the latest
+    // sync word of a frame 0 that starts inside the input window.
     localparam [3:0] WAIT_CYCLES = 4'd11;
     localparam [3:0] DROP_START  = 4'd5;
     localparam [4:0] DROP_CYCLES = 5'd25;
+    localparam [5:0] HUNT_CYCLES = 6'd40;
 
     reg [3:0] wait_count;
     reg [4:0] drop_count;
+    reg [5:0] hunt_count;
 
-    assign resync_move = (wait_count == 4'd1);
-    assign dropping    = (drop_count != 5'd0);
+    wire resync_fill = (wait_count == 4'd1);
+
+    assign dropping = (drop_count != 5'd0);
+    assign hunting  = (hunt_count != 6'd0);
 
     always @(posedge sclk or posedge link_rst)
         if (link_rst) begin
             wait_count <= 4'd0;
             drop_count <= 5'd0;
+            hunt_count <= 6'd0;
         end else begin
             if (resync_marker)
                 wait_count <= WAIT_CYCLES;
@@ -222,6 +273,12 @@ module link_rx #(
                 drop_count <= DROP_CYCLES;
             else if (drop_count != 5'd0)
                 drop_count <= drop_count - 5'd1;
+            if (resync_marker)
+                hunt_count <= HUNT_CYCLES;
+            else if (adopt || !all_locked)
+                hunt_count <= 6'd0;
+            else if (hunt_count != 6'd0)
+                hunt_count <= hunt_count - 6'd1;
         end
 
     // -----------------------------------------------------------------------
@@ -297,7 +354,7 @@ module link_rx #(
             end else if (write_real) begin
                 writing <= 1'b0;
             end
-            if (resync_move)
+            if (resync_fill)
                 prefill <= 1'b1;
             else if (!frame_busy && write_pointer == 3'd0)
                 prefill <= 1'b0;
@@ -412,27 +469,6 @@ module link_rx #(
         .dest_rst     (rst),
         .dest_event   (sector_event)
     );
-
-    // BC of the old grid at which the new slot 0 begins, held for the link
-    // domain, which reads it with the marker.
-    reg [2:0] cycle_bc;
-
-    always @* begin
-        if      (core_cycle < 5'd3)  cycle_bc = 3'd0;
-        else if (core_cycle < 5'd6)  cycle_bc = 3'd1;
-        else if (core_cycle < 5'd9)  cycle_bc = 3'd2;
-        else if (core_cycle < 5'd12) cycle_bc = 3'd3;
-        else if (core_cycle < 5'd15) cycle_bc = 3'd4;
-        else if (core_cycle < 5'd18) cycle_bc = 3'd5;
-        else if (core_cycle < 5'd21) cycle_bc = 3'd6;
-        else                         cycle_bc = 3'd7;
-    end
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            resync_shift <= 3'd0;
-        else if (resync_soon)
-            resync_shift <= cycle_bc;
 
     event_sync resync_crossing (
         .source_clk   (clk),
@@ -683,7 +719,7 @@ module link_rx #(
                 missing_slots <= missing_slots + 16'd1;
             if (margin_clear || (running && !was_running))
                 margin_minimum <= 8'hFF;
-            else if (judging && read_valid && read_margin < margin_minimum)
+            else if (judging && entry_hit && joined && read_margin < margin_minimum)
                 margin_minimum <= read_margin;
         end
 

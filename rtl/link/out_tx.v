@@ -4,8 +4,7 @@
 `default_nettype none
 
 module out_tx #(
-    parameter integer LAUNCH_LATE = 0,
-    parameter integer PHY_DELAY   = 1
+    parameter integer PIPELINE_BITS = 22
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -41,7 +40,7 @@ module out_tx #(
     reg  out_tick;
     reg  out_armed;
     reg  margin_toggle;
-    reg  [5:0] margin_minimum;
+    reg  [7:0] margin_minimum;
     wire late_frame;
 
     wire out_domain_rst;
@@ -73,140 +72,148 @@ module out_tx #(
     // -----------------------------------------------------------------------
     // Out clock phase
     // -----------------------------------------------------------------------
-    // Six core cycles hold five out_sclk edges, so exactly one cycle of six
-    // sees no change of out_tick. Its beat gives the out phase to 1.7 ns.
-    reg [2:0] beat;
-    reg [2:0] quiet_beat;
-    reg [2:0] quiet_cycles;
-    reg [2:0] phase;
-    reg       phase_valid;
-    reg       tick_previous;
+    // Six core cycles hold exactly five out_sclk periods, so one cycle in
+    // six sees no out_sclk rising edge. beat counts core cycles mod 6 from
+    // reset and quiet_beat is the beat of that cycle. The synchroniser and
+    // the edge register show a cycle two cycles late, which is taken off in
+    // observed.
+    reg [2:0]  beat;
+    reg [2:0]  quiet_count;
+    reg [2:0]  quiet_at;
+    reg [2:0]  quiet_beat;
+    reg        phase_valid;
+    reg        tick_previous;
+    reg [31:0] groups_discarded;
 
-    wire       tick_change   = tick_synced ^ tick_previous;
-    wire [2:0] window_quiet  = quiet_cycles + {2'd0, !tick_change};
-    wire [2:0] window_beat   = tick_change ? quiet_beat : beat;
+    wire       tick_change = tick_synced ^ tick_previous;
+    wire [2:0] observed    = (beat >= 3'd2) ? beat - 3'd2 : beat + 3'd4;
+    wire       group_start = (observed == 3'd0);
+    wire [2:0] count_now   = (group_start ? 3'd0 : quiet_count) + {2'd0, !tick_change};
+    wire [2:0] at_now      = !tick_change ? observed : group_start ? 3'd0 : quiet_at;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            beat          <= 3'd0;
-            quiet_beat    <= 3'd0;
-            quiet_cycles  <= 3'd0;
-            phase         <= 3'd0;
-            phase_valid   <= 1'b0;
-            tick_previous <= 1'b0;
+            beat             <= 3'd0;
+            quiet_count      <= 3'd0;
+            quiet_at         <= 3'd0;
+            quiet_beat       <= 3'd0;
+            phase_valid      <= 1'b0;
+            tick_previous    <= 1'b0;
+            groups_discarded <= 32'd0;
         end else begin
             tick_previous <= tick_synced;
             beat          <= (beat == 3'd5) ? 3'd0 : beat + 3'd1;
-            if (beat == 3'd5) begin
-                quiet_cycles <= 3'd0;
-                if (window_quiet == 3'd1)
-                    phase <= window_beat;
-                phase_valid <= (window_quiet == 3'd1);
-            end else begin
-                quiet_cycles <= window_quiet;
-                if (!tick_change)
-                    quiet_beat <= beat;
+            quiet_count   <= count_now;
+            quiet_at      <= at_now;
+            if (observed == 3'd5) begin
+                phase_valid <= (count_now == 3'd1);
+                if (count_now == 3'd1)
+                    quiet_beat <= at_now;
+                else if (out_running && groups_discarded != 32'hFFFF_FFFF)
+                    groups_discarded <= groups_discarded + 32'd1;
             end
         end
 
     // -----------------------------------------------------------------------
     // Launch plan
     // -----------------------------------------------------------------------
-    // The marker leaves on the core edge LAUNCH_EDGE cycles after the edge
-    // that closed the quiet interval, which keeps it 3.3 ns or more from
-    // every out_sclk edge. Edges 2 and 3 are both clear and give the same
-    // frame start. The out domain counts from its capture edge to the
-    // first eclk rising edge at or after slot start plus 50 ns. The plan
-    // for a launch x cycles after the reference cycle, with E the launch
-    // edge, is
-    //   ticks  = ceil((10 (E + 23 - x) + 60) / 6) - 2 E    (5 ns ticks)
-    //   delay  = ticks / 2 - 4 - PHY_DELAY                   (out cycles)
-    //   offset = 2 (ticks mod 2)                             (bits)
-    localparam integer LAUNCH_EDGE = 2 + LAUNCH_LATE;
+    // The marker leaves on the edge that begins cycle c_L = 6 + (g + h) mod 6
+    // of slot L, where g is the quiet position in the groups of the slot and
+    // h (3 or 4) keeps the launch at least 3.3 ns from every out_sclk edge.
+    // The frame starts Q bits after the capture edge, with
+    //   Q = 100 - floor((10 c_L + 2 h) / 3)
+    // and the out pipeline from the capture edge to the pins takes
+    // PIPELINE_BITS of it, so the countdown is the rest in out_sclk cycles
+    // and its remainder is the serialiser start offset.
+    reg        launch_choice;
+    reg [2:0]  arm_g;
+    reg [4:0]  arm_launch;
+    reg [6:0]  arm_q;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    function [7:0] launch_plan;
-        input integer cycle;
-        integer ticks;
-        integer delay;
+    function [6:0] preload;
+        input integer launch;
+        input integer h;
+        integer       bits;
         begin
-            ticks       = (10 * (LAUNCH_EDGE + 23 - cycle) + 60 + 5) / 6 - 2 * LAUNCH_EDGE;
-            delay       = ticks / 2 - 4 - PHY_DELAY;
-            launch_plan = {(ticks % 2 == 1) ? 2'd2 : 2'd0, delay[5:0]};
+            bits    = 100 - (10 * (6 + launch) + 2 * h) / 3;
+            preload = bits[6:0];
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    localparam [7:0] PLAN_0 = launch_plan(0);
-    localparam [7:0] PLAN_1 = launch_plan(1);
-    localparam [7:0] PLAN_2 = launch_plan(2);
-    localparam [7:0] PLAN_3 = launch_plan(3);
-    localparam [7:0] PLAN_4 = launch_plan(4);
-    localparam [7:0] PLAN_5 = launch_plan(5);
+    wire [2:0] start_g    = (quiet_beat >= beat) ? quiet_beat - beat : quiet_beat + 3'd6 - beat;
+    wire [3:0] g_plus_h   = {1'b0, start_g} + (launch_choice ? 4'd4 : 4'd3);
+    wire [2:0] start_slot = (g_plus_h >= 4'd6) ? g_plus_h[2:0] - 3'd6 : g_plus_h[2:0];
 
-    wire [2:0] launch_beat = (LAUNCH_LATE == 0) ? phase :
-                             (phase == 3'd5)    ? 3'd0  : phase + 3'd1;
+    reg [6:0] start_q;
+
+    always @* begin
+        case ({launch_choice, start_slot})
+        4'b0_000: start_q = preload(0, 3);
+        4'b0_001: start_q = preload(1, 3);
+        4'b0_010: start_q = preload(2, 3);
+        4'b0_011: start_q = preload(3, 3);
+        4'b0_100: start_q = preload(4, 3);
+        4'b0_101: start_q = preload(5, 3);
+        4'b1_000: start_q = preload(0, 4);
+        4'b1_001: start_q = preload(1, 4);
+        4'b1_010: start_q = preload(2, 4);
+        4'b1_011: start_q = preload(3, 4);
+        4'b1_100: start_q = preload(4, 4);
+        default:  start_q = preload(5, 4);
+        endcase
+    end
+
+    localparam [6:0] PIPELINE = PIPELINE_BITS[6:0];
+
+    wire [6:0] out_bits = arm_q - PIPELINE;
 
     // -----------------------------------------------------------------------
     // Re-arm
     // -----------------------------------------------------------------------
-    // A resync is armed from resync_soon, one slot before slot 0, so frame
-    // 0 of the new grid is already placed. Any other re-arm targets the
-    // frame of the next slot.
-    reg       arming;
-    reg [2:0] arm_cycle;
-    reg [7:0] arm_frame;
-    reg       rearm_wanted;
-    reg       resync_pending;
-    reg [5:0] holdoff;
-    reg       locked_previous;
-    reg       running_previous;
+    // A resync is armed from resync_soon, which is cycle 0 of the new grid's
+    // slot -1, so frame 0 of the new grid is already placed. Any other
+    // re-arm launches in the current slot and targets the next frame.
+    reg        arming;
+    reg [4:0]  arm_cycle;
+    reg [7:0]  arm_frame;
+    reg        rearm_wanted;
+    reg        resync_pending;
+    reg [5:0]  holdoff;
+    reg        locked_previous;
+    reg        running_previous;
+    reg [31:0] rearms;
 
     reg       marker;
     reg [7:0] marker_frame;
     reg [5:0] marker_delay;
     reg [1:0] marker_offset;
-    reg [2:0] marker_beat;
 
     wire measure_ok   = phase_valid && out_running;
     wire start_resync = resync_soon && measure_ok;
     wire start_normal = slot_start && rearm_wanted && measure_ok && !resync_pending && !arming;
     wire starting     = start_resync || start_normal;
-    wire in_window    = starting || arming;
-
-    wire [2:0] plan_cycle  = starting ? 3'd0 : arm_cycle;
-    wire [7:0] plan_frame  = start_resync ? 8'd0 :
-                             start_normal ? core_slot[7:0] + 8'd1 : arm_frame;
-    wire       launch_now  = in_window && (beat == launch_beat);
-
-    reg [7:0] plan;
-
-    always @* begin
-        case (plan_cycle)
-        3'd0:    plan = PLAN_0;
-        3'd1:    plan = PLAN_1;
-        3'd2:    plan = PLAN_2;
-        3'd3:    plan = PLAN_3;
-        3'd4:    plan = PLAN_4;
-        default: plan = PLAN_5;
-        endcase
-    end
+    wire launch_now   = arming && (arm_cycle + 5'd1 == arm_launch);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             arming           <= 1'b0;
-            arm_cycle        <= 3'd0;
+            arm_cycle        <= 5'd0;
             arm_frame        <= 8'd0;
+            arm_g            <= 3'd0;
+            arm_launch       <= 5'd0;
+            arm_q            <= 7'd0;
             rearm_wanted     <= 1'b1;
             resync_pending   <= 1'b0;
             holdoff          <= 6'd0;
             locked_previous  <= 1'b0;
             running_previous <= 1'b0;
+            rearms           <= 32'd0;
             marker           <= 1'b0;
             marker_frame     <= 8'd0;
             marker_delay     <= 6'd0;
             marker_offset    <= 2'd0;
-            marker_beat      <= 3'd0;
         end else begin
             locked_previous  <= locked_synced;
             running_previous <= out_running;
@@ -219,21 +226,25 @@ module out_tx #(
             if (holdoff != 6'd0)
                 holdoff <= holdoff - 6'd1;
 
-            if (launch_now) begin
+            if (starting) begin
+                arming     <= 1'b1;
+                arm_cycle  <= 5'd1;
+                arm_frame  <= start_resync ? 8'd0 : core_slot[7:0] + 8'd1;
+                arm_g      <= start_g;
+                arm_launch <= {2'b00, start_slot} + 5'd6;
+                arm_q      <= start_q;
+            end else if (launch_now) begin
                 marker        <= ~marker;
-                marker_frame  <= plan_frame;
-                marker_delay  <= plan[5:0];
-                marker_offset <= plan[7:6];
-                marker_beat   <= beat;
+                marker_frame  <= arm_frame;
+                marker_delay  <= {1'b0, out_bits[6:2]};
+                marker_offset <= out_bits[1:0];
                 arming        <= 1'b0;
                 rearm_wanted  <= 1'b0;
                 holdoff       <= 6'd63;
-            end else if (starting) begin
-                arming        <= 1'b1;
-                arm_cycle     <= 3'd1;
-                arm_frame     <= plan_frame;
+                if (rearms != 32'hFFFF_FFFF)
+                    rearms <= rearms + 32'd1;
             end else if (arming) begin
-                arm_cycle     <= arm_cycle + 3'd1;
+                arm_cycle <= arm_cycle + 5'd1;
             end
 
             if ((locked_synced && !locked_previous) || (out_running && !running_previous)
@@ -256,7 +267,7 @@ module out_tx #(
     reg         writing;
     reg [15:0]  crc;
     reg [7:0]   entry_toggle;
-    reg [15:0]  dropped;
+    reg [31:0]  dropped;
 
     wire accept_frame = frame_we && out_running;
 
@@ -358,12 +369,12 @@ module out_tx #(
             writing      <= 1'b0;
             crc          <= 16'd0;
             entry_toggle <= 8'd0;
-            dropped      <= 16'd0;
+            dropped      <= 32'd0;
         end else begin
             if (!out_running)
                 entry_toggle <= 8'd0;
-            if (frame_we && !out_running)
-                dropped <= dropped + 16'd1;
+            if (frame_we && !out_running && dropped != 32'hFFFF_FFFF)
+                dropped <= dropped + 32'd1;
             if (accept_frame) begin
                 held    <= frame_bits;
                 entry   <= frame_bits[266:264];
@@ -402,21 +413,21 @@ module out_tx #(
     // -----------------------------------------------------------------------
     // Core counters
     // -----------------------------------------------------------------------
-    reg [5:0]  margin_seen;
-    reg [15:0] late_frames;
+    reg [7:0]  margin_seen;
+    reg [31:0] late_frames;
     reg        margin_previous;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            margin_seen     <= 6'h3F;
+            margin_seen     <= 8'hFF;
             margin_previous <= 1'b0;
-            late_frames     <= 16'd0;
+            late_frames     <= 32'd0;
         end else begin
             margin_previous <= margin_synced;
             if (margin_synced != margin_previous)
                 margin_seen <= margin_minimum;
-            if (late_event)
-                late_frames <= late_frames + 16'd1;
+            if (late_event && late_frames != 32'hFFFF_FFFF)
+                late_frames <= late_frames + 32'd1;
         end
 
     // =======================================================================
@@ -549,7 +560,7 @@ module out_tx #(
             toggle_previous <= 8'd0;
             now             <= 6'd0;
             frame_real      <= 1'b0;
-            margin_minimum  <= 6'h3F;
+            margin_minimum  <= 8'hFF;
             margin_toggle   <= 1'b0;
             crc_held        <= 16'd0;
             upper_held      <= 16'd0;
@@ -569,10 +580,10 @@ module out_tx #(
                     fresh[slot] <= 1'b0;
             end
             if (marker_seen) begin
-                margin_minimum <= 6'h3F;
+                margin_minimum <= 8'hFF;
                 margin_toggle  <= ~margin_toggle;
-            end else if (check && take_entry && waited < margin_minimum) begin
-                margin_minimum <= waited;
+            end else if (check && take_entry && {2'b00, waited} < margin_minimum) begin
+                margin_minimum <= {2'b00, waited};
                 margin_toggle  <= ~margin_toggle;
             end
             if (check)
@@ -685,30 +696,35 @@ module out_tx #(
     always @* bus_err = bus_hit && rst;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, bus_wdata, core_slot[8]};
+    wire unused = &{1'b0, bus_wdata[31:1], core_slot[8]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [31:0] read_value;
 
     always @* begin
         case (register)
-        8'h00:   read_value = {18'd0, marker_delay, 2'd0, marker_offset, rearm_wanted,
-                               phase_valid, armed_synced, out_running};
-        8'h01:   read_value = {26'd0, margin_seen};
-        8'h02:   read_value = {16'd0, dropped};
-        8'h03:   read_value = {21'd0, marker_beat, 5'd0, phase};
-        8'h04:   read_value = {16'd0, late_frames};
+        8'h00:   read_value = {13'd0, arm_q, arm_q[1:0], arm_launch, launch_choice, arm_g,
+                               armed_synced};
+        8'h01:   read_value = {24'd0, margin_seen};
+        8'h02:   read_value = dropped;
+        8'h03:   read_value = rearms;
+        8'h04:   read_value = {31'd0, launch_choice};
+        8'h05:   read_value = groups_discarded;
+        8'h06:   read_value = late_frames;
         default: read_value = 32'd0;
         endcase
     end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            bus_ack   <= 1'b0;
-            bus_rdata <= 32'd0;
+            bus_ack       <= 1'b0;
+            bus_rdata     <= 32'd0;
+            launch_choice <= 1'b0;
         end else begin
             bus_ack   <= bus_hit;
             bus_rdata <= (bus_hit && !bus_we) ? read_value : 32'd0;
+            if (bus_hit && bus_we && register == 8'h04)
+                launch_choice <= bus_wdata[0];
         end
 
 endmodule

@@ -159,58 +159,86 @@ module slot_timer (
     // -----------------------------------------------------------------------
     // Register bus
     // -----------------------------------------------------------------------
+    // K, C, dec_delay, W, win_off and acc_delay read back at once and reach
+    // the datapath at the next resync. A value out of range is ignored.
     wire       bus_hit  = bus_req && (bus_addr[23:8] == 16'h0003);
     wire [7:0] register = bus_addr[7:0];
+    wire       write    = bus_hit && bus_we;
 
     always @* bus_err = bus_hit && rst;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, bus_wdata[31:9]};
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg [2:0] next_k;
+    reg [4:0] next_c;
+    reg [8:0] next_dec_delay;
+    reg [3:0] next_window;
+    reg [8:0] next_win_off;
+    reg [7:0] next_acc_delay;
+
+    wire k_ok         = (bus_wdata[31:3] == 29'd0) && (bus_wdata[2:0] != 3'd0);
+    wire c_ok         = (bus_wdata[31:5] == 27'd0) && (bus_wdata[4:0] <= 5'd23);
+    wire slots_ok     = (bus_wdata[31:9] == 23'd0);
+    wire window_ok    = (bus_wdata[31:4] == 28'd0) && (bus_wdata[3:0] != 4'd0)
+                      && (bus_wdata[3:0] <= 4'd8);
+    wire acc_delay_ok = (bus_wdata[31:8] == 24'd0);
+    wire tc_phase_ok  = (bus_wdata[31:2] == 30'd0) && (bus_wdata[1:0] != 2'd3);
 
     reg [31:0] read_value;
 
     always @* begin
         case (register)
-        8'h00:   read_value = {29'd0, cfg_k};
-        8'h01:   read_value = {27'd0, cfg_c};
-        8'h02:   read_value = {23'd0, cfg_dec_delay};
-        8'h03:   read_value = {28'd0, cfg_window};
-        8'h04:   read_value = {23'd0, cfg_win_off};
-        8'h05:   read_value = {24'd0, cfg_acc_delay};
+        8'h00:   read_value = {29'd0, next_k};
+        8'h01:   read_value = {27'd0, next_c};
+        8'h02:   read_value = {23'd0, next_dec_delay};
+        8'h03:   read_value = {28'd0, next_window};
+        8'h04:   read_value = {23'd0, next_win_off};
+        8'h05:   read_value = {24'd0, next_acc_delay};
         8'h06:   read_value = {16'd0, unknown_count};
         8'h07:   read_value = {16'd0, error_count};
         8'h08:   read_value = {16'd0, resync_count};
         8'h09:   read_value = {30'd0, cfg_tc_phase};
+        8'h0A:   read_value = {16'd0, frame_count};
         default: read_value = 32'd0;
         endcase
     end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            bus_ack       <= 1'b0;
-            bus_rdata     <= 32'd0;
+            bus_ack        <= 1'b0;
+            bus_rdata      <= 32'd0;
+            next_k         <= 3'd2;
+            next_c         <= 5'd12;
+            next_dec_delay <= 9'd12;
+            next_window    <= 4'd3;
+            next_win_off   <= 9'd4;
+            next_acc_delay <= 8'd200;
+            cfg_tc_phase   <= 2'd1;
+        end else begin
+            bus_ack   <= bus_hit;
+            bus_rdata <= (bus_hit && !bus_we) ? read_value : 32'd0;
+            if (write && register == 8'h00 && k_ok)         next_k         <= bus_wdata[2:0];
+            if (write && register == 8'h01 && c_ok)         next_c         <= bus_wdata[4:0];
+            if (write && register == 8'h02 && slots_ok)     next_dec_delay <= bus_wdata[8:0];
+            if (write && register == 8'h03 && window_ok)    next_window    <= bus_wdata[3:0];
+            if (write && register == 8'h04 && slots_ok)     next_win_off   <= bus_wdata[8:0];
+            if (write && register == 8'h05 && acc_delay_ok) next_acc_delay <= bus_wdata[7:0];
+            if (write && register == 8'h09 && tc_phase_ok)  cfg_tc_phase   <= bus_wdata[1:0];
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
             cfg_k         <= 3'd2;
             cfg_c         <= 5'd12;
             cfg_dec_delay <= 9'd12;
             cfg_window    <= 4'd3;
             cfg_win_off   <= 9'd4;
             cfg_acc_delay <= 8'd200;
-            cfg_tc_phase  <= 2'd1;
-        end else begin
-            bus_ack   <= bus_hit;
-            bus_rdata <= (bus_hit && !bus_we) ? read_value : 32'd0;
-            if (bus_hit && bus_we)
-                case (register)
-                8'h00: cfg_k         <= bus_wdata[2:0];
-                8'h01: cfg_c         <= bus_wdata[4:0];
-                8'h02: cfg_dec_delay <= bus_wdata[8:0];
-                8'h03: cfg_window    <= bus_wdata[3:0];
-                8'h04: cfg_win_off   <= bus_wdata[8:0];
-                8'h05: cfg_acc_delay <= bus_wdata[7:0];
-                8'h09: cfg_tc_phase  <= bus_wdata[1:0];
-                default: ;
-                endcase
+        end else if (resync_next) begin
+            cfg_k         <= next_k;
+            cfg_c         <= next_c;
+            cfg_dec_delay <= next_dec_delay;
+            cfg_window    <= next_window;
+            cfg_win_off   <= next_win_off;
+            cfg_acc_delay <= next_acc_delay;
         end
 
 endmodule

@@ -22,9 +22,10 @@ module tc_decoder (
     // -----------------------------------------------------------------------
     // BC phase
     // -----------------------------------------------------------------------
-    // bc_clk edges are kept at least 3 ns from every core edge, so the
-    // toggle is always sampled cleanly and phase 0 falls on the same core
-    // cycle of each BC after every reset.
+    // bc_clk rises half a core period after the core edge that starts a BC,
+    // so one flop samples the toggle cleanly and sees its change at the edge
+    // that begins cycle 1 of the BC. bc_phase is the phase of the current
+    // cycle.
     reg bc_toggle;
 
     always @(posedge bc_clk or posedge rst)
@@ -33,56 +34,56 @@ module tc_decoder (
         else
             bc_toggle <= ~bc_toggle;
 
-    wire       toggle_synced;
+    reg        toggle_sample;
     reg        toggle_previous;
     reg        phase_locked;
     reg  [1:0] bc_phase;
 
-    sync_bit bc_sync (
-        .clk  (clk),
-        .arst (rst),
-        .d    (bc_toggle),
-        .q    (toggle_synced)
-    );
-
-    wire bc_edge = toggle_synced ^ toggle_previous;
+    wire bc_edge = toggle_sample ^ toggle_previous;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            toggle_sample   <= 1'b0;
             toggle_previous <= 1'b0;
             phase_locked    <= 1'b0;
             bc_phase        <= 2'd0;
         end else begin
-            toggle_previous <= toggle_synced;
+            toggle_sample   <= bc_toggle;
+            toggle_previous <= toggle_sample;
             if (bc_edge)
                 phase_locked <= 1'b1;
-            if (bc_edge)
-                bc_phase <= 2'd1;
+            if (bc_edge || bc_phase == 2'd1)
+                bc_phase <= 2'd2;
             else if (bc_phase == 2'd2)
                 bc_phase <= 2'd0;
             else
-                bc_phase <= bc_phase + 2'd1;
+                bc_phase <= 2'd1;
         end
 
-    assign bc_next_first = !bc_edge && (bc_phase == 2'd2);
+    assign bc_next_first = phase_locked && (bc_phase == 2'd2);
     assign bc_seen       = phase_locked;
 
     // -----------------------------------------------------------------------
     // Pin sampling
     // -----------------------------------------------------------------------
-    reg accept_pin;
-    reg command_pin;
+    // A new tc_phase is taken at a BC start, so every BC is sampled once.
+    reg       accept_pin;
+    reg       command_pin;
+    reg [1:0] sample_phase;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            accept_pin  <= 1'b0;
-            command_pin <= 1'b0;
+            accept_pin   <= 1'b0;
+            command_pin  <= 1'b0;
+            sample_phase <= 2'd1;
         end else begin
             accept_pin  <= tc_accept;
             command_pin <= tc_command;
+            if (bc_next_first)
+                sample_phase <= tc_phase;
         end
 
-    wire sample = phase_locked && (bc_phase == tc_phase);
+    wire sample = phase_locked && (bc_phase == sample_phase);
 
     assign accept_bit = sample && accept_pin;
 

@@ -59,64 +59,49 @@ endmodule
 // Output gearing
 // ---------------------------------------------------------------------------
 // out_sclk is eclk divided by two, starting on the first or second eclk
-// rising edge after rst. A word registered by the fabric at one sclk edge
-// leaves the pad from DELAY sclk periods later, bit 4l+3 first, one bit
-// per eclk edge.
-module tb_out_phy #(
-    parameter integer DELAY = 1
-) (
+// rising edge after rst. The lanes use the ODDRX2F primitive model, so a
+// word taken at an sclk edge leaves the pad one eclk period later.
+module tb_out_phy (
     input  wire        eclk,
     input  wire        rst,
     input  wire        start_phase,
     output logic       sclk,
     input  wire [15:0] data,
-    output logic [3:0] pad_data
+    output wire [3:0]  pad_data
 );
 
-    int          eclk_rises;
-    logic [15:0] queue [0:7];
-    int          queued;
-    logic [15:0] sending;
-    int          bit_index;
+    int eclk_rises;
 
     initial begin
         sclk = 1'b0;
-        pad_data = 4'd0;
         eclk_rises = 0;
-        queued = 0;
-        bit_index = 4;
-        sending = 16'd0;
     end
 
     always @(posedge rst) begin
         sclk = 1'b0;
         eclk_rises = 0;
-        queued = 0;
-        bit_index = 4;
     end
 
-    always @(eclk) if (!rst) begin
-        if (eclk) begin
-            eclk_rises++;
-            if (eclk_rises > int'(start_phase) && (eclk_rises - int'(start_phase)) % 2 == 1) begin
-                sclk = 1'b1;
-                for (int stage = 7; stage > 0; stage--) queue[stage] = queue[stage - 1];
-                queue[0] = data;
-                queued++;
-                if (queued >= DELAY) begin
-                    sending = queue[DELAY - 1];
-                    bit_index = 0;
-                end
-            end else begin
-                sclk = 1'b0;
-            end
-        end
-        if (bit_index < 4) begin
-            for (int lane = 0; lane < 4; lane++)
-                pad_data[lane] = sending[4*lane + 3 - bit_index];
-            bit_index++;
-        end
+    always @(posedge eclk) if (!rst) begin
+        eclk_rises++;
+        sclk = (eclk_rises > int'(start_phase) && (eclk_rises - int'(start_phase)) % 2 == 1);
     end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+            ODDRX2F serialiser (
+                .SCLK (sclk),
+                .ECLK (eclk),
+                .RST  (rst),
+                .D0   (data[4*lane+3]),
+                .D1   (data[4*lane+2]),
+                .D2   (data[4*lane+1]),
+                .D3   (data[4*lane]),
+                .Q    (pad_data[lane])
+            );
+        end
+    endgenerate
 
 endmodule
 

@@ -105,8 +105,7 @@ build tb_link_rx tb_link_rx "" $tb/tb_link_rx.sv $tb/phy_models.sv rtl/link/link
     rtl/link/link_lane.v "${lib[@]}"
 build tb_link_rx_b tb_link_rx "+define+CHAIN1" $tb/tb_link_rx.sv $tb/phy_models.sv \
     rtl/link/link_rx.v rtl/link/link_lane.v "${lib[@]}"
-build tb_out_early tb_out_tx "" $tb/tb_out_tx.sv $tb/phy_models.sv rtl/link/out_tx.v "${lib[@]}"
-build tb_out_late tb_out_tx "+define+LAUNCH_LATE" $tb/tb_out_tx.sv $tb/phy_models.sv \
+build tb_out_tx tb_out_tx "" $tb/tb_out_tx.sv $tb/phy_models.sv sim/ecp5/ODDRX2F.v \
     rtl/link/out_tx.v "${lib[@]}"
 
 # ---------------------------------------------------------------------------
@@ -139,16 +138,19 @@ grep -s '^INFO' $work/link-phase30.log | sed 's/^/      /'
 # ---------------------------------------------------------------------------
 # Output link
 # ---------------------------------------------------------------------------
-# eclk phase 0.8333 ns puts the two permitted launch cycles at a tie. The
-# frame start must not depend on the launch cycle or the divider phase.
+# The eclk phases keep every out_sclk edge at least 0.4 ns from the phase
+# boundaries of the output strobe (5/3, 10/3, 20/3 and 25/3 ns in a 10 ns
+# period) for either divider phase. The frame start must not depend on the
+# launch choice or the divider phase.
 for phase in 0.8333 2.1 4.1; do
     starts=()
-    for build_name in tb_out_early tb_out_late; do
+    for choice in h3 h4; do
         for divider in 0 1; do
-            name="out-$phase-${build_name#tb_out_}-div$divider"
+            name="out-$phase-$choice-div$divider"
             args=(+eclk_phase=$phase)
+            [ $choice = h4 ] && args+=(+launch4)
             [ $divider = 1 ] && args+=(+divider1)
-            expect "$name" $work/$build_name/$build_name pass "${args[@]}"
+            expect "$name" $work/tb_out_tx/tb_out_tx pass "${args[@]}"
             starts+=("$(grep -s -m1 'frame start' "$work/$name.log" | awk '{print $4}')")
         done
     done
@@ -160,8 +162,8 @@ for phase in 0.8333 2.1 4.1; do
         status=1
     fi
 done
-expect out-fault $work/tb_out_early/tb_out_early fail +fault
-grep -s '^INFO' $work/out-0.8333-early-div0.log | sed 's/^/      /'
+expect out-fault $work/tb_out_tx/tb_out_tx fail +fault
+grep -s '^INFO' $work/out-0.8333-h3-div0.log | sed 's/^/      /'
 
 echo
 if [ $status = 0 ]; then

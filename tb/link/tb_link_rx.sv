@@ -39,6 +39,7 @@ module tb_link_rx;
     int         pending_shift    = 0;
     int         pending_epoch    = 0;
     real        sender_phase     = 30.0;
+    bit         sender_moves     = 1;
 
     // A requested resync starts slot 0 of the new grid two slots later, at
     // cycle 3 x resync_request of the running grid.
@@ -56,7 +57,7 @@ module tb_link_rx;
             resync_soon    <= 1'b1;
             pending_epoch   = epoch + 1;
             pending_origin  = $realtime + 24 * CORE_PERIOD + sender_phase + drift;
-            pending_shift   = 10 * (((core_cycle + 1) % 24) / 3);
+            pending_shift   = sender_moves ? 10 * (((core_cycle + 1) % 24) / 3) : 0;
         end
         if (resync_countdown == 0) begin
             resync     <= 1'b1;
@@ -520,6 +521,33 @@ module tb_link_rx;
         // Resync that moves the grid by 7 BCs
         start_resync(7);
         wait_slots(30);
+
+        // Resyncs at which the sender keeps its frame boundary and only
+        // restarts its numbering, as at the first resync after power-up. A
+        // move of j BCs puts frame 0 at phase - 25 j ns, and a second move of
+        // 8 - j BCs restores the phase. Pairs that would leave frame 0
+        // outside the input window are skipped.
+        sender_moves = 0;
+        for (int shift = 1; shift < 8; shift++) begin
+            real base, effective;
+            base      = sender_phase + drift;
+            effective = base - 25.0 * shift;
+            if (effective < base - 100.0) effective += 200.0;
+            if (effective < -25.0 || effective > 125.0) continue;
+            for (int step = 0; step < 2; step++) begin
+                start_resync(step == 0 ? shift : 8 - shift);
+                wait_slots(12);
+                read_register(24'h000100 + 24'(CHAIN) * 24'h100, value);
+                checks++;
+                if (value[2] != 1'b1)
+                    fail($sformatf("a resync of %0d BCs with the sender in place dropped the join",
+                                   step == 0 ? shift : 8 - shift));
+                else
+                    $display("INFO  sender in place, grid moved %0d BCs, frame 0 at %.1f ns: joined",
+                             step == 0 ? shift : 8 - shift, step == 0 ? effective : base);
+            end
+        end
+        sender_moves = 1;
 
         // Loss of the link clock for 40 us, events interleaved with idles
         idle_percent = 50;

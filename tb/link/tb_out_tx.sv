@@ -9,11 +9,8 @@ module tb_out_tx;
     localparam real ECLK_PERIOD = 5.0;
     localparam real BIT_TIME    = 2.5;
 
-`ifdef LAUNCH_LATE
-    localparam int LAUNCH = 1;
-`else
-    localparam int LAUNCH = 0;
-`endif
+    // Launch choice of register 0x000504, h = 3 (0) or h = 4 (1)
+    int launch = 0;
 
     // -----------------------------------------------------------------------
     // Clocks
@@ -44,18 +41,43 @@ module tb_out_tx;
         end
     end
 
-    // First eclk rising edge at or after a time
-    function automatic real eclk_edge_after(input real moment);
-        real steps;
-        steps = $ceil((moment - eclk_phase - 0.0001) / ECLK_PERIOD);
-        return eclk_phase + steps * ECLK_PERIOD;
+    // First bit of a frame by the output strobe rule: the quiet position g of
+    // the out_sclk edges in a 50 ns group and delta give epsilon, and the
+    // frame starts 50 ns + epsilon after its slot.
+    real sclk_rise = -1.0;
+
+    always @(posedge out_sclk) sclk_rise = $realtime;
+
+    function automatic real modulo(input real value, input real base);
+        return value - base * $floor(value / base);
+    endfunction
+
+    function automatic real expected_first_bit(input real slot_begin);
+        real theta, delta, epsilon, low, high, edge_time;
+        int  g, edges;
+        theta = modulo(sclk_rise - slot_begin, 10.0);
+        g = -1;
+        for (int k = 0; k < 6; k++) begin
+            low   = k * CORE_PERIOD;
+            high  = (k + 1) * CORE_PERIOD;
+            edges = 0;
+            for (int m = -1; m < 6; m++) begin
+                edge_time = theta + 10.0 * m;
+                if (edge_time > low && edge_time <= high) edges++;
+            end
+            if (edges == 0) g = k;
+        end
+        delta   = modulo(25.0 * g / 3.0 - theta, 10.0);
+        epsilon = (g % 3) * 5.0 / 6.0 - delta;
+        return slot_begin + 50.0 + epsilon;
     endfunction
 
     // -----------------------------------------------------------------------
     // Slot counters and frame writer
     // -----------------------------------------------------------------------
     // Frames are written as the decision unit does: frame N in cycle 20 of
-    // slot N-1, and frame 0 again in cycle 1 of slot 0 after a resync.
+    // slot N-1. Frame 0 of a new grid is written in cycle 20 of its slot -1,
+    // and the old grid writes nothing in that slot.
     logic [8:0]   core_slot   = 9'd0;
     logic [4:0]   core_cycle  = 5'd0;
     logic         slot_start  = 1'b0;
@@ -119,11 +141,11 @@ module tb_out_tx;
             if (resync_countdown >= 0) resync_countdown--;
 
             // frame writes
-            if (writer_on && resync && grid_slot == 0) begin
-                written[frame_key(epoch, 0)] = new_frame(0);
+            if (writer_on && resync_countdown == 3) begin
+                written[frame_key(epoch + 1, 0)] = new_frame(0);
                 frame_we   <= 1'b1;
-                frame_bits <= written[frame_key(epoch, 0)];
-            end else if (writer_on && core_cycle == 5'd19
+                frame_bits <= written[frame_key(epoch + 1, 0)];
+            end else if (writer_on && core_cycle == 5'd19 && !(resync_countdown >= 0 && resync_countdown <= 22)
                          && !skip_frame.exists(frame_key(epoch, grid_slot + 1))) begin
                 written[frame_key(epoch, grid_slot + 1)] = new_frame(grid_slot + 1);
                 frame_we   <= 1'b1;
@@ -153,17 +175,12 @@ module tb_out_tx;
     wire         bus_ack, bus_err;
     wire [31:0]  bus_rdata;
 
-    tb_out_phy #(
-        .DELAY (1)
-    ) phy (
+    tb_out_phy phy (
         .eclk (eclk), .rst (out_rst), .start_phase (divider_phase), .sclk (out_sclk),
         .data (data), .pad_data (pad_data)
     );
 
-    out_tx #(
-        .LAUNCH_LATE (LAUNCH),
-        .PHY_DELAY   (1)
-    ) dut (
+    out_tx dut (
         .clk (clk), .rst (rst), .core_locked (core_locked), .core_slot (core_slot),
         .slot_start (slot_start), .resync (resync), .resync_soon (resync_soon),
         .frame_we (frame_we), .frame_bits (frame_bits),
@@ -207,7 +224,10 @@ module tb_out_tx;
         bit           sync_ok;
         int           started_in;
         started_in = disturbance;
-        first_bit = eclk_edge_after(slot_begin + 50.0);
+        first_bit = expected_first_bit(slot_begin);
+        if (first_bit < slot_begin + 50.0 - 5.0 / 3.0 - 0.001 || first_bit > slot_begin + 50.0 + 5.0 / 3.0 + 0.001)
+            fail($sformatf("frame %0d: rule places the first bit %.3f ns after its slot", number,
+                           first_bit - slot_begin));
         #(first_bit + BIT_TIME / 2.0 - $realtime);
         for (int position = 0; position < 80; position++) begin
             for (int lane = 0; lane < 4; lane++) lane_bits[lane][79 - position] = pad_data[lane];
@@ -271,6 +291,14 @@ module tb_out_tx;
         value = bus_rdata;
     endtask
 
+    task automatic write_register(input [23:0] address, input [31:0] value);
+        @(negedge clk);
+        bus_req = 1'b1; bus_we = 1'b1; bus_addr = address; bus_wdata = value;
+        @(negedge clk);
+        bus_req = 1'b0; bus_we = 1'b0;
+        if (!bus_ack) fail($sformatf("no bus_ack for 0x%06x", address));
+    endtask
+
     task automatic wait_slots(input int count);
         repeat (count * 24) @(posedge clk);
     endtask
@@ -300,6 +328,7 @@ module tb_out_tx;
         logic [31:0] value;
         int late_before;
         if ($test$plusargs("divider1")) divider_phase = 1;
+        if ($test$plusargs("launch4")) launch = 1;
         if ($test$plusargs("fault")) begin
             late_write = 1;
             skip_frame[frame_key(0, 20)] = 1;
@@ -310,16 +339,17 @@ module tb_out_tx;
         #20;
         @(negedge clk);
         rst = 1'b0;
+        write_register(24'h000504, launch);
         while (!dut.phase_valid) @(posedge clk);
         counting = 1;
         settle(4);
         wait_slots(30);
         read_register(24'h000500, value);
         checks++;
-        if (value[1:0] !== 2'b11) fail($sformatf("status 0x%0x: not running and armed", value));
-        read_register(24'h000503, value);
-        $display("INFO  measured phase %0d, launch beat %0d, start offset %0d bits",
-                 value[2:0], value[10:8], dut.marker_offset);
+        if (value[0] !== 1'b1 || value[4] !== launch[0])
+            fail($sformatf("arm register 0x%0x: not armed or wrong launch choice", value));
+        $display("INFO  g %0d, launch cycle %0d, first bit at bit time %0d, Q %0d bits",
+                 value[3:1], value[9:5], value[11:10], value[18:12]);
 
         // Resync at every BC offset; frame 0 is written in cycle 1 of slot 0
         for (int shift = 0; shift < 8; shift++) begin
@@ -328,12 +358,12 @@ module tb_out_tx;
         end
 
         // Frames that are not written in time go out as idle frames
-        read_register(24'h000504, value);
+        read_register(24'h000506, value);
         late_before = value;
         skip_frame[frame_key(epoch, grid_slot + 3)] = 1;
         allow_idle[frame_key(epoch, grid_slot + 3)] = 1;
         wait_slots(8);
-        read_register(24'h000504, value);
+        read_register(24'h000506, value);
         checks++;
         if (value - late_before != 1) fail($sformatf("late frame count rose by %0d", value - late_before));
 
@@ -362,7 +392,7 @@ module tb_out_tx;
         #500;
         @(negedge clk);
         rst = 1'b0;
-        read_register(24'h000500, value);
+        write_register(24'h000504, launch);
         core_slot = 9'h1FF;
         core_cycle = 5'd23;
         grid_slot = -1;
@@ -375,12 +405,12 @@ module tb_out_tx;
         read_register(24'h000501, value);
         $display("INFO  minimum write-to-read margin %0d out cycles", value);
         checks++;
-        if (value == 32'h3F || value == 0) fail("no write-to-read margin recorded");
-        read_register(24'h000504, value);
+        if (value == 32'hFF || value == 0) fail("no write-to-read margin recorded");
+        read_register(24'h000506, value);
         $display("INFO  %0d frames checked, %0d written, %0d idle, %0d late", checks, real_frames,
                  idle_frames, value);
         $display("INFO  frame start %.3f ns after slot start (eclk phase %.4f, divider %0d then %0d, launch %0d)",
-                 start_offset, eclk_phase, !divider_phase, divider_phase, LAUNCH);
+                 start_offset, eclk_phase, !divider_phase, divider_phase, launch);
         $display("%0d checks, %0d failures", checks, failures);
         if (failures != 0)
             $fatal(1, "tb_out_tx failed");

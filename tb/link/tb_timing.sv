@@ -8,8 +8,9 @@ module tb_timing;
     // -----------------------------------------------------------------------
     // Clocks
     // -----------------------------------------------------------------------
-    // bc_clk rises BC_OFFSET after a core edge. The trigger-control lines
-    // change LAUNCH_DELAY after each bc_clk rising edge.
+    // bc_clk rises bc_offset after the core edge that starts its BC, which
+    // is where the reference edge would be. The trigger-control lines change
+    // LAUNCH_DELAY after that core edge.
     localparam real CORE_PERIOD  = 25.0 / 3.0;
     localparam real BC_PERIOD    = 25.0;
     localparam real LAUNCH_DELAY = 2.0;
@@ -54,13 +55,20 @@ module tb_timing;
     bit   accept_plan  [longint];
     bit   command_plan [longint];
 
-    always @(posedge bc_clk) begin
-        longint launching;
-        launching = latest_bc;
-        #(LAUNCH_DELAY);
-        tc_accept  <= accept_plan.exists(launching)  ? accept_plan[launching]  : 1'b0;
-        tc_command <= command_plan.exists(launching) ? command_plan[launching] : 1'b0;
+    initial begin : launcher
+        longint launching = 0;
+        forever begin
+            #(launching * BC_PERIOD + LAUNCH_DELAY - $realtime);
+            tc_accept  <= accept_plan.exists(launching)  ? accept_plan[launching]  : 1'b0;
+            tc_command <= command_plan.exists(launching) ? command_plan[launching] : 1'b0;
+            launching++;
+        end
     end
+
+    // Start of BC b, the core edge before its bc_clk edge
+    function automatic real bc_start(input longint bc);
+        return bc_edge_time[bc[15:0]] - bc_offset;
+    endfunction
 
     task automatic send_command(input longint first_bc, input [3:0] code,
                                 input bit bad_parity, input bit bad_zero);
@@ -124,21 +132,16 @@ module tb_timing;
         cycle_bc    = latest_bc;
     end
 
-    // Phase 0 must sit the same distance after a bc_clk edge on every run.
-    real phase_delay = -1.0;
-    bit  phase_known = 0;
-
+    // Every phase 0 cycle must begin on the core edge before a bc_clk edge,
+    // so it follows the previous bc_clk edge by a BC less bc_offset.
     always @(posedge clk) begin
         real delay;
         #0.001;
         if (!rst && dut.running && core_cycle % 3 == 0) begin
             delay = cycle_start - bc_edge_time[cycle_bc[15:0]];
-            if (!phase_known) begin
-                phase_known = 1;
-                phase_delay = delay;
-            end else if (delay < phase_delay - 0.01 || delay > phase_delay + 0.01) begin
-                fail($sformatf("BC phase 0 at %.3f ns after bc_clk, expected %.3f", delay, phase_delay));
-            end
+            if (delay < BC_PERIOD - bc_offset - 0.01 || delay > BC_PERIOD - bc_offset + 0.01)
+                fail($sformatf("BC phase 0 at %.3f ns after bc_clk, expected %.3f", delay,
+                               BC_PERIOD - bc_offset));
         end
     end
 
@@ -216,17 +219,13 @@ module tb_timing;
     // -----------------------------------------------------------------------
     // Expected resync time
     // -----------------------------------------------------------------------
-    // The core samples in the cycle at phase tc_phase of its BC, which
-    // starts phase_delay after bc_clk edge q. The bit launched in BC p is on
-    // the pin register from LAUNCH_DELAY after edge p to LAUNCH_DELAY after
-    // edge p+1, and slot 0 starts at phase 0 of BC q+16.
+    // The core samples on the edge that begins cycle tc_phase of BC q. The
+    // bit launched in BC p is on the pin from LAUNCH_DELAY after the start
+    // of BC p to LAUNCH_DELAY after the start of BC p+1, so tc_phase 0 takes
+    // the bit of the BC before. Slot 0 starts at the start of BC q+16.
     function automatic longint sampling_bc(input longint launch_bc, input int tc_phase);
-        real capture_offset;
-        capture_offset = phase_delay + tc_phase * CORE_PERIOD;
-        if (capture_offset < LAUNCH_DELAY)
+        if (tc_phase * CORE_PERIOD < LAUNCH_DELAY)
             return launch_bc + 1;
-        else if (capture_offset >= BC_PERIOD + LAUNCH_DELAY)
-            return launch_bc - 1;
         return launch_bc;
     endfunction
 
@@ -245,7 +244,7 @@ module tb_timing;
         send_command(first_bc, 4'h1, corrupt, 1'b0);
         earlier    = resync_seen;
         while (latest_bc < parity_bc + 20) @(posedge clk);
-        expected = bc_edge_time[(sample_bc + 16) % 65536] + phase_delay;
+        expected = bc_start(sample_bc + 16);
         checks++;
         if (resync_seen != earlier + 1)
             fail($sformatf("tc_phase %0d shift %0d: %0d resyncs, expected one", tc_phase, grid_shift,
@@ -257,8 +256,8 @@ module tb_timing;
                  || soon_time > resync_time - 24 * CORE_PERIOD + 0.01)
             fail("resync_soon not one slot earlier slot 0");
         else
-            $display("INFO  tc_phase %0d shift %0d: slot 0 at bc_clk edge %0d + %.2f ns",
-                     tc_phase, grid_shift, sample_bc + 16, phase_delay);
+            $display("INFO  tc_phase %0d shift %0d: slot 0 at the start of BC %0d",
+                     tc_phase, grid_shift, sample_bc + 16);
     endtask
 
     // -----------------------------------------------------------------------
@@ -297,9 +296,10 @@ module tb_timing;
         end
         expect_register(24'h000308, 32'(cases));
 
-        // accepts
+        // accepts, with acc_delay taken at the next resync
         write_register(24'h000309, 32'd1);
         write_register(24'h000305, 32'd37);
+        run_resync(1, 0, 1'b0);
         for (int trial = 0; trial < 20; trial++) begin
             longint launch, sample_bc;
             int earlier;
@@ -317,7 +317,7 @@ module tb_timing;
                 // core BC of the sampling BC, from the time of its phase 0 cycle
                 real phase0;
                 longint elapsed;
-                phase0  = bc_edge_time[sample_bc % 65536] + phase_delay;
+                phase0  = bc_start(sample_bc);
                 elapsed = longint'((phase0 - resync_time) / BC_PERIOD);
                 expected_bc = 12'(elapsed - 37);
                 if (last_accept_bc !== expected_bc)
@@ -346,6 +346,12 @@ module tb_timing;
         // register write and read back, and bus_err in reset
         write_register(24'h000300, 32'd5);
         expect_register(24'h000300, 32'd5);
+        checks++;
+        if (cfg_k !== 3'd2) fail($sformatf("K reached the datapath as %0d before a resync", cfg_k));
+        write_register(24'h000300, 32'd0);
+        expect_register(24'h000300, 32'd5);
+        write_register(24'h000309, 32'd3);
+        expect_register(24'h000309, 32'd1);
         expect_register(24'h0003F0, 32'd0);
         @(negedge clk);
         rst = 1'b1; bus_req = 1'b1; bus_addr = 24'h000300; bus_we = 1'b0;
