@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 source "$root/flow/stage.sh"
 seed=${1:-1}
-netlist=$root/build/synth/ltf_top.json
+netlist=${NETLIST:-$root/build/synth/ltf_top.json}
 lpf=$root/constraints/ltf.lpf
 
 [ -f "$netlist" ] || { echo "pnr: no netlist, run flow/synth.sh first" >&2; exit 1; }
@@ -29,8 +29,8 @@ if [ "${PACK_ONLY:-0}" = 1 ]; then
 fi
 
 # full place and route
-out=$root/build/pnr/seed$seed
-stage_key "$out" "$netlist" "$lpf" "$0"
+out=${OUT:-$root/build/pnr}/seed$seed
+stage_key "$out" "$netlist" "$lpf" "$0" "$root/flow/floorplan.py" <(echo "floorplan ${FLOORPLAN:-1} router ${ROUTER:-router2}")
 if stage_fresh "$out"; then
     echo "pnr: seed $seed up to date ($out)"
     exit 0
@@ -39,8 +39,10 @@ stage_begin "$out"
 
 start=$(date +%s)
 status=0
-nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" \
-    --placer static --seed "$seed" \
+floorplan=()
+[ "${FLOORPLAN:-1}" = 1 ] && floorplan=(--pre-place "$root/flow/floorplan.py")
+nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" "${floorplan[@]}" \
+    --placer static --router ${ROUTER:-router2} --seed "$seed" \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/ltf.config" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 echo "pnr: seed $seed exit $status after $(( $(date +%s) - start )) s" | tee "$out/summary.txt"

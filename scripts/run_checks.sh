@@ -5,54 +5,91 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-mkdir -p build/checks
-passed=0
-failed=0
-failures=()
+logs=build/checks
+mkdir -p "$logs"
+rm -f "$logs"/*.status
 
+# Checks named here are known misses from the README's known-issues list.
+# They still run; a failure is reported as a listed miss, and a pass is
+# reported too so that the list can be shortened.
+known_misses=" ${LTF_KNOWN_MISSES:-$(grep -v '^#' scripts/known_misses.txt 2>/dev/null | tr '\n' ' ')} "
+
+# run one check into its log and status file
 check() {
     local name=$1
     shift
-    local log=build/checks/$name.log
     local start=$(date +%s)
-    if "$@" > "$log" 2>&1; then
+    "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    echo "$status $(( $(date +%s) - start ))" > "$logs/$name.status"
+}
+
+report() {
+    local name=$1 status seconds
+    if [ ! -f "$logs/$name.status" ]; then
+        echo "FAIL  $name  (no status, the check did not run)"
+        failed=$((failed + 1)); failures+=("$name")
+        return
+    fi
+    read -r status seconds < "$logs/$name.status"
+    if [ "$status" = 0 ]; then
         passed=$((passed + 1))
-        echo "PASS  $name  ($(( $(date +%s) - start )) s)"
+        case "$known_misses" in
+            *" $name "*) echo "PASS  $name  (${seconds} s, listed as a known miss: remove it from the list)" ;;
+            *)           echo "PASS  $name  (${seconds} s)" ;;
+        esac
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($(( $(date +%s) - start )) s)"
-        tail -n 25 "$log" | sed 's/^/      /'
+        case "$known_misses" in
+            *" $name "*)
+                missed=$((missed + 1))
+                echo "MISS  $name  (${seconds} s, status $status, listed known miss)"
+                tail -n 8 "$logs/$name.log" | sed 's/^/      /'
+                ;;
+            *)
+                failed=$((failed + 1)); failures+=("$name")
+                echo "FAIL  $name  (${seconds} s, status $status)"
+                tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+                ;;
+        esac
     fi
 }
+
+# implementation runs beside the simulations
+( check synth flow/synth.sh && check pack env PACK_ONLY=1 flow/pnr.sh ) &
+implementation=$!
 
 # tools
 for tool in yosys nextpnr-ecp5 verilator iverilog python3; do
     check "tool-$tool" command -v "$tool"
 done
 
-# static checks
-check pins       python3 scripts/check_pins.py
-check lint       scripts/lint.sh
+# static checks and model
+check pins      python3 scripts/check_pins.py
+check lint      scripts/lint.sh
+check model     python3 -m pytest -q tests/model
+check vectors   env PYTHONPATH=model python3 -m ltf.vectors --case smoke --out build/vectors/smoke
 
-# model
-check model      python3 -m pytest -q tests/model
-check vectors    env PYTHONPATH=model python3 -m ltf.vectors --case smoke --out build/vectors/smoke
+# unit and top-level testbenches, two at a time
+check prim      tests/prim/run.sh & first=$!
+check fit-unit  tb/fit/run.sh & second=$!
+wait "$first" "$second"
+check link-unit tb/link/run.sh & first=$!
+check core-unit tb/core/run.sh & second=$!
+wait "$first" "$second"
+check tb-smoke  tb/top/run.sh smoke build/vectors/smoke real
+check planted-faults python3 scripts/mutants.py run
 
-# unit testbenches
-check prim       tests/prim/run.sh
-check fit-unit   tb/fit/run.sh
-check link-unit  tb/link/run.sh
-check core-unit  tb/core/run.sh
+wait "$implementation"
 
-# top level
-check tb-smoke   tb/top/run.sh smoke build/vectors/smoke real
-
-# implementation
-check synth      flow/synth.sh
-check pack       env PACK_ONLY=1 flow/pnr.sh
+passed=0; failed=0; missed=0; failures=()
+for name in tool-yosys tool-nextpnr-ecp5 tool-verilator tool-iverilog tool-python3 \
+            pins lint model vectors prim fit-unit link-unit core-unit tb-smoke planted-faults \
+            synth pack; do
+    report "$name"
+done
 
 echo
 [ "$failed" = 0 ] || echo "failed: ${failures[*]}"
+[ "$missed" = 0 ] || echo "listed known misses that failed: $missed"
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
