@@ -12,7 +12,7 @@ rm -f "$out"/*.json "$out"/*.log "$out"/*.config "$out"/*.bit "$out"/sites.txt
 # Synthesis
 # ---------------------------------------------------------------------------
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog $root/rtl/io/reset_sync.v $root/rtl/io/ltf_clocks.v
+    read_verilog $root/rtl/lib/domain_reset.v $root/rtl/io/ltf_clocks.v
     read_verilog $root/rtl/io/link_phy.v $root/rtl/io/out_phy.v
     read_verilog $root/rtl/io/rgmii_phy.v $root/rtl/io/flash_io.v
     read_verilog $root/rtl/io/io_trial_top.v

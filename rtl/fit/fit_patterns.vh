@@ -3,7 +3,10 @@
 // ============================================================================
 
 // Included inside a module body. Every function is evaluated with constant
-// arguments only, so none of them becomes logic.
+// arguments only, so none of them becomes logic. Verilator reports each
+// function's result variable as hiding the same function of the including
+// parent module, which is intended here.
+/* verilator lint_off VARHIDDEN */
 
 // Layers of a pattern id, bit L set when layer L is used. Four-layer
 // patterns follow in lexicographic order of their two missing layers.
@@ -165,3 +168,5 @@ function integer residual_source;
       residual_source = 12;
   end
 endfunction
+
+/* verilator lint_on VARHIDDEN */

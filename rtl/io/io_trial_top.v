@@ -54,13 +54,13 @@ module io_trial_top (
     wire core_rst, out_rst, linka_rst, linkb_rst, eth_rx_rst, eth_tx_rst, osc_rst;
     wire linka_sclk, linkb_sclk, out_sclk;
 
-    reset_sync core_reset  (.clk(core_clk),   .arst(!core_locked),             .rst(core_rst));
-    reset_sync out_reset   (.clk(out_sclk),   .arst(!out_locked || core_rst),  .rst(out_rst));
-    reset_sync linka_reset (.clk(linka_sclk), .arst(core_rst),                 .rst(linka_rst));
-    reset_sync linkb_reset (.clk(linkb_sclk), .arst(core_rst),                 .rst(linkb_rst));
-    reset_sync rx_reset    (.clk(eth_rx_clk), .arst(!eth_locked),              .rst(eth_rx_rst));
-    reset_sync tx_reset    (.clk(eth_tx_clk), .arst(!eth_locked),              .rst(eth_tx_rst));
-    reset_sync osc_reset   (.clk(osc_clk),    .arst(1'b0),                     .rst(osc_rst));
+    domain_reset core_reset  (.clk(core_clk),   .arst(!core_locked),             .rst(core_rst));
+    domain_reset out_reset   (.clk(out_sclk),   .arst(!out_locked || core_rst),  .rst(out_rst));
+    domain_reset linka_reset (.clk(linka_sclk), .arst(core_rst),                 .rst(linka_rst));
+    domain_reset linkb_reset (.clk(linkb_sclk), .arst(core_rst),                 .rst(linkb_rst));
+    domain_reset rx_reset    (.clk(eth_rx_clk), .arst(!eth_locked),              .rst(eth_rx_rst));
+    domain_reset tx_reset    (.clk(eth_tx_clk), .arst(!eth_locked),              .rst(eth_tx_rst));
+    domain_reset osc_reset   (.clk(osc_clk),    .arst(1'b0),                     .rst(osc_rst));
 
     // -----------------------------------------------------------------------
     // Input links
