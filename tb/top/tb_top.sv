@@ -1327,12 +1327,13 @@ module tb_top;
         end
     endtask
 
-    // Sweep points in core cycles: -23, -12, 0, +12 and the late limit, kept
-    // 0.5 ns inside it so that the drift of 0.25 ns never crosses it
+    // Sweep points over the input phase window (-6 < phi < phase_last core
+    // cycles): both ends kept 0.5 ns inside so that the drift of 0.25 ns
+    // never crosses them, and three points between
     function automatic real sweep_phase(input integer point, input integer phase_last);
         case (point)
-            0:       sweep_phase = -23.0 * CORE_NS;
-            1:       sweep_phase = -12.0 * CORE_NS;
+            0:       sweep_phase = -6.0 * CORE_NS + 0.5;
+            1:       sweep_phase = -3.0 * CORE_NS;
             2:       sweep_phase = 0.0;
             3:       sweep_phase = 12.0 * CORE_NS;
             default: sweep_phase = phase_last * CORE_NS - 0.5;
@@ -1396,7 +1397,10 @@ module tb_top;
             // Input phase swept over the window of both links, in opposite directions
             configure();
             wait_joined();
+            // read limit, and the resync filter of the old grid at 18 cycles
             phase_last = 24 * (meta_k - 1) + meta_c - 12;
+            if (phase_last > 18)
+                phase_last = 18;
             for (point = 0; point < 5; point = point + 1) begin
                 link_offset[0] = sweep_phase(point, phase_last);
                 link_offset[1] = sweep_phase(4 - point, phase_last);
