@@ -1455,3 +1455,49 @@ grid and the latency never change in mid-run. The score, duplicate and cut
 registers take effect at the next slot boundary. The kphi and row-role
 tables, like the coefficient RAMs, are written only while run is 0, and a
 write while run is 1 is answered with ``bus_err``.
+
+25. Fit performance of the integer model
+========================================
+
+The coefficient sets are built by the integer model from a six-layer barrel
+geometry in a 2.0 T field, with layers at radii 0.25, 0.35, 0.50, 0.68,
+0.88 and 1.08 m. The hit errors are 30 um in r-phi and 0.5 mm in z on
+layers 0 to 2, and 50 um and 1.5 mm on layers 3 to 5. Tracks have pT from
+3 to 100 GeV, |tan lambda| up to 0.9 and z0 within 150 mm. The LSBs of the
+stubs and fit outputs follow from that geometry and are listed below.
+
+=============  ===================
+Field          LSB
+=============  ===================
+stub phi       7.5 urad
+stub z         40 um
+seed           3.2e-3 per GeV
+invpt          1e-4 per GeV
+phi0           25 urad
+tanl           1/2048
+z0             100 um
+d0             10 um (reserved)
+chi2           1/4 of chi-square
+=============  ===================
+
+The figures below come from the model resolution run recorded in the run
+records (``make resolution``: 100,000 six-layer candidates without a stray
+stub and 100,000 with one, seed 1), through the bit-exact integer fit with
+the score rule chi2 for 8 degrees of freedom, chi2 + 40 for 6 and
+1.5 x chi2 + 80 for 4. The width is half the central 68.3 % of the errors
+of the selected track.
+
+=============  ==============  ==============
+Parameter      RMS             Core width
+=============  ==============  ==============
+1/pT           3.60e-4 /GeV    3.53e-4 /GeV
+phi0           81.6 urad       80.5 urad
+tan lambda     1.55e-3         1.51e-3
+z0             694 um          680 um
+=============  ==============  ==============
+
+With exactly one stray stub, 94.1 % of the candidates select the
+five-layer pattern without the stray layer (84.9 % when the stray stub is
+in layer 5, 97.8 % in layer 0). Of the candidates without a stray stub,
+96.4 % keep the six-layer fit. Five- and four-layer candidates, multiple
+scattering and several stray stubs were not run.
