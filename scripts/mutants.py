@@ -3,6 +3,7 @@
 # mutants.py  Planted-fault table: draw rows and run them
 # ===========================================================================
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -156,11 +157,15 @@ def run(args):
     os.makedirs(work, exist_ok=True)
     failures = 0
 
-    # every check must pass on the unchanged design first
+    # every check must pass on an unchanged copy first
     checks = sorted({row["check"] for row in rows if not args.only or row["id"] in args.only})
+    baseline = os.path.join(work, "baseline")
+    shutil.rmtree(baseline, ignore_errors=True)
+    shutil.copytree(ROOT, baseline, ignore=COPY_IGNORE, symlinks=False)
+    os.makedirs(os.path.join(baseline, "build"), exist_ok=True)
     for check in checks:
         log = os.path.join(work, "baseline-%d.log" % checks.index(check))
-        status, seconds = run_check(ROOT, check, log, args.timeout)
+        status, seconds = run_check(baseline, check, log, args.timeout)
         if status != 0:
             print("FAIL  baseline of '%s' does not pass (status %s, see %s)" % (check, status, log))
             failures += 1
@@ -170,14 +175,11 @@ def run(args):
         print("mutants: %d baseline failures, no fault can be judged" % failures)
         return 1
 
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
+    # rows run side by side, each in its own copy of the tree
+    def run_row(row):
         index, problem = locate(row)
         if problem:
-            print("FAIL  %s cannot be applied: %s" % (row["id"], problem))
-            failures += 1
-            continue
+            return "FAIL  %s cannot be applied: %s" % (row["id"], problem), 1
         tree = os.path.join(work, row["id"])
         shutil.rmtree(tree, ignore_errors=True)
         shutil.copytree(ROOT, tree, ignore=COPY_IGNORE, symlinks=False)
@@ -186,22 +188,23 @@ def run(args):
         lines = open(path).read().split("\n")
         changed = apply_operator(row["operator"], lines[index])
         if changed is None or changed == lines[index]:
-            print("FAIL  %s: operator %s does not apply to its line" % (row["id"], row["operator"]))
-            failures += 1
-            continue
+            return "FAIL  %s: operator %s does not apply to its line" % (row["id"], row["operator"]), 1
         lines[index] = changed
         open(path, "w").write("\n".join(lines))
 
         status, seconds = run_check(tree, row["check"], os.path.join(work, row["id"] + ".log"), args.timeout)
         where = "%s:%d %s" % (row["file"], index + 1, row["operator"])
         if status is None:
-            print("FAIL  %s %s: check timed out" % (row["id"], where))
-            failures += 1
-        elif status == 0:
-            print("FAIL  %s %s: not caught by '%s'" % (row["id"], where, row["check"]))
-            failures += 1
-        else:
-            print("pass  %s %s: caught (%.0f s)" % (row["id"], where, seconds))
+            return "FAIL  %s %s: check timed out" % (row["id"], where), 1
+        if status == 0:
+            return "FAIL  %s %s: not caught by '%s'" % (row["id"], where, row["check"]), 1
+        return "pass  %s %s: caught (%.0f s)" % (row["id"], where, seconds), 0
+
+    selected = [row for row in rows if not args.only or row["id"] in args.only]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for line, failure in pool.map(run_row, selected):
+            print(line)
+            failures += failure
     print("mutants: %d not caught or not run" % failures)
     return 1 if failures else 0
 
@@ -218,6 +221,7 @@ def main():
     running = commands.add_parser("run")
     running.add_argument("--timeout", type=int, default=1500)
     running.add_argument("--only", nargs="*")
+    running.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -69,6 +69,9 @@ check lint      scripts/lint.sh
 check model     python3 -m pytest -q tests/model
 check vectors   env PYTHONPATH=model python3 -m ltf.vectors --case smoke --out build/vectors/smoke
 
+# planted faults beside the testbenches, in copies of the tree
+check planted-faults python3 scripts/mutants.py run & faults=$!
+
 # unit and top-level testbenches, two at a time
 check prim      tests/prim/run.sh & first=$!
 check fit-unit  tb/fit/run.sh & second=$!
@@ -77,8 +80,8 @@ check link-unit tb/link/run.sh & first=$!
 check core-unit tb/core/run.sh & second=$!
 wait "$first" "$second"
 check tb-smoke  tb/top/run.sh smoke build/vectors/smoke real
-check planted-faults python3 scripts/mutants.py run
 
+wait "$faults"
 wait "$implementation"
 
 passed=0; failed=0; missed=0; failures=()
