@@ -57,7 +57,6 @@ module fit_engine (
   localparam integer DONE_STAGE   = 35;
 
   reg  [DONE_STAGE:1] stage;
-  reg  [215:0]        residuals_held;
   reg  [5:0]          hitmap_held;
   reg  [7:0]          seed_held;
 
@@ -68,7 +67,6 @@ module fit_engine (
       stage <= {stage[DONE_STAGE - 1:1], start};
 
     if (start) begin
-      residuals_held <= residuals;
       hitmap_held    <= hitmap;
       seed_held      <= seed;
     end
@@ -165,7 +163,7 @@ module fit_engine (
         .option       (unit_option[2 * unit +: 2]),
         .sector       (sector),
         .roles        (roles),
-        .residuals    (residuals_held),
+        .residuals    (residuals),
         .seed         (row_seed),
         .port_busy    (port_busy),
         .port_write   (port_write[5 * unit +: 5]),

@@ -196,6 +196,15 @@ module fit_row_unit #(
   always @(posedge clk)
     select_held <= select;
 
+  // Each unit keeps its own copy of the residuals, taken at the start of a
+  // candidate. One shared copy fanned out to all 40 multiplier selects of
+  // the engine and was the most congested net group of the whole design.
+  reg [215:0] residuals_local;
+
+  always @(posedge clk)
+    if (configure)
+      residuals_local <= residuals;
+
   // The coefficient port reads through the fit address while it is busy
   wire [9:0] read_address = port_busy ? port_address : address;
 
@@ -224,7 +233,7 @@ module fit_row_unit #(
         operand = 18'd0;
         for (source = 0; source < 12; source = source + 1)
           if (select_held[12 * multiplier + source])
-            operand = operand | residuals[18 * source +: 18];
+            operand = operand | residuals_local[18 * source +: 18];
       end
 
       always @(posedge clk) begin
