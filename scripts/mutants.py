@@ -14,7 +14,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants.tsv")
-COLUMNS = ["id", "file", "occurrence", "operator", "check", "line"]
+COLUMNS = ["id", "file", "occurrence", "operator", "check", "status", "line"]
 
 # ---------------------------------------------------------------------------
 # Fault operators
@@ -126,7 +126,7 @@ def draw(args):
             handle.write("# " + "\t".join(COLUMNS) + "\n")
         for _ in range(args.count):
             path, occurrence, operator, stripped = candidates.pop(rng.randrange(len(candidates)))
-            row = ["m%02d" % next_id, path, str(occurrence), operator, args.check, stripped]
+            row = ["m%02d" % next_id, path, str(occurrence), operator, args.check, "active", stripped]
             handle.write("\t".join(row) + "\n")
             print("drawn: " + " | ".join(row))
             next_id += 1
@@ -158,7 +158,7 @@ def run(args):
     failures = 0
 
     # every check must pass on an unchanged copy first
-    checks = sorted({row["check"] for row in rows if not args.only or row["id"] in args.only})
+    checks = sorted({row["check"] for row in rows if row["status"] == "active" and (not args.only or row["id"] in args.only)})
     baseline = os.path.join(work, "baseline")
     shutil.rmtree(baseline, ignore_errors=True)
     shutil.copytree(ROOT, baseline, ignore=COPY_IGNORE, symlinks=False)
@@ -200,7 +200,11 @@ def run(args):
             return "FAIL  %s %s: not caught by '%s'" % (row["id"], where, row["check"]), 1
         return "pass  %s %s: caught (%.0f s)" % (row["id"], where, seconds), 0
 
-    selected = [row for row in rows if not args.only or row["id"] in args.only]
+    # a row shown to be equivalent stays listed but has nothing to catch
+    for row in rows:
+        if row["status"] != "active":
+            print("note  %s %s: listed as %s, not run" % (row["id"], row["file"], row["status"]))
+    selected = [row for row in rows if row["status"] == "active" and (not args.only or row["id"] in args.only)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for line, failure in pool.map(run_row, selected):
             print(line)
