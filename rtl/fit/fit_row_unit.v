@@ -4,6 +4,9 @@
 
 `default_nettype none
 
+// The hierarchy is kept so that synthesis cannot merge the residual copies
+// of the eight units back into one register.
+(* keep_hierarchy *)
 module fit_row_unit #(
   parameter integer UNIT = 0
 ) (

@@ -55,7 +55,8 @@ iverilog -g2012 -o "$out/sim/tb_core.vvp" -s tb_core tb/core/tb_core.sv "${sourc
 result "build tb_core" $?
 for name in $cases; do
     simulate "$name" "$out/sim/tb_core.vvp" "$out/cases/$name.txt" "$out/sim/$name.log"
-    result "tb_core $name ($(grep -o '[0-9]* checks' "$out/sim/$name.log"))" $?
+    status=$?
+    result "tb_core $name ($(grep -o '[0-9]* checks' "$out/sim/$name.log"))" $status
 done
 
 # the same cases in Verilator
@@ -73,8 +74,11 @@ done
 iverilog -g2012 -o "$out/sim/tb_regs.vvp" -s tb_regs tb/core/tb_regs.sv "${sources[@]}" \
     > "$out/sim/tb_regs.build.log" 2>&1 && timeout 300 vvp -n "$out/sim/tb_regs.vvp" \
     > "$out/sim/tb_regs.log" 2>&1
-grep -q '^PASS' "$out/sim/tb_regs.log" && ! grep -q '^ERROR' "$out/sim/tb_regs.log"
-result "tb_regs ($(grep -o '[0-9]* checks' "$out/sim/tb_regs.log"))" $?
+# the status is taken before the label, whose command substitution would
+# otherwise overwrite it
+grep -q '^PASS' "$out/sim/tb_regs.log" && ! grep -q -e '^FAIL' -e '^ERROR' "$out/sim/tb_regs.log"
+status=$?
+result "tb_regs ($(grep -o '[0-9]* checks' "$out/sim/tb_regs.log"))" $status
 
 # ---------------------------------------------------------------------------
 # Every case must fail on a wrong expectation
