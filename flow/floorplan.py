@@ -19,8 +19,15 @@ PREFIXES = {
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
+# Only the multipliers and coefficient RAMs are pinned: the placer pulls
+# the logic around them after. Pinning every cell broke the legaliser on
+# carry chains that the packer had renamed out of their hierarchy.
+PINNED_TYPES = ("MULT18X18D", "DP16KD")
+
 counts = {region: 0 for region in REGIONS}
 for name, cell in ctx.cells:
+    if cell.type not in PINNED_TYPES:
+        continue
     for prefix, region in PREFIXES.items():
         if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
