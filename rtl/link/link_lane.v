@@ -4,32 +4,31 @@
 `default_nettype none
 
 module link_lane #(
-    parameter [7:0]   SYNC_WORD    = 8'hF1,
-    parameter integer CRC_NIBBLES  = 18,
-    parameter integer CRC_SHIFT    = 0
+    parameter [7:0] SYNC_WORD = 8'hF1
 ) (
     input  wire        clk,
     input  wire        rst,
     input  wire [3:0]  nibble,
     input  wire        hunt,
+    input  wire        cancel,
     input  wire        adopt,
-    input  wire [6:0]  adopt_shift,
+    input  wire [1:0]  adopt_entry,
 
     output wire        locked,
     output wire        done,
     output wire [2:0]  moved,
     output wire [20:0] moved_shift,
-    output reg  [71:0] payload,
-    output reg  [15:0] crc_part
+    output reg  [71:0] payload
 );
 
     // -----------------------------------------------------------------------
     // Sync search
     // -----------------------------------------------------------------------
-    // A sync word may end at any of the four bits of the newest nibble, so
-    // the window keeps eleven bits.
-    reg  [6:0]  history;
-    wire [10:0] window = {history, nibble};
+    // A sync word may end at any of the four bits of the newest nibble. The
+    // window keeps four nibbles more than that, for the payload of a
+    // boundary that is adopted up to four cycles after its sync word.
+    reg  [14:0] history;
+    wire [18:0] window = {history, nibble};
 
     wire [3:0] match;
     assign match[0] = (window[7:0]  == SYNC_WORD);
@@ -43,9 +42,9 @@ module link_lane #(
 
     always @(posedge clk or posedge rst)
         if (rst)
-            history <= 7'd0;
+            history <= 15'd0;
         else
-            history <= window[6:0];
+            history <= window[14:0];
 
     function [3:0] aligned_nibble;
         input [6:0]  source;
@@ -81,48 +80,83 @@ module link_lane #(
     // Boundary moves
     // -----------------------------------------------------------------------
     // While hunting, a sync word away from the lock is reported with the
-    // move of the boundary in bits (1 to 79), now and for two more cycles.
-    // The receiver adopts a move once all four lanes show it, which can be
-    // up to two cycles after this lane saw it.
-    wire [6:0] lock_bits  = {position, 2'b00} + {5'd0, offset};
-    wire [6:0] raw_shift  = lock_bits - {5'd0, found_offset};
-    wire [6:0] shift_now  = raw_shift[6] ? raw_shift + 7'd80 : raw_shift;
-    wire       moved_now  = hunt && (state == LOCKED) && (|match) && (shift_now != 7'd0);
+    // move of the boundary in bits (1 to 79) for three cycles after it was
+    // seen. The four candidate moves, one per sync offset, come straight
+    // from the lock registers, so the search result only selects one.
+    wire [6:0] lock_bits = {position, offset};
 
-    reg        moved_one, moved_two;
-    reg [6:0]  shift_one, shift_two;
-    reg [1:0]  offset_one, offset_two;
+    reg [6:0] shift_candidate [0:3];
+    reg [3:0] shift_zero;
+
+    integer candidate;
+
+    always @* begin
+        for (candidate = 0; candidate < 4; candidate = candidate + 1) begin
+            shift_candidate[candidate] = (lock_bits >= candidate[6:0])
+                                       ? lock_bits - candidate[6:0]
+                                       : lock_bits + 7'd80 - candidate[6:0];
+            shift_zero[candidate]      = (lock_bits == candidate[6:0]);
+        end
+    end
+
+    wire [6:0] shift_now = shift_candidate[found_offset];
+    wire       moved_now = hunt && (state == LOCKED) && (|match) && !shift_zero[found_offset];
+
+    reg        moved_one, moved_two, moved_three;
+    reg [6:0]  shift_one, shift_two, shift_three;
+    reg [1:0]  offset_one, offset_two, offset_three, offset_four;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            moved_one  <= 1'b0;
-            moved_two  <= 1'b0;
-            shift_one  <= 7'd0;
-            shift_two  <= 7'd0;
-            offset_one <= 2'd0;
-            offset_two <= 2'd0;
+            moved_one    <= 1'b0;
+            moved_two    <= 1'b0;
+            moved_three  <= 1'b0;
+            shift_one    <= 7'd0;
+            shift_two    <= 7'd0;
+            shift_three  <= 7'd0;
+            offset_one   <= 2'd0;
+            offset_two   <= 2'd0;
+            offset_three <= 2'd0;
+            offset_four  <= 2'd0;
         end else begin
-            moved_one  <= moved_now && !adopt;
-            moved_two  <= moved_one && !adopt;
-            shift_one  <= shift_now;
-            shift_two  <= shift_one;
-            offset_one <= found_offset;
-            offset_two <= offset_one;
+            moved_one    <= moved_now && !cancel;
+            moved_two    <= moved_one && !cancel;
+            moved_three  <= moved_two && !cancel;
+            shift_one    <= shift_now;
+            shift_two    <= shift_one;
+            shift_three  <= shift_two;
+            offset_one   <= found_offset;
+            offset_two   <= offset_one;
+            offset_three <= offset_two;
+            offset_four  <= offset_three;
         end
 
-    assign moved       = {moved_two, moved_one, moved_now};
-    assign moved_shift = {shift_two, shift_one, shift_now};
+    assign moved       = {moved_three, moved_two, moved_one};
+    assign moved_shift = {shift_three, shift_two, shift_one};
 
-    wire take_now = moved_now && (shift_now == adopt_shift);
-    wire take_one = moved_one && (shift_one == adopt_shift);
+    // -----------------------------------------------------------------------
+    // Adopted boundary
+    // -----------------------------------------------------------------------
+    // The receiver names the report (entry 0 to 2 of moved, one cycle ago)
+    // that all four lanes agreed on, so the sync word completed two to four
+    // cycles before this one. The payload nibbles since then are rebuilt
+    // from the window for every entry, and the entry only selects.
+    wire [1:0] adopt_offset = (adopt_entry == 2'd0) ? offset_two :
+                              (adopt_entry == 2'd1) ? offset_three : offset_four;
+    wire [2:0] adopt_age    = {1'b0, adopt_entry} + 3'd2;
 
-    wire [1:0] adopt_offset = take_now ? found_offset : take_one ? offset_one : offset_two;
-    wire [1:0] adopt_age    = take_now ? 2'd0 : take_one ? 2'd1 : 2'd2;
-
-    // Payload nibbles 0 and 1 of a boundary adopted one or two cycles late.
-    // The nibble of the cycle before still sits in the top of the window.
-    wire [3:0] late_first  = aligned_nibble(adopt_age == 2'd2 ? window[10:4] : window[6:0], adopt_offset);
-    wire [3:0] late_second = aligned_nibble(window[6:0], adopt_offset);
+    wire [71:0] late_two_cycles   = {payload[63:0],
+                                     aligned_nibble(window[10:4],  offset_two),
+                                     aligned_nibble(window[6:0],   offset_two)};
+    wire [71:0] late_three_cycles = {payload[59:0],
+                                     aligned_nibble(window[14:8],  offset_three),
+                                     aligned_nibble(window[10:4],  offset_three),
+                                     aligned_nibble(window[6:0],   offset_three)};
+    wire [71:0] late_four_cycles  = {payload[55:0],
+                                     aligned_nibble(window[18:12], offset_four),
+                                     aligned_nibble(window[14:8],  offset_four),
+                                     aligned_nibble(window[10:4],  offset_four),
+                                     aligned_nibble(window[6:0],   offset_four)};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -134,7 +168,7 @@ module link_lane #(
         end else if (adopt) begin
             state    <= LOCKED;
             offset   <= adopt_offset;
-            position <= {3'd0, adopt_age} + 5'd1;
+            position <= {2'd0, adopt_age} + 5'd1;
             misses   <= 2'd0;
         end else begin
             position <= (position == 5'd19) ? 5'd0 : position + 5'd1;
@@ -170,77 +204,37 @@ module link_lane #(
     assign locked = (state == LOCKED);
 
     // -----------------------------------------------------------------------
-    // Payload and partial CRC
+    // Payload
     // -----------------------------------------------------------------------
-    // Positions 1 to 18 carry payload nibbles 0 to 17. Each lane's CRC term
-    // is pre-shifted to its place in the 272-bit message, so the four terms
-    // of a frame and the constant from the initial value are simply XORed.
-    wire [3:0] aligned = aligned_nibble(window[6:0], offset);
-
-    wire in_payload = (position != 5'd0) && (position != 5'd19);
-    localparam [4:0] CRC_LAST = CRC_NIBBLES[4:0];
-
-    wire in_crc     = (position != 5'd0) && (position <= CRC_LAST);
-
-    wire [15:0] crc_next;
-    wire [15:0] crc_late_first;
-    wire [15:0] crc_late_second;
-
-    crc16_update #(
-        .WIDTH      (4),
-        .DATA_SHIFT (CRC_SHIFT)
-    ) crc_step (
-        .state      (crc_part),
-        .data       (aligned),
-        .next_state (crc_next)
-    );
-
-    crc16_update #(
-        .WIDTH      (4),
-        .DATA_SHIFT (CRC_SHIFT)
-    ) crc_late_step1 (
-        .state      (16'h0000),
-        .data       (late_first),
-        .next_state (crc_late_first)
-    );
-
-    crc16_update #(
-        .WIDTH      (4),
-        .DATA_SHIFT (CRC_SHIFT)
-    ) crc_late_step2 (
-        .state      (crc_late_first),
-        .data       (late_second),
-        .next_state (crc_late_second)
-    );
+    // Positions 1 to 18 carry payload nibbles 0 to 17. The old boundary's
+    // frame end is withheld in the adopt cycle.
+    wire [3:0] aligned    = aligned_nibble(window[6:0], offset);
+    wire       in_payload = (position != 5'd0) && (position != 5'd19);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            payload  <= 72'd0;
-            crc_part <= 16'h0000;
+            payload <= 72'd0;
         end else if (adopt) begin
-            case (adopt_age)
-            2'd0: begin
-                crc_part <= 16'h0000;
-            end
-            2'd1: begin
-                payload  <= {payload[67:0], late_first};
-                crc_part <= crc_late_first;
-            end
-            default: begin
-                payload  <= {payload[63:0], late_first, late_second};
-                crc_part <= crc_late_second;
-            end
+            case (adopt_entry)
+            2'd0:    payload <= late_two_cycles;
+            2'd1:    payload <= late_three_cycles;
+            default: payload <= late_four_cycles;
             endcase
-        end else begin
-            if (in_payload)
-                payload <= {payload[67:0], aligned};
-            if (expected)
-                crc_part <= 16'h0000;
-            else if (in_crc)
-                crc_part <= crc_next;
+        end else if (in_payload) begin
+            payload <= {payload[67:0], aligned};
         end
 
-    assign done = locked && (position == 5'd19);
+    // The frame end is decoded a cycle ahead, because it drives the write
+    // gating of the slot buffer.
+    reg ending;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            ending <= 1'b0;
+        else
+            ending <= locked && (position == 5'd18) && !adopt;
+
+    assign done = ending && !adopt;
 
 endmodule
 

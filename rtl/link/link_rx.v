@@ -70,35 +70,33 @@ module link_rx #(
     // -----------------------------------------------------------------------
     wire        resync_marker;
     wire        hunting;
-    wire        adopt;
-    wire [6:0]  adopt_shift;
+    wire        adopt_now;
+    reg         adopt;
+    reg  [1:0]  adopt_entry  [0:3];
     wire [3:0]  lane_locked;
     wire [3:0]  lane_done;
     wire [2:0]  lane_moved   [0:3];
     wire [20:0] lane_shift   [0:3];
     wire [71:0] lane_payload [0:3];
-    wire [15:0] lane_crc     [0:3];
 
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
             link_lane #(
-                .SYNC_WORD   (8'hF0 | (8'h01 << lane)),
-                .CRC_NIBBLES ((lane == 3) ? 14 : 18),
-                .CRC_SHIFT   ((lane == 3) ? 0 : 200 - 72 * lane)
+                .SYNC_WORD   (8'hF0 | (8'h01 << lane))
             ) aligner (
                 .clk         (sclk),
                 .rst         (link_rst),
                 .nibble      (data[4*lane+3:4*lane]),
                 .hunt        (hunting),
+                .cancel      (adopt),
                 .adopt       (adopt),
-                .adopt_shift (adopt_shift),
+                .adopt_entry (adopt_entry[lane]),
                 .locked      (lane_locked[lane]),
                 .done        (lane_done[lane]),
                 .moved       (lane_moved[lane]),
                 .moved_shift (lane_shift[lane]),
-                .payload     (lane_payload[lane]),
-                .crc_part    (lane_crc[lane])
+                .payload     (lane_payload[lane])
             );
         end
     endgenerate
@@ -111,39 +109,61 @@ module link_rx #(
     // The sender may move its frame boundary by any number of bits at a
     // resync, so the lanes keep their lock and also hunt for the first frame
     // whose four sync words all sit at one new boundary, which keeps the
-    // lane skews. A lane that saw its sync word first reports it for two
-    // more cycles, which covers the 8 bits of permitted skew.
-    function lane_shows;
-        input [2:0]  moved;
-        input [20:0] shifts;
-        input [6:0]  shift;
-        begin
-            lane_shows = (moved[0] && shifts[6:0]   == shift)
-                      || (moved[1] && shifts[13:7]  == shift)
-                      || (moved[2] && shifts[20:14] == shift);
-        end
-    endfunction
-
+    // lane skews. A lead lane's newest report must be shown by every lane
+    // within the three reports it keeps, which covers the 8 bits of
+    // permitted skew.
+    //
+    // The decision is registered and the lanes move one cycle later, to
+    // keep the lane search apart from the cross-lane comparison. The adopt
+    // cycle withdraws the reports, ends the hunt and discards any frame of
+    // the old boundary that completed after the decision.
+    reg       hunt_seen;
+    reg       locked_seen;
+    reg [2:0] shows [0:3][0:3];
     reg [3:0] agree;
-    reg [6:0] agreed_shift;
+    reg [1:0] entry_taken [0:3];
 
-    integer lead, other;
+    integer lead, other, report;
 
     always @* begin
-        agree        = 4'd0;
-        agreed_shift = 7'd0;
-        for (lead = 3; lead >= 0; lead = lead - 1) begin
+        for (lead = 0; lead < 4; lead = lead + 1)
+            for (other = 0; other < 4; other = other + 1)
+                for (report = 0; report < 3; report = report + 1)
+                    shows[lead][other][report] = lane_moved[other][report]
+                        && (lane_shift[other][7*report +: 7] == lane_shift[lead][6:0]);
+        for (lead = 0; lead < 4; lead = lead + 1) begin
             agree[lead] = lane_moved[lead][0];
             for (other = 0; other < 4; other = other + 1)
-                if (!lane_shows(lane_moved[other], lane_shift[other], lane_shift[lead][6:0]))
+                if (shows[lead][other] == 3'b000)
                     agree[lead] = 1'b0;
-            if (agree[lead])
-                agreed_shift = lane_shift[lead][6:0];
         end
+        for (other = 0; other < 4; other = other + 1)
+            entry_taken[other] = 2'd0;
+        for (lead = 3; lead >= 0; lead = lead - 1)
+            if (agree[lead])
+                for (other = 0; other < 4; other = other + 1)
+                    entry_taken[other] = shows[lead][other][0] ? 2'd0 :
+                                         shows[lead][other][1] ? 2'd1 : 2'd2;
     end
 
-    assign adopt       = hunting && all_locked && (|agree);
-    assign adopt_shift = agreed_shift;
+    assign adopt_now = hunt_seen && locked_seen && (|agree) && !adopt;
+
+    integer taken;
+
+    always @(posedge sclk or posedge link_rst)
+        if (link_rst) begin
+            hunt_seen   <= 1'b0;
+            locked_seen <= 1'b0;
+            adopt       <= 1'b0;
+            for (taken = 0; taken < 4; taken = taken + 1)
+                adopt_entry[taken] <= 2'd0;
+        end else begin
+            hunt_seen   <= hunting;
+            locked_seen <= all_locked;
+            adopt       <= adopt_now;
+            for (taken = 0; taken < 4; taken = taken + 1)
+                adopt_entry[taken] <= entry_taken[taken];
+        end
 
     // -----------------------------------------------------------------------
     // Deskew and frame assembly
@@ -153,16 +173,43 @@ module link_rx #(
     // skew, against 8 allowed).
     reg [287:0] frame;
     reg [63:0]  crc_terms;
+    wire [15:0] lane_crc [0:3];
     reg [3:0]   pending;
     reg [1:0]   skew_cycles;
-    reg         frame_ready;
+    reg         frame_end;
     reg         skew_error;
     reg         first_dropped;
     reg         ready_dropped;
     wire        dropping;
 
     wire [3:0] gathered       = pending | lane_done;
-    wire       frame_complete = all_locked && (gathered == 4'hF);
+    wire       frame_complete = all_locked && (gathered == 4'hF) && !adopt;
+    wire       frame_ready    = frame_end && !adopt;
+
+    // Each lane's CRC term is taken from its payload at the hand-over and is
+    // pre-shifted to its place in the 272-bit message, so the four terms
+    // and the constant from the initial value are simply XORed.
+    genvar term;
+    generate
+        for (term = 0; term < 3; term = term + 1) begin : crc_lanes
+            crc16_update #(
+                .WIDTH      (72),
+                .DATA_SHIFT (200 - 72 * term)
+            ) crc_lane (
+                .state      (16'h0000),
+                .data       (lane_payload[term]),
+                .next_state (lane_crc[term])
+            );
+        end
+    endgenerate
+
+    crc16_update #(
+        .WIDTH      (56)
+    ) crc_last_lane (
+        .state      (16'h0000),
+        .data       (lane_payload[3][71:16]),
+        .next_state (lane_crc[3])
+    );
 
     integer part;
 
@@ -172,7 +219,7 @@ module link_rx #(
             crc_terms     <= 64'd0;
             pending       <= 4'd0;
             skew_cycles   <= 2'd0;
-            frame_ready   <= 1'b0;
+            frame_end     <= 1'b0;
             skew_error    <= 1'b0;
             first_dropped <= 1'b0;
             ready_dropped <= 1'b0;
@@ -182,7 +229,7 @@ module link_rx #(
                     frame[287-72*part -: 72] <= lane_payload[part];
                     crc_terms[16*part +: 16] <= lane_crc[part];
                 end
-            frame_ready <= frame_complete;
+            frame_end   <= frame_complete;
             skew_error  <= 1'b0;
 
             // A frame's place in the resync drop window is taken from its
@@ -331,6 +378,10 @@ module link_rx #(
     // entry 0 inside the drop window, so frame 0 of the new grid needs no
     // fill and keeps its margin. The fill waits for a frame still in
     // assembly, so that frame is never pushed past the resync by the fill.
+    //
+    // The buffer write and the published pointer are registered once more,
+    // because the write enable fans out to every buffer column. The write
+    // sequence starts straight from the checks to keep the latency.
     reg        writing;
     reg        prefill;
     reg  [2:0] target;
@@ -338,7 +389,7 @@ module link_rx #(
     wire [2:0] write_gray;
 
     wire write_real   = writing && (write_pointer == target);
-    wire frame_busy   = (|gathered) || frame_ready || checked || writing;
+    wire frame_busy   = (|gathered) || frame_ready || writing;
     wire write_filler = prefill && !frame_busy && (write_pointer != 3'd0);
     wire write_enable = writing || write_filler;
 
@@ -348,9 +399,9 @@ module link_rx #(
             prefill <= 1'b0;
             target  <= 3'd0;
         end else begin
-            if (checked && checked_crc_ok && !checked_drop) begin
+            if (frame_ready && crc_ok && !ready_dropped) begin
                 writing <= 1'b1;
-                target  <= checked_slot[2:0];
+                target  <= frame_slot[2:0];
             end else if (write_real) begin
                 writing <= 1'b0;
             end
@@ -374,9 +425,27 @@ module link_rx #(
     // normal traffic the link writes it again eight frames later. A jump
     // back in the sender's slot numbers can fill an entry that is still
     // waiting to be read.
+    reg       store;
+    reg [2:0] store_entry;
+    reg       store_real;
+    reg [2:0] published_gray;
+
+    always @(posedge sclk or posedge link_rst)
+        if (link_rst) begin
+            store          <= 1'b0;
+            store_entry    <= 3'd0;
+            store_real     <= 1'b0;
+            published_gray <= 3'd0;
+        end else begin
+            store          <= write_enable;
+            store_entry    <= write_pointer;
+            store_real     <= write_real;
+            published_gray <= write_gray;
+        end
+
     (* ram_style = "distributed" *)
     reg  [265:0] slot_buffer [0:7];
-    wire [265:0] write_word = {checked_slot, checked_good && write_real, checked_candidate,
+    wire [265:0] write_word = {checked_slot, checked_good && store_real, checked_candidate,
                                frame[271:16]};
 
     integer initial_entry;
@@ -386,8 +455,8 @@ module link_rx #(
             slot_buffer[initial_entry] = 266'd0;
 
     always @(posedge sclk)
-        if (write_enable)
-            slot_buffer[write_pointer] <= write_word;
+        if (store)
+            slot_buffer[store_entry] <= write_word;
 
     // -----------------------------------------------------------------------
     // Fresh frame count
@@ -404,7 +473,7 @@ module link_rx #(
         end else begin
             if (!all_locked || skew_error || (checked && (!checked_crc_ok || checked_drop)))
                 fresh_count <= 4'd0;
-            else if (write_real)
+            else if (store_real)
                 fresh_count <= !checked_continuous ? 4'd1 :
                                (fresh_count == 4'd8) ? 4'd8 : fresh_count + 4'd1;
             fresh_full <= (fresh_count == 4'd8);
@@ -432,7 +501,7 @@ module link_rx #(
     ) status_sync (
         .clk  (clk),
         .arst (rst),
-        .d    ({clock_toggle, all_locked, ready, write_gray}),
+        .d    ({clock_toggle, all_locked, ready, published_gray}),
         .q    ({clock_synced, aligned_synced, ready_synced, pointer_gray_synced})
     );
 

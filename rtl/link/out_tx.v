@@ -261,11 +261,17 @@ module out_tx #(
     // them, and word 9 the frame number and CRC. Word 0 is written from
     // frame_bits in the frame_we cycle and the entry is marked at once,
     // because the out domain reads the words no faster than they follow.
+    // The CRC is stepped from a registered copy of each word, so word 9 is
+    // written one cycle after word 8 (step 10 of the sequence).
     reg [271:0] held;
+    reg [7:0]   held_number;
     reg [2:0]   entry;
     reg [3:0]   word;
     reg         writing;
     reg [15:0]  crc;
+    reg [31:0]  crc_word;
+    reg         crc_first;
+    reg         crc_pending;
     reg [7:0]   entry_toggle;
     reg [31:0]  dropped;
 
@@ -279,30 +285,31 @@ module out_tx #(
         end
     endfunction
 
-    // Byte p of each lane, lane 0 in the top byte
-    function [31:0] lane_bytes;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Leading byte of each lane, lane 0 in the top byte
+    function [31:0] lane_heads;
         input [271:0] bits;
-        input [3:0]   pair;
         begin
-            case (pair)
-            4'd0:    lane_bytes = {bits[271:264], bits[199:192], bits[127:120], bits[55:48]};
-            4'd1:    lane_bytes = {bits[263:256], bits[191:184], bits[119:112], bits[47:40]};
-            4'd2:    lane_bytes = {bits[255:248], bits[183:176], bits[111:104], bits[39:32]};
-            4'd3:    lane_bytes = {bits[247:240], bits[175:168], bits[103:96],  bits[31:24]};
-            4'd4:    lane_bytes = {bits[239:232], bits[167:160], bits[95:88],   bits[23:16]};
-            4'd5:    lane_bytes = {bits[231:224], bits[159:152], bits[87:80],   bits[15:8]};
-            4'd6:    lane_bytes = {bits[223:216], bits[151:144], bits[79:72],   bits[7:0]};
-            4'd7:    lane_bytes = {bits[215:208], bits[143:136], bits[71:64],   8'd0};
-            default: lane_bytes = {bits[207:200], bits[135:128], bits[63:56],   8'd0};
-            endcase
+            lane_heads = {bits[271:264], bits[199:192], bits[127:120], bits[55:48]};
         end
     endfunction
 
-    wire [31:0] first_word = pair_word(lane_bytes(frame_bits, 4'd0));
-    wire [31:0] held_word  = pair_word(lane_bytes(held, word));
+    // Every lane moves up by one byte, so the next word is always at the
+    // lane heads and no word select is needed.
+    function [271:0] next_bytes;
+        input [271:0] bits;
+        begin
+            next_bytes = {bits[263:200], 8'd0, bits[191:128], 8'd0, bits[119:56], 8'd0,
+                          bits[47:0], 8'd0};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [31:0] first_word = pair_word(lane_heads(frame_bits));
+    wire [31:0] held_word  = pair_word(lane_heads(held));
     wire [31:0] step_word  = accept_frame ? first_word : held_word;
     wire [15:0] crc_base;
-    wire [15:0] crc_state  = accept_frame ? crc_base : crc;
+    wire [15:0] crc_state  = crc_first ? crc_base : crc;
 
     // CRC over the four lane bytes of one word. Lane 3 is stepped back 16
     // bits because its payload ends two words before the other lanes.
@@ -325,7 +332,7 @@ module out_tx #(
         .DATA_SHIFT (200)
     ) crc_step0 (
         .state      (crc_state),
-        .data       ({step_word[3:0], step_word[19:16]}),
+        .data       ({crc_word[3:0], crc_word[19:16]}),
         .next_state (crc_lane0)
     );
 
@@ -334,7 +341,7 @@ module out_tx #(
         .DATA_SHIFT (128)
     ) crc_step1 (
         .state      (16'h0000),
-        .data       ({step_word[7:4], step_word[23:20]}),
+        .data       ({crc_word[7:4], crc_word[23:20]}),
         .next_state (crc_lane1)
     );
 
@@ -343,7 +350,7 @@ module out_tx #(
         .DATA_SHIFT (56)
     ) crc_step2 (
         .state      (16'h0000),
-        .data       ({step_word[11:8], step_word[27:24]}),
+        .data       ({crc_word[11:8], crc_word[27:24]}),
         .next_state (crc_lane2)
     );
 
@@ -352,46 +359,56 @@ module out_tx #(
         .DATA_SHIFT (-16)
     ) crc_step3 (
         .state      (16'h0000),
-        .data       ({step_word[15:12], step_word[31:28]}),
+        .data       ({crc_word[15:12], crc_word[31:28]}),
         .next_state (crc_lane3)
     );
 
-    wire        ram_we    = accept_frame || writing;
-    wire [6:0]  ram_waddr = accept_frame ? {frame_bits[266:264], 4'd0} : {entry, word};
-    wire [31:0] ram_wdata = (!accept_frame && word == 4'd9) ? {8'd0, held[271:264], crc}
-                                                              : step_word;
+    wire        crc_done  = (word == 4'd10);
+    wire        ram_we    = accept_frame || (writing && word != 4'd9);
+    wire [6:0]  ram_waddr = accept_frame ? {frame_bits[266:264], 4'd0} :
+                            crc_done     ? {entry, 4'd9} : {entry, word};
+    wire [31:0] ram_wdata = (!accept_frame && crc_done) ? {8'd0, held_number, crc}
+                                                          : step_word;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             held         <= 272'd0;
+            held_number  <= 8'd0;
             entry        <= 3'd0;
             word         <= 4'd0;
             writing      <= 1'b0;
             crc          <= 16'd0;
-            entry_toggle <= 8'd0;
+            crc_word     <= 32'd0;
+            crc_first    <= 1'b0;
+            crc_pending     <= 1'b0;
             dropped      <= 32'd0;
         end else begin
-            if (!out_running)
-                entry_toggle <= 8'd0;
+            crc_word  <= step_word;
+            crc_first <= accept_frame;
+            crc_pending  <= accept_frame || (writing && word <= 4'd8);
+            if (crc_pending)
+                crc <= crc_lane0 ^ crc_lane1 ^ crc_lane2 ^ crc_lane3;
+
             if (frame_we && !out_running && dropped != 32'hFFFF_FFFF)
                 dropped <= dropped + 32'd1;
             if (accept_frame) begin
-                held    <= frame_bits;
-                entry   <= frame_bits[266:264];
-                word    <= 4'd1;
-                writing <= 1'b1;
-                crc     <= crc_lane0 ^ crc_lane1 ^ crc_lane2 ^ crc_lane3;
-                entry_toggle[frame_bits[266:264]] <= ~entry_toggle[frame_bits[266:264]];
+                held        <= next_bytes(frame_bits);
+                held_number <= frame_bits[271:264];
+                entry       <= frame_bits[266:264];
+                word        <= 4'd1;
+                writing     <= 1'b1;
             end else if (writing) begin
+                held <= next_bytes(held);
                 word <= word + 4'd1;
-                if (word == 4'd9)
+                if (crc_done)
                     writing <= 1'b0;
-                else
-                    crc <= crc_lane0 ^ crc_lane1 ^ crc_lane2 ^ crc_lane3;
             end
         end
 
+    // The buffer is read one out_sclk cycle ahead of its use and its output
+    // is registered in the fabric, because the EBR output alone takes 4 ns.
     reg [31:0] frame_store [0:127];
+    reg [31:0] ram_read;
     reg [31:0] ram_data;
     wire [6:0] ram_raddr;
 
@@ -400,15 +417,42 @@ module out_tx #(
     initial begin
         for (address = 0; address < 128; address = address + 1)
             frame_store[address] = 32'd0;
+        ram_read = 32'd0;
         ram_data = 32'd0;
     end
 
-    always @(posedge clk)
-        if (ram_we)
-            frame_store[ram_waddr] <= ram_wdata;
+    // The write port is registered, and the entry is marked with the
+    // registered write of word 0 so that the mark never leads the data.
+    reg        store;
+    reg        store_first;
+    reg [6:0]  store_address;
+    reg [31:0] store_data;
 
-    always @(posedge out_sclk)
-        ram_data <= frame_store[ram_raddr];
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            store         <= 1'b0;
+            store_first   <= 1'b0;
+            store_address <= 7'd0;
+            store_data    <= 32'd0;
+        end else begin
+            store         <= ram_we;
+            store_first   <= accept_frame;
+            store_address <= ram_waddr;
+            store_data    <= ram_wdata;
+            if (!out_running)
+                entry_toggle <= 8'd0;
+            else if (store_first)
+                entry_toggle[store_address[6:4]] <= ~entry_toggle[store_address[6:4]];
+        end
+
+    always @(posedge clk)
+        if (store)
+            frame_store[store_address] <= store_data;
+
+    always @(posedge out_sclk) begin
+        ram_read <= frame_store[ram_raddr];
+        ram_data <= ram_read;
+    end
 
     // -----------------------------------------------------------------------
     // Core counters
@@ -531,13 +575,16 @@ module out_tx #(
     // An entry is fresh when it has been written since its last visit, so a
     // frame written twice before its turn is still taken. A re-arm clears
     // every entry, and the frame number must match as well. A write seen in
-    // the check cycle itself counts, which lets frame 0, written in cycle 1
-    // of slot 0, reach its check 35 ns after slot start.
+    // the check cycle itself counts, but word 0 is read on the edge at which
+    // the first synchroniser flop takes the mark, so such a write can meet
+    // the read in the same EBR cycle. Frames are written a slot ahead.
     reg [7:0] fresh;
     reg [7:0] toggle_previous;
     reg [5:0] now;
     reg [5:0] stamp [0:7];
     reg       frame_real;
+    reg       margin_check;
+    reg [5:0] margin_waited;
     reg [15:0] crc_held;
     reg [15:0] upper_held;
 
@@ -560,6 +607,8 @@ module out_tx #(
             toggle_previous <= 8'd0;
             now             <= 6'd0;
             frame_real      <= 1'b0;
+            margin_check    <= 1'b0;
+            margin_waited   <= 6'd0;
             margin_minimum  <= 8'hFF;
             margin_toggle   <= 1'b0;
             crc_held        <= 16'd0;
@@ -582,10 +631,12 @@ module out_tx #(
             if (marker_seen) begin
                 margin_minimum <= 8'hFF;
                 margin_toggle  <= ~margin_toggle;
-            end else if (check && take_entry && {2'b00, waited} < margin_minimum) begin
-                margin_minimum <= {2'b00, waited};
+            end else if (margin_check && {2'b00, margin_waited} < margin_minimum) begin
+                margin_minimum <= {2'b00, margin_waited};
                 margin_toggle  <= ~margin_toggle;
             end
+            margin_check  <= check && take_entry && !marker_seen;
+            margin_waited <= waited;
             if (check)
                 frame_real <= take_entry;
             if (position == 5'd15)
@@ -597,11 +648,15 @@ module out_tx #(
     // Frame stream
     // -----------------------------------------------------------------------
     // Odd positions read the word for the next two nibbles, even positions
-    // read word 9, whose CRC is kept at position 15.
-    wire [3:0] pair_index = (position[0]) ? position[4:1] : 4'd9;
-    wire [4:0] nibble     = position - 5'd2;
+    // read word 9, whose CRC is kept at position 15. The address is that of
+    // the next position.
+    wire [4:0] position_next = (restart || position == 5'd19) ? 5'd0 : position + 5'd1;
+    wire [2:0] current_next  = restart                ? next_frame[2:0] :
+                               (position == 5'd19)    ? current + 3'd1  : current;
+    wire [3:0] pair_index    = (position_next[0]) ? position_next[4:1] : 4'd9;
+    wire [4:0] nibble        = position - 5'd2;
 
-    assign ram_raddr = {current, pair_index};
+    assign ram_raddr = {current_next, pair_index};
 
     wire [15:0] idle_crc;
 

@@ -1,0 +1,144 @@
+# Link receiver and output transmitter out-of-context timing
+
+## 1. Setup
+
+The link receiver (`link_rx` with its four `link_lane` instances) and the
+output transmitter (`out_tx`) were each synthesized and routed alone with
+`flow/ooc_unit.sh TOP 133 SEED`. That is Yosys 0.69
+`synth_ecp5 -nowidelut -nodsp` and nextpnr-ecp5 0.11.1 with
+`--out-of-context --placer static --router router2` on the
+LFE5U-85F-8BG381. The targets are a third above the clocks in the device,
+133 MHz for the 100 MHz link sclk and out_sclk and 160 MHz for the 120 MHz
+core clock (Architecture, section 8). The figures below are the routed
+Fmax lines of the nextpnr log.
+
+## 2. Result
+
+Fmax per clock before and after the changes is listed below, in MHz.
+
+| Unit, clock | Target | Before, seed 1 | After, seed 1 | After, seed 2 | After, seed 3 |
+|---|---|---|---|---|---|
+| link_rx, sclk | 133 | 45.0 | 139.4 | 131.3 | 135.6 |
+| link_rx, core clk | 160 | 169.3 | 174.5 | 178.9 | 181.6 |
+| out_tx, out_sclk | 133 | 100.1 | 143.0 | 152.8 | not run |
+| out_tx, core clk | 160 | 133.8 | 158.7 | 148.5 | not run |
+
+Two figures miss their targets. The link sclk is 1.7 MHz short of
+133 MHz on seed 2, and the out_tx core clock is 1.3 MHz short of 160 MHz on
+seed 1 and 11.5 MHz short on seed 2 (section 4).
+
+## 3. Causes and fixes
+
+### 3.1 Link receiver
+
+The sclk path of 22.2 ns ran from the sync search of one lane through the
+boundary move arithmetic, across the comparison of all four lanes and back
+into the lane's late payload and CRC assembly, all in one cycle.
+
+```
+lanes[0].aligner.found_offset   clk-to  0.40
+lanes[0].aligner.raw_shift      carry   0.68
+lane_shift[0][2]                route   2.07
+lanes[1].aligner.done ...       eleven LUT levels
+posedge sclk -> posedge sclk: 22.22 ns
+```
+
+Four changes took it apart.
+
+- The per-lane CRC terms are computed in the receiver from each lane's
+  72-bit payload at the hand-over (one `crc16_update` of width 72, or 56
+  for lane 3) into the same `crc_terms` register as before, so the lanes
+  no longer step a CRC and no CRC logic sits behind the adopt decision.
+- The boundary move is selected from four candidates that are computed
+  from the lock registers alone (`{position, offset}` minus 0 to 3, mod 80),
+  so the search result only drives a 4-to-1 select before the report
+  register.
+- The cross-lane agreement now works on registered reports (ages 1 to 3
+  instead of 0 to 2), and its decision and the entry taken by each lane are
+  registered. The lanes move one cycle later and rebuild up to four late
+  payload nibbles from a 19-bit window instead of up to two. The adopt
+  cycle clears the reports and the hunt window, and a frame of the old
+  boundary that completes in the decision or the adopt cycle is discarded
+  at `frame_end`, so the lanes reach the same position, offset and payload
+  on the cycle after the move as before.
+- The lane's frame end is decoded a cycle ahead (`ending`, position 18),
+  and the slot buffer write is registered once more (`store`,
+  `store_entry`) together with the published Gray pointer. The write
+  sequence starts from the frame checks directly instead of from the
+  `checked` stage, which gives back that cycle, so a frame becomes visible
+  to the core on the same sclk edge as before.
+
+The remaining worst path on seed 1 is the agreement itself.
+
+```
+lanes[2].aligner.shift_one      clk-to  0.40
+entry_taken[1] ...              route   2.41, then five LUT levels
+posedge sclk -> posedge sclk: 7.18 ns
+```
+
+### 3.2 Output transmitter
+
+The out_sclk path of 10.0 ns started at the DP16KD output, which is not
+registered (4.10 ns clock to output), and went through the frame number
+compare, `written` and `use_entry` into the stream word. The buffer is now
+addressed with the next position and frame number, and its output is
+registered in the fabric, so the data reaches the stream logic in the same
+out_sclk cycle as before. Nothing after the buffer moved, so the preload
+(`PIPELINE_BITS`) is unchanged. The frame start measured by
+`tb/link/run.sh` is identical before and after (50.000 ns, 48.767 ns and
+50.767 ns for the three eclk phases, in all four launch and divider runs).
+After that fix the worst path was the margin update (`now - stamp`, then a
+compare with `margin_minimum`), which is now registered for one cycle
+before the compare.
+
+The core path of 7.5 ns ran from the write step through the word select of
+`held` and four CRC steps into `crc`. The CRC is now stepped from a
+registered copy of each written word, so word 9 is written one cycle after
+word 8. The buffer write port (enable, address, data) is also registered,
+and the entry toggle is flipped with the registered write of word 0, so the
+mark never leads the data. The word select was then the worst path
+(7.2 ns), so `held` became a shift register that moves every lane up by
+one byte per word, and the frame number for word 9 is kept apart
+(`held_number`).
+
+## 4. Open points
+
+The write-side register of out_tx delays each frame's mark by one core
+cycle, and `tb/link/run.sh` now reports a minimum write-to-read margin of
+3 out cycles instead of 4. Word 0 is read one out_sclk cycle earlier than
+before, so a frame whose mark is first seen in its check cycle could meet
+its own write in the same EBR cycle. The top-level tests write every frame
+a slot ahead, and no such case was run.
+
+The out_tx core clock still misses 160 MHz. On both seeds the worst path
+now starts at the launch plan (`g_plus_h`, from the quiet position and the
+launch choice) and ends in the arm registers and the status synchroniser
+(6.30 ns on seed 1, 6.74 ns on seed 2). That logic was not changed. It
+acts once per re-arm, so it can be registered in stages without changing
+the launch cycle, but this was not done.
+
+## 5. Tests
+
+The tests below were run on the final RTL. The vectors were made with
+`PYTHONPATH=model python3 -m ltf.vectors --case smoke --out build/timing/smoke`
+and the same with `--case latency`.
+
+| Test | Result |
+|---|---|
+| `tb/link/run.sh` | all checks passed, INFO lines identical to the original RTL except the write-to-read margin (3 out cycles, was 4) |
+| `tb/top/run.sh smoke build/timing/smoke real` | 170 passed, 0 failed, latency 174 core cycles (1,450 ns), frame start offset 0 |
+| `tb/top/run.sh resync_offsets build/timing/smoke real` | 1,452 passed, 0 failed, all 9 iterations at 1,450 ns |
+| `tb/top/run.sh latency build/timing/latency real` | 1,108 passed, 0 failed, 1,450 ns in every iteration |
+| `scripts/lint.sh` | clean (32 files) |
+
+The smoke test was also run on the original link RTL. Both runs print the
+same link registers after the case (one CRC error per link from the frame
+cut off by the resync, margins 24 and 20 core cycles).
+
+Not checked: out_tx seed 3, the full-device placement with both units in
+context, the other top-level tests (`clkdivf_phase`, `relock_idle`,
+`stale_frames`, `event_window`), and a formal equivalence of the old and new
+lane. The receiver changes were argued cycle by cycle and compared only
+through the testbenches above. A lane that reaches its fourth missed sync
+word in the two cycles between the decision and the move now drops out of
+lock, where it used to be held locked by the move.
