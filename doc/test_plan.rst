@@ -27,7 +27,10 @@ crash is a failure.
 ========
 
 The tests are listed below. "Needs" names the units a test cannot run
-without. Every test is planned and none exists yet.
+without. Of these, smoke, latency, resync_offsets, clkdivf_phase,
+stale_frames (resync part only), relock_idle and event_window exist and
+pass on the real design, and four_state runs under Icarus. The README lists
+the others as not built.
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,7 @@ stage_begin "$out"
 start=$(date +%s)
 status=0
 floorplan=()
-[ "${FLOORPLAN:-0}" = 1 ] && floorplan=(--pre-place "$root/flow/floorplan.py")
+[ "${FLOORPLAN:-0}" != 0 ] && floorplan=(--pre-place "$root/flow/floorplan.py")
 nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" "${floorplan[@]}" \
     --placer ${PLACER:-heap} --router ${ROUTER:-router2} --seed "$seed" ${PNR_EXTRA:-} \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/ltf.config" \
