@@ -21,7 +21,10 @@ the table. Runs went side by side, one core each. No run finished routing.
 | f822b79 | heap, MULT18 and EBR in halves | 3   | 7,589 (11)                                 | by hand |
 | f822b79 | heap, beta 0.6                | 1    | 3,716 (13), 3,780 (15), 6,176 (25)         | by hand |
 | f822b79 | heap, beta 0.6, MULT18 and EBR in halves | 1 | 7,867 (19)                       | by hand |
-FINAL_ROWS
+| d4f612f | heap, beta 0.6                | 1    | 39,592 (2), 20,904 (4), 15,618 (6)         | by hand |
+| 5f70c11 | heap, beta 0.6                | 1    | 71,173 (1), 24,933 (3), 14,356 (5), 11,832 (14) | at the end of the work |
+| 5f70c11 | heap                          | 2    | 73,741 (1), 28,726 (3), 19,336 (5), 18,591 (10) | at the end of the work |
+| 5f70c11 | heap, each engine split over both DSP rows (`FLOORPLAN=2`) | 1 | 71,092 (1), 23,993 (3), 16,961 (4) | at the end of the work |
 
 The utilisation of the last netlist, from Yosys, is listed below.
 
@@ -59,9 +62,14 @@ real residual unit.
 
 Commit ea7af18 gives each row unit its own copy of the residuals, and
 d4f612f keeps the row-unit hierarchy so that Yosys cannot merge the copies
-(the register count rose from 26,633 to 30,785). A lower placement density
-(`--placer-heap-beta 0.6`) and pinning each engine's multipliers and RAMs
-to its own half did not help on the earlier netlist.
+(the register count rose from 26,633 to 30,785). That did not lower the
+overuse: the fixed netlists start from about 71,000 overused wires against
+59,000 and were still above 11,000 after 14 iterations. A lower placement
+density (`--placer-heap-beta 0.6`) and pinning each engine's multipliers
+and RAMs to its own half did not help either. Splitting each engine over
+the upper and the lower DSP row (`FLOORPLAN=2`) gave the lowest overuse at
+iterations 3 and 4 of all runs on the same netlist, but it had not routed
+when the work stopped.
 
 ## 4. Estimated frequencies
 
