@@ -63,9 +63,10 @@ an old `build/` redoes only what changed.
 
 ## Status
 
-The figures below come from the runs named in each line. Figures of the
-design's logic refer to the RTL as of the commit that adds this README;
-`runs/` holds the records.
+The figures below come from the runs named in each line, on the RTL of
+commit 5f70c11, which is unchanged since; `runs/` holds the records. The
+test results are those of a run of `.ci/run` on a clean clone of that
+commit with an empty HOME (17 passed, 0 failed, about 16 minutes).
 
 | Item | State | Evidence |
 |---|---|---|
