@@ -41,6 +41,12 @@ The utilisation of the last netlist, from Yosys, is listed below.
 Yosys counted 25,732 LUT4 and 4,241 CCU2C before packing. The Ethernet
 port, DAQ builder, flash controller and spy memories are not in it.
 
+The picture `full-pnr-placement.png` shows a placement-only run of the
+netlist of 5f70c11 (heap placer, seed 1, `--no-route`): logic in blue,
+registers in green, RAMs in orange, multipliers in red and other cells in
+purple, one dot per tile with row 0 at the top. The lowest quarter of the
+die is empty.
+
 ## 2. Cause
 
 A congestion map of router2 (`--router2-heatmap`, heap placement, seed 1,
