@@ -64,12 +64,9 @@ for path in "${sources[@]}"; do
     fi
 done
 
-# ---------------------------------------------------------------------------
-# Build
-# ---------------------------------------------------------------------------
-work=build/tbtop/$dut
-mkdir -p "$work" build/tbtop/logs
-log=build/tbtop/logs/$test_name-$dut.log
+top=${TBTOP_BUILD:-build/tbtop}
+work=$top/$dut
+mkdir -p "$work" "$top/logs"
 
 # Every source directory is searched for included headers
 includes=()
@@ -77,14 +74,76 @@ for dir in $(printf '%s\n' "${sources[@]}" | xargs -n1 dirname | sort -u); do
     includes+=("-I$dir")
 done
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    --timescale 1ns/1ps --top-module tb_top +define+LTF_TEST_BACKDOOR "${includes[@]}" \
-    -Mdir "$work/obj" -o tb_top \
-    tb/top/tb_top.sv "${sources[@]}" > "$work/build.log" 2>&1
-if [ $? -ne 0 ]; then
-    tail -30 "$work/build.log" >&2
-    echo "FAIL  Verilator build failed, see $work/build.log" >&2
-    exit 1
+# ---------------------------------------------------------------------------
+# Output PLL phase builds
+# ---------------------------------------------------------------------------
+# resync_tie moves the output PLL phase, a parameter of the design, in
+# eighths of the VCO period. Verilator takes no defparam below the top level,
+# so each phase is built with Icarus. The phases are the tie at theta = 0 and
+# 5 ns, one step to either side of it, and the point where both launch
+# cycles are equally clear.
+if [ "$test_name" = resync_tie ] && [ "$dut" = real ]; then
+    for tool in iverilog vvp; do
+        if ! command -v "$tool" >/dev/null; then
+            echo "FAIL  $tool not found" >&2
+            exit 1
+        fi
+    done
+    status=0
+    for shift in 0 -1 1 4; do
+        cphase=$(( (shift + 80) / 8 - 8 ))
+        fphase=$(( (shift + 80) % 8 ))
+        image=$work/tie$shift.vvp
+        tie_log=$top/logs/resync_tie-$dut$shift.log
+        echo "INFO  output PLL phase $shift eighths (CLKOS_CPHASE $cphase, CLKOS_FPHASE $fphase)"
+        if ! iverilog -g2012 -DLTF_TEST_BACKDOOR -DLTF_OUT_CPHASE=$cphase -DLTF_OUT_FPHASE=$fphase \
+                "${includes[@]}" -s tb_top -o "$image" tb/top/tb_top.sv "${sources[@]}" \
+                > "$work/tie$shift-build.log" 2>&1; then
+            tail -20 "$work/tie$shift-build.log" >&2
+            echo "FAIL  Icarus build failed, see $work/tie$shift-build.log"
+            status=1
+            continue
+        fi
+        timeout "${TBTOP_WALL_SECONDS:-1800}" vvp -n "$image" +test=resync_tie +vectors="$vectors" \
+            +out_shift="$shift" "$@" > "$tie_log" 2>&1
+        result=$?
+        grep -v '^INFO ' "$tie_log" | tail -20
+        grep -E '^INFO  (output PLL|iteration)' "$tie_log"
+        if [ $result -ne 0 ] || ! grep -Eq '^[0-9]+ passed, 0 failed$' "$tie_log"; then
+            echo "FAIL  output PLL phase $shift eighths, see $tie_log"
+            status=1
+        fi
+    done
+    exit $status
+fi
+
+# ---------------------------------------------------------------------------
+# Build
+# ---------------------------------------------------------------------------
+log=$top/logs/$test_name-$dut.log
+
+build=(verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+    --timescale 1ns/1ps --top-module tb_top +define+LTF_TEST_BACKDOOR "${includes[@]}"
+    -Mdir "$work/obj" -o tb_top tb/top/tb_top.sv "${sources[@]}")
+
+# The model is rebuilt only when a source, a header or the command changes
+headers=()
+for dir in "${includes[@]#-I}"; do
+    for header in "$dir"/*.vh "$dir"/*.svh; do
+        [ -f "$header" ] && headers+=("$header")
+    done
+done
+stamp=$({ printf '%s\n' "${build[@]}"; cat tb/top/tb_top.sv "${sources[@]}" "${headers[@]}"; } | sha256sum)
+if [ -x "$work/obj/tb_top" ] && [ "$(cat "$work/stamp" 2>/dev/null)" = "$stamp" ]; then
+    echo "INFO  sources unchanged, $work/obj/tb_top reused"
+else
+    rm -f "$work/stamp"
+    if ! "${build[@]}" > "$work/build.log" 2>&1; then
+        tail -30 "$work/build.log" >&2
+        echo "FAIL  Verilator build failed, see $work/build.log" >&2
+        exit 1
+    fi
+    echo "$stamp" > "$work/stamp"
 fi
 
 # ---------------------------------------------------------------------------

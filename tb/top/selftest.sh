@@ -7,12 +7,15 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-vectors=build/tbtop/cases/smoke
-mkdir -p build/tbtop/cases
-if ! PYTHONPATH=model python3 -m ltf.vectors --case smoke --out "$vectors" >/dev/null; then
-    echo "FAIL  model could not write the smoke vectors"
-    exit 1
-fi
+top=${TBTOP_BUILD:-build/tbtop}
+vectors=$top/cases/smoke
+mkdir -p "$top/cases" "$top/logs"
+for case in smoke event_window; do
+    if ! PYTHONPATH=model python3 -m ltf.vectors --case $case --out "$top/cases/$case" >/dev/null; then
+        echo "FAIL  model could not write the $case vectors"
+        exit 1
+    fi
+done
 
 # First checked frame that carries a chain A track
 frame=$(python3 - "$vectors" <<'PY'
@@ -35,23 +38,27 @@ fi
 
 status=0
 
-# expect NAME PATTERN DIR PLUSARG...: the run must fail and print PATTERN
-expect() {
-    local name=$1 pattern=$2 dir=$3
-    shift 3
-    tb/top/run.sh smoke "$dir" stub "$@" > "build/tbtop/logs/selftest-$name.out" 2>&1
+# expect_test TEST NAME PATTERN DIR PLUSARG...: the run must fail and print PATTERN
+expect_test() {
+    local test=$1 name=$2 pattern=$3 dir=$4
+    shift 4
+    local out=$top/logs/selftest-$name.out
+    tb/top/run.sh "$test" "$dir" stub "$@" > "$out" 2>&1
     local result=$?
-    if [ $result -ne 0 ] && grep -q -- "$pattern" "build/tbtop/logs/selftest-$name.out"; then
-        echo "caught   $name: $(grep -m1 -- "$pattern" "build/tbtop/logs/selftest-$name.out")"
+    if [ $result -ne 0 ] && grep -q -- "$pattern" "$out"; then
+        echo "caught   $name: $(grep -m1 -- "$pattern" "$out")"
     else
         echo "MISSED   $name (exit $result)"
         status=1
     fi
 }
 
-mkdir -p build/tbtop/logs
-if tb/top/run.sh smoke "$vectors" stub > build/tbtop/logs/selftest-clean.out 2>&1; then
-    echo "passed   clean run: $(grep -E '^[0-9]+ passed' build/tbtop/logs/selftest-clean.out)"
+expect() {
+    expect_test smoke "$@"
+}
+
+if tb/top/run.sh smoke "$vectors" stub > "$top/logs/selftest-clean.out" 2>&1; then
+    echo "passed   clean run: $(grep -E '^[0-9]+ passed' "$top/logs/selftest-clean.out")"
 else
     echo "FAILED   clean run"
     status=1
@@ -63,12 +70,19 @@ expect crc      "CRC error"               "$vectors" +stub_crc="$frame"
 expect parity   "read-back"               "$vectors" +stub_parity=1
 expect link     "link A sent"             "$vectors" +link_flip=10
 
-broken=build/tbtop/cases/smoke-no-accepts
+broken=$top/cases/smoke-no-accepts
 rm -rf "$broken"
 cp -r "$vectors" "$broken"
 rm "$broken/accepts.txt"
 expect missing  "cannot open vector file" "$broken"
 
 expect timeout  "time-out"                "$vectors" +timeout_us=200
+
+# The stand-in ignores its input links and the output PLL phase, so it is a
+# DUT that keeps using a lost link and puts its frames at the wrong phase.
+expect_test link_loss        loss      "differs from the derived expectation" "$vectors"
+expect_test relock_mid_event relock    "differs from the derived expectation" "$top/cases/event_window"
+expect_test dec_miss         dec_miss  "expected dec_miss_a"                  "$vectors"
+expect_test resync_tie       tie_phase "section 17.2 gives 0.208 ns"          "$vectors" +out_shift=1
 
 exit $status

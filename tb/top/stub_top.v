@@ -144,6 +144,7 @@ module ltf_top (
     );
 
     reg [31:0] registers   [0:8191];
+    integer    resync_count = 0;
     reg [17:0] coefficient [0:2*65536-1];
     reg [1:0]  answer_wait = 2'd0;
     reg        answer_we   = 1'b0;
@@ -199,6 +200,10 @@ module ltf_top (
                         bus_rdata <= link_status(1);
                     else if (answer_addr == 24'h000404)
                         bus_rdata <= late_count;
+                    else if (answer_addr == 24'h000308)
+                        bus_rdata <= resync_count;
+                    else if (answer_addr == 24'h000500)
+                        bus_rdata <= {27'd0, registers[24'h000504][0], 3'd0, resync_count != 0};
                     else
                         bus_rdata <= registers[answer_addr[12:0]];
                 end else begin
@@ -311,6 +316,7 @@ module ltf_top (
             if (command_count == 8) begin
                 command_count = 0;
                 if (command == 8'h88) begin
+                    resync_count = resync_count + 1;
                     pending = 1'b1;
                     pending_slot0 = last_rise + 16 * 25.0;
                 end

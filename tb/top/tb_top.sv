@@ -35,6 +35,11 @@ module tb_top;
     localparam [23:0]  ADDR_CONTROL = 24'h000002;
     localparam [23:0]  ADDR_LINK_A  = 24'h000100;
     localparam [23:0]  ADDR_LINK_B  = 24'h000200;
+    localparam [23:0]  ADDR_RESYNCS = 24'h000308;
+    localparam [23:0]  ADDR_TC_PHASE = 24'h000309;
+    localparam [23:0]  ADDR_CUTS    = 24'h000410;
+    localparam [23:0]  ADDR_ARM     = 24'h000500;
+    localparam [23:0]  ADDR_LAUNCH  = 24'h000504;
     localparam [23:0]  COEF_BASE_A  = 24'h100000;
     localparam [23:0]  COEF_BASE_B  = 24'h200000;
 
@@ -67,6 +72,14 @@ module tb_top;
     wire       flash_hold_n;
 
     pullup (eth_mdio);
+
+    // The output PLL phase is a parameter of the design, so resync_tie sets
+    // it at build time. Verilator takes no defparam below the top level, so
+    // these builds are made with Icarus.
+`ifdef LTF_OUT_CPHASE
+    defparam dut.clocks.core_pll.CLKOS_CPHASE = `LTF_OUT_CPHASE;
+    defparam dut.clocks.core_pll.CLKOS_FPHASE = `LTF_OUT_FPHASE;
+`endif
 
     ltf_top dut (
         .tc_clk       (tc_clk),
@@ -108,6 +121,8 @@ module tb_top;
     reg     trace_frames  = 1'b0;
     integer link_flip     = -1;
     integer detail_limit  = 4;
+    integer tc_phase_list = 12;
+    integer out_shift     = 0;
 
     real    link_a_offset = 12.3;
     real    link_b_offset = 47.9;
@@ -134,6 +149,8 @@ module tb_top;
         trace_frames = $test$plusargs("trace_frames");
         void'($value$plusargs("link_flip=%d", link_flip));
         void'($value$plusargs("details=%d", detail_limit));
+        void'($value$plusargs("tc_phases=%d", tc_phase_list));
+        void'($value$plusargs("out_shift=%d", out_shift));
 
         link_offset[0] = link_a_offset;
         link_offset[1] = link_b_offset;
@@ -231,6 +248,7 @@ module tb_top;
     endtask
 
     function automatic [15:0] crc16(input [271:0] value);
+        /*verilator no_inline_task*/
         reg [15:0] crc;
         reg        feedback;
         integer    i;
@@ -248,6 +266,7 @@ module tb_top;
 
     // Lane l of a frame sits in [319-80l -: 80], first bit on the wire highest
     function automatic [319:0] frame_lanes(input [287:0] payload, input [31:0] sync);
+        /*verilator no_inline_task*/
         integer l;
         reg [319:0] frame;
         begin
@@ -258,6 +277,7 @@ module tb_top;
     endfunction
 
     function automatic [287:0] frame_payload(input [319:0] frame);
+        /*verilator no_inline_task*/
         integer l;
         reg [287:0] payload;
         begin
@@ -268,6 +288,7 @@ module tb_top;
     endfunction
 
     function automatic [31:0] frame_sync(input [319:0] frame);
+        /*verilator no_inline_task*/
         integer l;
         reg [31:0] sync;
         begin
@@ -278,6 +299,7 @@ module tb_top;
     endfunction
 
     function automatic [319:0] idle_input_frame(input integer slot);
+        /*verilator no_inline_task*/
         reg [287:0] payload;
         begin
             payload = 288'd0;
@@ -296,6 +318,9 @@ module tb_top;
     integer meta_latency  = -1;
     integer meta_first    = -1;
     integer meta_last     = -1;
+    integer meta_dec_delay = -1;
+    integer meta_w        = -1;
+    integer meta_win_off  = -1;
     string  meta_case     = "?";
 
     reg [319:0] link_frame     [0:2*MAX_SLOTS-1];
@@ -344,9 +369,11 @@ module tb_top;
                             meta_case = $sformatf("%0s", text);
                         end else if (key == "slots" || key == "latency_cycles" ||
                                      key == "first_checked_frame" || key == "last_checked_frame" ||
-                                     key == "K" || key == "C") begin
+                                     key == "K" || key == "C" || key == "dec_delay" || key == "W" ||
+                                     key == "win_off") begin
                             // Register values are hex, counts and frame numbers decimal
-                            if (key == "K" || key == "C")
+                            if (key == "K" || key == "C" || key == "dec_delay" || key == "W" ||
+                                key == "win_off")
                                 count = $sscanf(line, "%s %h", key, value);
                             else
                                 count = $sscanf(line, "%s %d", key, value);
@@ -360,6 +387,9 @@ module tb_top;
                             if (key == "latency_cycles")      meta_latency = value;
                             if (key == "first_checked_frame") meta_first   = value;
                             if (key == "last_checked_frame")  meta_last    = value;
+                            if (key == "dec_delay")           meta_dec_delay = value;
+                            if (key == "W")                   meta_w       = value;
+                            if (key == "win_off")             meta_win_off = value;
                         end
                     end
                 end
@@ -477,6 +507,215 @@ module tb_top;
 
             $display("INFO  case %0s: %0d slots, K %0d, latency %0d core cycles, frames %0d to %0d, %0d accepts",
                      meta_case, meta_slots, meta_k, meta_latency, meta_first, meta_last, accept_count);
+        end
+    endtask
+
+    // =======================================================================
+    // Derived expectation
+    // =======================================================================
+    // Tests that lose chain A read slots on purpose compare against the
+    // model's frames with those tracks taken out. trk_miss, dec_miss and the
+    // decision bits are then formed again by the rules of the specification,
+    // sections 8.2 to 8.4, from the track words and the records sent.
+    reg        derived_mode = 1'b0;
+    reg        removed_a [0:MAX_FRAMES-1];
+    reg [31:0] cut_word  [0:31];
+
+    initial begin : derived_reset
+        integer i;
+        for (i = 0; i < MAX_FRAMES; i = i + 1)
+            removed_a[i] = 1'b0;
+        for (i = 0; i < 32; i = i + 1)
+            cut_word[i] = 32'd0;
+    end
+
+    task automatic clear_removed;
+        integer r;
+        for (r = 0; r < MAX_FRAMES; r = r + 1)
+            removed_a[r] = 1'b0;
+    endtask
+
+    function automatic [287:0] sent_payload(input integer chain, input integer n);
+        if (n >= 0 && n < meta_slots)
+            sent_payload = frame_payload(link_frame[chain * MAX_SLOTS + n]);
+        else
+            sent_payload = frame_payload(idle_input_frame(mod_floor(n, 256)));
+    endfunction
+
+    function automatic reg is_removed(input integer chain, input integer r);
+        is_removed = (chain == 0 && r >= 0 && r < MAX_FRAMES) ? removed_a[r] : 1'b0;
+    endfunction
+
+    // Track word of frame n. Past the model's frames the senders are idle.
+    function automatic [95:0] derived_track(input integer chain, input integer n);
+        reg [287:0] model;
+        begin
+            derived_track = 96'd0;
+            if (n >= 4 && n <= meta_last && !is_removed(chain, n - 4)) begin
+                model = frame_payload(expected_frame[n]);
+                derived_track = (chain == 0) ? model[207:112] : model[111:16];
+            end
+        end
+    endfunction
+
+    function automatic reg derived_missing(input integer chain, input integer r);
+        reg [287:0] model;
+        begin
+            if (r < 0 || is_removed(chain, r)) begin
+                derived_missing = 1'b1;
+            end else if (r + 4 <= meta_last) begin
+                model = frame_payload(expected_frame[r + 4]);
+                derived_missing = (chain == 0) ? model[277] : model[276];
+            end else begin
+                derived_missing = 1'b0;
+            end
+        end
+    endfunction
+
+    function automatic reg passes_cut(input [95:0] word, input integer j);
+        integer invpt, tanl, z0;
+        begin
+            invpt = $signed(word[74:62]);
+            tanl  = $signed(word[48:37]);
+            z0    = $signed(word[36:25]);
+            if (invpt < 0) invpt = -invpt;
+            if (tanl < 0)  tanl  = -tanl;
+            if (z0 < 0)    z0    = -z0;
+            passes_cut = invpt <= cut_word[4*j][12:0] && tanl <= cut_word[4*j+1][11:0] &&
+                         z0 <= cut_word[4*j+2][11:0] && word[24:13] <= cut_word[4*j+3][11:0];
+        end
+    endfunction
+
+    // Frames 0 to last, built once per evaluation. Each on-time track adds
+    // to the counters of the frame that carries its decision (section 8.3).
+    reg [287:0] derived_frame [0:MAX_FRAMES-1];
+    integer     decision_count [0:MAX_FRAMES-1][0:63];
+
+    task automatic build_derived(input integer last);
+        integer     n, chain, r, j, d, tag, mult;
+        reg [95:0]  word;
+        reg [287:0] payload, model, sent;
+        reg         window_a, window_b;
+        begin
+            for (n = 0; n <= last; n = n + 1)
+                for (j = 0; j < 64; j = j + 1)
+                    decision_count[n][j] = 0;
+
+            for (n = 4; n <= last && n <= meta_last; n = n + 1)
+                for (chain = 0; chain < 2; chain = chain + 1) begin
+                    word = derived_track(chain, n);
+                    if (word[95] && !word[94] && !word[93]) begin
+                        sent = sent_payload(chain, n - 4 - meta_k);
+                        tag  = sent[271:260];
+                        d    = mod_floor(tag / 8 + meta_dec_delay - n, 512);
+                        if (d <= 31 && n + d <= last)
+                            for (j = 0; j < 8; j = j + 1)
+                                if (passes_cut(word, j))
+                                    decision_count[n + d][8 * (tag % 8) + j] = decision_count[n + d][8 * (tag % 8) + j] + 1;
+                    end
+                end
+
+            for (n = 0; n <= last; n = n + 1) begin
+                payload = 288'd0;
+                payload[287:280] = n[7:0];
+                if (n <= meta_last) begin
+                    model = frame_payload(expected_frame[n]);
+                    payload[279:278] = model[279:278];
+                end
+                payload[277] = derived_missing(0, n - 4);
+                payload[276] = derived_missing(1, n - 4);
+
+                window_a = 1'b0;
+                window_b = 1'b0;
+                for (r = n - meta_dec_delay + meta_win_off; r < n - meta_dec_delay + meta_win_off + meta_w; r = r + 1) begin
+                    window_a = window_a | derived_missing(0, r);
+                    window_b = window_b | derived_missing(1, r);
+                end
+                payload[275] = window_a;
+                payload[274] = window_b;
+
+                for (r = 0; r < 8; r = r + 1)
+                    for (j = 0; j < 8; j = j + 1) begin
+                        mult = cut_word[4*j+3][17:16];
+                        if (mult != 0 && decision_count[n][8*r + j] >= mult)
+                            payload[264 - 8*r + j] = 1'b1;
+                    end
+
+                payload[207:112] = derived_track(0, n);
+                payload[111:16]  = derived_track(1, n);
+                payload[15:0]    = crc16(payload[287:16]);
+                derived_frame[n] = payload;
+            end
+        end
+    endtask
+
+    function automatic [319:0] want_frame(input integer n);
+        if (derived_mode)
+            want_frame = frame_lanes(derived_frame[n], OUTPUT_SYNC);
+        else
+            want_frame = expected_frame[n];
+    endfunction
+
+    // A candidate that the model left out of the output with its slot
+    // present is a duplicate. Losing its first copy would bring it back,
+    // which the derivation does not follow.
+    function automatic integer chain_a_duplicates(input integer first_slot);
+        integer     r, found;
+        reg [287:0] model, sent;
+        begin
+            found = 0;
+            for (r = (first_slot < 0 ? 0 : first_slot); r + 4 <= meta_last; r = r + 1) begin
+                model = frame_payload(expected_frame[r + 4]);
+                sent  = sent_payload(0, r - meta_k);
+                if (!model[277] && !model[207] && sent[279:272] == 8'h01)
+                    found = found + 1;
+            end
+            chain_a_duplicates = found;
+        end
+    endfunction
+
+    // With nothing removed the derivation must give the model's frames
+    task automatic check_derivation;
+        integer     n, bad;
+        reg [287:0] derived;
+        begin
+            clear_removed();
+            bad = 0;
+            if (meta_dec_delay < 0 || meta_w < 1 || meta_win_off < 0)
+                abort_run("meta.txt lacks dec_delay, W or win_off");
+            build_derived(meta_last);
+            for (n = meta_first; n <= meta_last; n = n + 1) begin
+                derived = derived_frame[n];
+                if (derived !== frame_payload(expected_frame[n])) begin
+                    if (bad < 2)
+                        report_mismatch(n, frame_lanes(derived, OUTPUT_SYNC), expected_frame[n]);
+                    bad = bad + 1;
+                end
+            end
+            check(bad == 0, $sformatf("derived frames differ from the model in %0d of %0d frames with no slot removed",
+                                      bad, meta_last - meta_first + 1));
+        end
+    endtask
+
+    // Rule of section 16.3 for read slots J to J + 7, after the lost slots
+    task automatic remove_lost(input integer first_lost, input integer join_slot, output integer dropped);
+        integer     r, tag;
+        reg [287:0] sent;
+        begin
+            dropped = 0;
+            for (r = first_lost; r < join_slot && r < MAX_FRAMES; r = r + 1)
+                if (r >= 0)
+                    removed_a[r] = 1'b1;
+            for (r = join_slot; r <= join_slot + 7 && r < MAX_FRAMES; r = r + 1) begin
+                sent = sent_payload(0, r - meta_k);
+                if (r >= 0 && !derived_missing(0, r) && sent[279:272] == 8'h01) begin
+                    tag = sent[271:260];
+                    if (mod_floor(tag / 8 + meta_win_off - join_slot, 512) >= 256) begin
+                        removed_a[r] = 1'b1;
+                        dropped = dropped + 1;
+                    end
+                end
+            end
         end
     endtask
 
@@ -655,14 +894,19 @@ module tb_top;
     integer    link_bad   [0:1];
     real       link_early [0:1];
     real       link_late  [0:1];
+    integer    link_want_good [0:1];
+    integer    link_want_bad  [0:1];
 
+    // A test that cuts a link lowers its expected count of intact frames
     task automatic clear_link_checks;
         integer link;
         for (link = 0; link < 2; link = link + 1) begin
-            link_good[link]  = 0;
-            link_bad[link]   = 0;
-            link_early[link] = 1.0e9;
-            link_late[link]  = -1.0e9;
+            link_good[link]      = 0;
+            link_bad[link]       = 0;
+            link_early[link]     = 1.0e9;
+            link_late[link]      = -1.0e9;
+            link_want_good[link] = meta_slots;
+            link_want_bad[link]  = 0;
         end
     endtask
 
@@ -735,6 +979,9 @@ module tb_top;
     reg         rx_seen  [0:MAX_FRAMES-1];
     reg         rx_crc   [0:MAX_FRAMES-1];
 
+    // Frames up to check_last are kept, normally meta_last
+    integer     check_last = -1;
+
     task automatic clear_received;
         integer n;
         for (n = 0; n < MAX_FRAMES; n = n + 1) begin
@@ -762,9 +1009,9 @@ module tb_top;
                     early_crc_errors = early_crc_errors + 1;
             end else begin
                 n = real_floor((offset + SLOT_NS / 2.0) / SLOT_NS);
-                if (!crc_ok && (n < meta_first || n > meta_last))
+                if (!crc_ok && (n < meta_first || n > check_last))
                     note_fail($sformatf("output frame %0d (outside the checked range): CRC error", n));
-                if (n >= meta_first && n <= meta_last) begin
+                if (n >= meta_first && n <= check_last) begin
                     if (rx_seen[n]) begin
                         note_fail($sformatf("output frame %0d received twice (%0.3f and %0.3f ns)",
                                             n, rx_start[n], t_first));
@@ -927,6 +1174,8 @@ module tb_top;
                         reg_write(addr[23:0], value, ok);
                         if (!ok) errors = errors + 1;
                         if (addr[23:0] == ADDR_CONTROL) control = value;
+                        if (addr[23:0] >= ADDR_CUTS && addr[23:0] < ADDR_CUTS + 32)
+                            cut_word[addr[23:0] - ADDR_CUTS] = value;
                     end
                     lines = lines + 1;
                 end
@@ -992,6 +1241,7 @@ module tb_top;
     endtask
 
     function automatic string track_fields(input [95:0] w);
+        /*verilator no_inline_task*/
         track_fields = $sformatf("v%0d d%0d l%0d pat %0d tag %02h sec %0d invpt %0d phi0 %0d tanl %0d z0 %0d chi2 %0d d0 %0d",
                                  w[95], w[94], w[93], w[92:88], w[87:80], w[79:75],
                                  $signed(w[74:62]), $signed(w[61:49]), $signed(w[48:37]),
@@ -1030,8 +1280,9 @@ module tb_top;
         integer diff_slot, diff_status, diff_decisions, diff_track_a, diff_track_b, diff_other;
         reg     frame_ok;
         reg [287:0] got;
-        real    timing, latency, expected_latency, lat_min, lat_max, tim_min, tim_max;
+        real    timing, latency, expected_latency, lat_min, lat_max;
         reg [287:0] want;
+        reg [319:0] wanted;
         reg         valid;
         begin
             phase = "evaluation";
@@ -1040,18 +1291,25 @@ module tb_top;
             diff_slot = 0;  diff_status = 0;   diff_decisions = 0;
             diff_track_a = 0;  diff_track_b = 0;  diff_other = 0;
             lat_min = 1.0e9;  lat_max = -1.0e9;
-            tim_min = 1.0e9;  tim_max = -1.0e9;
             expected_latency = meta_latency * CORE_NS;
 
+            // Kept in the module arrays, because a Verilator build folded
+            // task-local extremes to their start values in this process
+            iter_timing_min[iteration] = 1.0e9;
+            iter_timing_max[iteration] = -1.0e9;
+
+            if (derived_mode)
+                build_derived(check_last);
+
             // Every checked frame
-            for (n = meta_first; n <= meta_last; n = n + 1) begin
+            for (n = meta_first; n <= check_last; n = n + 1) begin
                 if (!rx_seen[n]) begin
                     note_fail($sformatf("iteration %0d: output frame %0d not received", iteration, n));
                 end else begin
                     frame_ok = 1'b1;
                     timing = rx_start[n] - (case_t0 + OUT_FIRST_NS + SLOT_NS * n);
-                    if (timing < tim_min) tim_min = timing;
-                    if (timing > tim_max) tim_max = timing;
+                    if (timing < iter_timing_min[iteration]) iter_timing_min[iteration] = timing;
+                    if (timing > iter_timing_max[iteration]) iter_timing_max[iteration] = timing;
                     if (!rx_crc[n]) begin
                         note_fail($sformatf("iteration %0d: output frame %0d: CRC error", iteration, n));
                         frame_ok = 1'b0;
@@ -1061,13 +1319,15 @@ module tb_top;
                                             iteration, n, timing));
                         frame_ok = 1'b0;
                     end
-                    if (rx_frame[n] !== expected_frame[n]) begin
-                        note_fail($sformatf("iteration %0d: output frame %0d differs from the model", iteration, n));
+                    wanted = want_frame(n);
+                    if (rx_frame[n] !== wanted) begin
+                        note_fail($sformatf("iteration %0d: output frame %0d differs from the %0s", iteration, n,
+                                            derived_mode ? "derived expectation" : "model"));
                         if (details < detail_limit)
-                            report_mismatch(n, rx_frame[n], expected_frame[n]);
+                            report_mismatch(n, rx_frame[n], wanted);
                         details = details + 1;
                         got  = frame_payload(rx_frame[n]);
-                        want = frame_payload(expected_frame[n]);
+                        want = frame_payload(wanted);
                         if (got[287:280] !== want[287:280]) diff_slot      = diff_slot + 1;
                         if (got[279:272] !== want[279:272]) diff_status    = diff_status + 1;
                         if (got[271:208] !== want[271:208]) diff_decisions = diff_decisions + 1;
@@ -1083,8 +1343,8 @@ module tb_top;
             end
 
             // Every candidate
-            for (n = meta_first; n <= meta_last; n = n + 1) begin
-                want = frame_payload(expected_frame[n]);
+            for (n = meta_first; n <= check_last; n = n + 1) begin
+                want = frame_payload(want_frame(n));
                 for (chain = 0; chain < 2; chain = chain + 1) begin
                     valid = (chain == 0) ? want[207] : want[111];
                     if (valid) begin
@@ -1112,10 +1372,10 @@ module tb_top;
 
             // Input streams as sent
             for (chain = 0; chain < 2; chain = chain + 1) begin
-                check(link_good[chain] == meta_slots && link_bad[chain] == 0,
-                      $sformatf("iteration %0d: link %s sent %0d of %0d case frames intact, %0d bad frames",
+                check(link_good[chain] == link_want_good[chain] && link_bad[chain] <= link_want_bad[chain],
+                      $sformatf("iteration %0d: link %s sent %0d of %0d case frames intact (%0d expected), %0d bad frames",
                                 iteration, chain == 0 ? "A" : "B", link_good[chain], meta_slots,
-                                link_bad[chain]));
+                                link_want_good[chain], link_bad[chain]));
                 $display("INFO  iteration %0d: link %s frames start %0.3f to %0.3f ns after their slots",
                          iteration, chain == 0 ? "A" : "B", link_early[chain], link_late[chain]);
             end
@@ -1133,11 +1393,9 @@ module tb_top;
 
             iter_latency_min[iteration] = lat_min;
             iter_latency_max[iteration] = lat_max;
-            iter_timing_min[iteration]  = tim_min;
-            iter_timing_max[iteration]  = tim_max;
             $display("INFO  iteration %0d: %0d frames, %0d candidates, latency %0.3f to %0.3f ns (%0.2f core cycles), frame start offset %0.3f to %0.3f ns",
-                     iteration, meta_last - meta_first + 1, candidates, lat_min, lat_max,
-                     lat_min / CORE_NS, tim_min, tim_max);
+                     iteration, check_last - meta_first + 1, candidates, lat_min, lat_max,
+                     lat_min / CORE_NS, iter_timing_min[iteration], iter_timing_max[iteration]);
         end
     endtask
 
@@ -1168,9 +1426,8 @@ module tb_top;
     // old_number >= 0 slot 0 is put where the senders' old grid reaches that
     // slot number, so the frames just before the resync carry numbers the new
     // grid is about to use.
-    task automatic run_case(input integer iteration, input integer shift, input integer old_number);
+    task automatic start_case(input integer iteration, input integer shift, input integer old_number);
         integer slot0;
-        real    done;
         begin
             phase = "resync";
             print_status_registers();
@@ -1193,6 +1450,7 @@ module tb_top;
 
             clear_received();
             clear_link_checks();
+            check_last = meta_last;
             case_bc = slot0;
             case_t0 = ref_time(slot0);
             accept_next = 0;
@@ -1200,14 +1458,37 @@ module tb_top;
             $display("INFO  iteration %0d: resync for slot 0 at BC %0d (%0.3f ns), grid offset %0d BC, link phases %0.3f and %0.3f ns",
                      iteration, slot0, case_t0, mod_floor(slot0, 8), link_offset[0], link_offset[1]);
             send_resync(slot0);
-
             phase = "case";
-            done = case_t0 + OUT_FIRST_NS + SLOT_NS * (meta_last + 1) + 4.0 * BIT_NS;
-            wait_until(done);
-            evaluate_case(iteration);
+        end
+    endtask
+
+    // Tasks are inlined at every call in a Verilator build, so the evaluation
+    // runs once in a process of its own and the tests hand it their iteration.
+    integer evaluate_iteration = 0;
+    reg     evaluate_busy      = 1'b0;
+
+    always @(posedge evaluate_busy) begin : evaluator
+        evaluate_case(evaluate_iteration);
+        evaluate_busy = 1'b0;
+    end
+
+    task automatic finish_case(input integer iteration);
+        begin
+            phase = "case";
+            wait_until(case_t0 + OUT_FIRST_NS + SLOT_NS * (check_last + 1) + 4.0 * BIT_NS);
+            evaluate_iteration = iteration;
+            evaluate_busy = 1'b1;
+            wait (!evaluate_busy);
             print_status_registers();
             case_armed = 1'b0;
             iteration_count = iteration + 1;
+        end
+    endtask
+
+    task automatic run_case(input integer iteration, input integer shift, input integer old_number);
+        begin
+            start_case(iteration, shift, old_number);
+            finish_case(iteration);
         end
     endtask
 
@@ -1269,7 +1550,7 @@ module tb_top;
     end
 
     // Link A clock stopped for loss_us and restored. Link B must stay joined,
-    // and link A must rejoin within the 11.6 us of the specification, section 16.4.
+    // and link A must rejoin within the 5.9 us of the specification, section 16.4.
     task automatic relock_link_a(input real loss_us);
         reg [31:0] status_a, status_b;
         reg        ok_a, ok_b;
@@ -1299,8 +1580,8 @@ module tb_top;
                     #100.0;
             end
             t_joined = $realtime;
-            check(status_a[2] && t_joined - t_return <= 11600.0,
-                  $sformatf("link A joined %0.3f us after its clock returned (status %08h), limit 11.6 us",
+            check(status_a[2] && t_joined - t_return <= 5900.0,
+                  $sformatf("link A joined %0.3f us after its clock returned (status %08h), limit 5.9 us",
                             (t_joined - t_return) / 1000.0, status_a));
             $display("INFO  link A joined %0.3f us after its clock returned", (t_joined - t_return) / 1000.0);
         end
@@ -1327,6 +1608,449 @@ module tb_top;
         end
     endtask
 
+    // =======================================================================
+    // Link loss and rejoin
+    // =======================================================================
+    localparam real REJOIN_NS = 5900.0;
+    localparam real RELOCK_NS = 100000.0;
+
+    reg [31:0] link_regs [0:1][0:10];
+    integer    loss_first = -1;
+
+    task automatic read_link_registers(input integer set);
+        integer i;
+        reg     ok;
+        for (i = 0; i <= 10; i = i + 1)
+            reg_read(ADDR_LINK_A + i, link_regs[set][i], ok);
+    endtask
+
+    // Case frames of a link whose bits all lie outside the cut
+    function automatic integer intact_frames(input integer link, input real t_off, input real t_on);
+        integer n, count;
+        real    start, stop;
+        begin
+            count = 0;
+            for (n = 0; n < meta_slots; n = n + 1) begin
+                start = case_t0 + SLOT_NS * n + link_offset[link] - drift_limit[link];
+                stop  = start + SLOT_NS + 2.0 * drift_limit[link] + 4.0 * BIT_NS;
+                if (stop <= t_off || start >= t_on)
+                    count = count + 1;
+            end
+            intact_frames = count;
+        end
+    endfunction
+
+    // The status is read in cycle 1 of every slot of the case grid. The join
+    // is set by the read in cycle C of J, so the first slot that shows it is
+    // J + 1. Link B is read in the same slots and must stay joined.
+    task automatic poll_join(input real t_from, input real limit_ns, output integer join_slot,
+                             inout integer b_lost);
+        integer    slot;
+        reg [31:0] status_a, status_b;
+        reg        ok_a, ok_b;
+        begin
+            slot = real_floor((t_from - case_t0) / SLOT_NS) + 1;
+            join_slot = -1;
+            while (join_slot < 0 && case_t0 + SLOT_NS * slot <= t_from + limit_ns) begin
+                wait_until(case_t0 + SLOT_NS * slot + CORE_NS);
+                reg_read(ADDR_LINK_A, status_a, ok_a);
+                reg_read(ADDR_LINK_B, status_b, ok_b);
+                if (!(ok_a && ok_b))
+                    abort_run("link status registers do not answer");
+                if (!status_b[2])
+                    b_lost = b_lost + 1;
+                if (status_a[2])
+                    join_slot = slot - 1;
+                else
+                    slot = slot + 1;
+            end
+        end
+    endtask
+
+    // Link A loses its clock, or only its lanes, just after the read of
+    // stop_slot and gets it back loss_ns later at the same point of a slot.
+    // The rule of section 16.3 is applied from the measured J.
+    task automatic lose_link_a(input reg lanes_only, input real loss_ns, input integer stop_slot,
+                               output integer join_slot);
+        integer    return_slot, fresh_first, dropped, expected_missing, r, b_lost;
+        real       t_off, t_on, t_join;
+        reg [31:0] status_a, status_b, missing_before, missing_after;
+        reg        ok;
+        begin
+            phase = lanes_only ? "link A lanes dead" : "link A clock stopped";
+            b_lost = 0;
+            wait_until(case_t0 + SLOT_NS * (stop_slot - 1) + CORE_NS);
+            reg_read(ADDR_LINK_A + 4, missing_before, ok);
+            read_link_registers(0);
+
+            // A stopped clock is found 16 cycles after its last edge, which is
+            // after the read of stop_slot and before the next one. Dead lanes
+            // cut frame stop_slot in its middle.
+            if (lanes_only) begin
+                t_off = case_t0 + SLOT_NS * stop_slot + link_offset[0] + SLOT_NS / 2.0;
+                loss_first = stop_slot + meta_k;
+            end else begin
+                t_off = case_t0 + SLOT_NS * stop_slot + (meta_c + 1) * CORE_NS;
+                loss_first = stop_slot + 1;
+            end
+            wait_until(t_off);
+            if (lanes_only)
+                link_lanes_on[0] = 1'b0;
+            else
+                link_clock_on[0] = 1'b0;
+
+            #(2000.0);
+            reg_read(ADDR_LINK_A, status_a, ok);
+            reg_read(ADDR_LINK_B, status_b, ok);
+            check(status_a[2:0] == (lanes_only ? 3'b001 : 3'b000) && status_b[2:0] == 3'b111,
+                  $sformatf("2 us into the loss: status A %08h (expected %0d), B %08h (expected 7)",
+                            status_a, lanes_only ? 1 : 0, status_b));
+
+            return_slot = stop_slot + real_floor(loss_ns / SLOT_NS + 0.5);
+            t_on = t_off + SLOT_NS * (return_slot - stop_slot);
+            while ($realtime + 10000.0 < t_on) begin
+                #(10000.0);
+                reg_read(ADDR_LINK_B, status_b, ok);
+                if (!status_b[2])
+                    b_lost = b_lost + 1;
+            end
+            wait_until(t_on);
+            phase = "link A rejoin";
+            link_clock_on[0] = 1'b1;
+            link_lanes_on[0] = 1'b1;
+
+            poll_join(t_on, RELOCK_NS, join_slot, b_lost);
+            if (join_slot < 0)
+                abort_run($sformatf("link A not joined within 100 us of its return at %0.3f ns", t_on));
+            t_join = case_t0 + SLOT_NS * join_slot + meta_c * CORE_NS;
+            check(t_join - t_on <= RELOCK_NS,
+                  $sformatf("link A joined %0.3f us after its return, limit 100 us", (t_join - t_on) / 1000.0));
+            if (!lanes_only)
+                check(t_join - t_on <= REJOIN_NS,
+                      $sformatf("link A joined %0.3f us after its clock returned, limit 5.9 us",
+                                (t_join - t_on) / 1000.0));
+            check(b_lost == 0, $sformatf("link B left the joined state %0d times during the link A loss", b_lost));
+
+            // Four frames to align and eight fresh reads
+            fresh_first = return_slot + 1;
+            check(join_slot >= fresh_first + 10 + meta_k,
+                  $sformatf("J = %0d, but the first whole frame after the return is %0d, so J >= %0d",
+                            join_slot, fresh_first, fresh_first + 10 + meta_k));
+
+            remove_lost(loss_first, join_slot, dropped);
+
+            // Counters once the reads guarded by the join are over
+            wait_until(case_t0 + SLOT_NS * (join_slot + 9) + CORE_NS);
+            reg_read(ADDR_LINK_A + 4, missing_after, ok);
+            read_link_registers(1);
+            expected_missing = 0;
+            for (r = stop_slot - 1; r <= join_slot + 8; r = r + 1)
+                if (derived_missing(0, r))
+                    expected_missing = expected_missing + 1;
+            check(missing_after - missing_before == expected_missing,
+                  $sformatf("link A missing read slots %0d to %0d: counter rose by %0d, expected %0d",
+                            stop_slot - 1, join_slot + 8, missing_after - missing_before, expected_missing));
+            check(link_regs[1][6] - link_regs[0][6] == 1,
+                  $sformatf("link A losses (0x000106) rose by %0d, expected 1", link_regs[1][6] - link_regs[0][6]));
+            check(link_regs[1][7] - link_regs[0][7] == 1,
+                  $sformatf("link A joins (0x000107) rose by %0d, expected 1", link_regs[1][7] - link_regs[0][7]));
+            check(link_regs[1][8][8:0] == join_slot[8:0],
+                  $sformatf("link A join slot (0x000108) reads %0d, expected J = %0d", link_regs[1][8][8:0],
+                            join_slot[8:0]));
+            check(link_regs[1][9] - link_regs[0][9] == dropped,
+                  $sformatf("link A dropped candidates (0x000109) rose by %0d, expected %0d",
+                            link_regs[1][9] - link_regs[0][9], dropped));
+
+            link_want_good[0] = intact_frames(0, t_off, t_on);
+            link_want_bad[0]  = 2;
+            $display("INFO  link A %0s at %0.3f ns (slot %0d), back at %0.3f ns (slot %0d), read slots %0d to %0d missing, J = %0d at %0.3f us after the return, %0d candidates dropped",
+                     lanes_only ? "lanes dead" : "clock stopped", t_off, stop_slot, t_on, return_slot,
+                     loss_first, join_slot - 1, join_slot, (t_join - t_on) / 1000.0, dropped);
+        end
+    endtask
+
+    // Last frame that shows the loss: the tracks and decisions of the reads
+    // guarded by the join, and one slot-number turn past the loss for stale frames
+    function automatic integer loss_last_frame(input integer join_slot);
+        integer last;
+        begin
+            last = join_slot + 12 + meta_dec_delay + meta_w;
+            if (last < loss_first + 256 + 12)
+                last = loss_first + 256 + 12;
+            if (last < meta_last)
+                last = meta_last;
+            if (last > MAX_FRAMES - 1)
+                last = MAX_FRAMES - 1;
+            loss_last_frame = last;
+        end
+    endfunction
+
+    // First run of at least min_length chain A candidates with one tag,
+    // from sender slot first_slot
+    task automatic find_event_run(input integer first_slot, input integer min_length,
+                                  output integer run_start, output integer run_length, output integer run_tag);
+        integer     n, start, tag;
+        reg [287:0] sent;
+        begin
+            run_start = -1;
+            run_length = 0;
+            run_tag = -1;
+            start = -1;
+            tag = -1;
+            for (n = first_slot; n <= meta_slots; n = n + 1) begin
+                sent = sent_payload(0, n);
+                if (!(n < meta_slots && sent[279:272] == 8'h01 && start >= 0 && sent[271:260] == tag)) begin
+                    if (start >= 0 && n - start >= min_length && run_start < 0) begin
+                        run_start  = start;
+                        run_length = n - start;
+                        run_tag    = tag;
+                    end
+                    start = (n < meta_slots && sent[279:272] == 8'h01) ? n : -1;
+                    tag   = sent[271:260];
+                end
+            end
+        end
+    endtask
+
+    // =======================================================================
+    // Event window flags
+    // =======================================================================
+    // dec_miss of every received frame against the trk_miss bits of the
+    // frames that carry its window, independent of the model
+    task automatic check_window_flags(input integer first, input integer last);
+        integer     n, r, chain, frames, bad;
+        reg [287:0] got, carrier;
+        reg         window [0:1];
+        reg         known;
+        begin
+            frames = 0;
+            bad = 0;
+            for (n = first; n <= last; n = n + 1) begin
+                known = rx_seen[n];
+                window[0] = 1'b0;
+                window[1] = 1'b0;
+                for (r = n - meta_dec_delay + meta_win_off; r < n - meta_dec_delay + meta_win_off + meta_w; r = r + 1) begin
+                    if (r < 0) begin
+                        window[0] = 1'b1;
+                        window[1] = 1'b1;
+                    end else if (r + 4 < first || !rx_seen[r + 4]) begin
+                        known = 1'b0;
+                    end else begin
+                        carrier = frame_payload(rx_frame[r + 4]);
+                        window[0] = window[0] | carrier[277];
+                        window[1] = window[1] | carrier[276];
+                    end
+                end
+                if (known) begin
+                    got = frame_payload(rx_frame[n]);
+                    frames = frames + 1;
+                    for (chain = 0; chain < 2; chain = chain + 1)
+                        if (got[275 - chain] !== window[chain]) begin
+                            if (bad < 4)
+                                $display("INFO  frame %0d: dec_miss_%s %b, trk_miss of its window %b",
+                                         n, chain == 0 ? "a" : "b", got[275 - chain], window[chain]);
+                            bad = bad + 1;
+                        end
+                end
+            end
+            check(frames > 0 && bad == 0,
+                  $sformatf("dec_miss against the trk_miss bits of the window: %0d flags wrong in %0d frames",
+                            bad, frames));
+        end
+    endtask
+
+    // One stub bit of a chain A frame inverted, CRC kept
+    task automatic corrupt_link_a(input integer n);
+        reg [287:0] payload;
+        begin
+            payload = sent_payload(0, n);
+            payload[100] = ~payload[100];
+            link_frame[n] = frame_lanes(payload, INPUT_SYNC);
+        end
+    endtask
+
+    function automatic integer crc_errors_sent(input integer chain);
+        integer     n, count;
+        reg [287:0] payload;
+        begin
+            count = 0;
+            for (n = 0; n < meta_slots; n = n + 1) begin
+                payload = sent_payload(chain, n);
+                if (crc16(payload[287:16]) != payload[15:0])
+                    count = count + 1;
+            end
+            crc_errors_sent = count;
+        end
+    endfunction
+
+    // Frames whose decision lost a chain A candidate while their own track is present
+    task automatic check_decided_with_loss(input integer lost_tag);
+        integer     n, cases, decision_frame;
+        reg [287:0] want, got;
+        reg         lost_event_seen;
+        begin
+            cases = 0;
+            lost_event_seen = 1'b0;
+            decision_frame = lost_tag / 8 + meta_dec_delay;
+            for (n = meta_first; n <= meta_last; n = n + 1) begin
+                want = derived_frame[n];
+                if (want[275] && !want[277] && want[207]) begin
+                    cases = cases + 1;
+                    if (n == decision_frame)
+                        lost_event_seen = 1'b1;
+                    got = frame_payload(rx_frame[n]);
+                    check(rx_seen[n] && got[275] && !got[277] && got[207:112] == want[207:112],
+                          $sformatf("frame %0d: dec_miss_a %b, trk_miss_a %b, track A %s, expected dec_miss_a with its own track present",
+                                    n, got[275], got[277], got[207:112] == want[207:112] ? "as expected" : "differs"));
+                end
+            end
+            check(cases >= 2 && lost_event_seen,
+                  $sformatf("%0d frames decide with a lost chain A candidate and a present track, frame %0d %0s among them",
+                            cases, decision_frame, lost_event_seen ? "is" : "is not"));
+            $display("INFO  %0d frames carry dec_miss_a with their own chain A track present, frame %0d for the corrupted event",
+                     cases, decision_frame);
+        end
+    endtask
+
+    // The event whose window holds J, and the one after it
+    task automatic check_straddling_event(input integer join_slot, input integer run_start, input integer run_length,
+                                          input integer run_tag, input integer next_start,
+                                          input integer next_length, input integer next_tag);
+        integer     r, first_read, last_read, lost_count, dropped_count;
+        reg [287:0] got, want;
+        begin
+            first_read = run_start + meta_k;
+            last_read  = run_start + run_length - 1 + meta_k;
+            lost_count    = join_slot - first_read;
+            dropped_count = 0;
+            check(join_slot > first_read && join_slot <= last_read,
+                  $sformatf("J = %0d is not inside the read slots %0d to %0d of event tag %0d",
+                            join_slot, first_read, last_read, run_tag));
+            for (r = join_slot; r <= last_read && r <= join_slot + 7; r = r + 1) begin
+                got = frame_payload(rx_frame[r + 4]);
+                dropped_count = dropped_count + 1;
+                check(rx_seen[r + 4] && got[207:112] == 96'd0 && got[277],
+                      $sformatf("candidate of tag %0d read in slot %0d after J = %0d was used (track A %s, trk_miss_a %b)",
+                                run_tag, r, join_slot, track_fields(got[207:112]), got[277]));
+            end
+            got = frame_payload(rx_frame[run_tag / 8 + meta_dec_delay]);
+            check(rx_seen[run_tag / 8 + meta_dec_delay] && got[275],
+                  $sformatf("frame %0d with the decision of the straddling tag %0d has dec_miss_a %b",
+                            run_tag / 8 + meta_dec_delay, run_tag, got[275]));
+            for (r = next_start + meta_k; r < next_start + next_length + meta_k; r = r + 1) begin
+                got  = frame_payload(rx_frame[r + 4]);
+                want = frame_payload(expected_frame[r + 4]);
+                check(rx_seen[r + 4] && want[207] && got[207:112] == want[207:112],
+                      $sformatf("candidate of the next event (tag %0d) in read slot %0d: track A %s",
+                                next_tag, r, track_fields(got[207:112])));
+            end
+            got  = frame_payload(rx_frame[next_tag / 8 + meta_dec_delay]);
+            want = frame_payload(expected_frame[next_tag / 8 + meta_dec_delay]);
+            check(got[275] == 1'b0 && got[271:208] == want[271:208],
+                  $sformatf("the decision of the next event (tag %0d) has dec_miss_a %b and bits %016h, model %016h",
+                            next_tag, got[275], got[271:208], want[271:208]));
+            $display("INFO  event tag %0d read in slots %0d to %0d: %0d lost before J = %0d, %0d dropped from J on",
+                     run_tag, first_read, last_read, lost_count, join_slot, dropped_count);
+        end
+    endtask
+
+    // =======================================================================
+    // Output strobe at a phase tie
+    // =======================================================================
+    localparam integer TIE_FRAMES = 12;
+
+    // Quiet position of section 17.1 for an out_sclk phase theta: the cycle
+    // g with theta = 25g/3 - delta (mod 10), 0 <= delta < 5/3 ns
+    function automatic real quiet_delta(input real theta, input integer g);
+        real wrapped, delta;
+        begin
+            wrapped = theta - 10.0 * real_floor(theta / 10.0);
+            delta = 25.0 * g / 3.0 - wrapped;
+            quiet_delta = delta - 10.0 * real_floor(delta / 10.0);
+        end
+    endfunction
+
+    function automatic integer spec_quiet(input real theta);
+        integer g;
+        begin
+            spec_quiet = -1;
+            for (g = 5; g >= 0; g = g - 1)
+                if (quiet_delta(theta, g) < 5.0 / 3.0 - 1.0e-6)
+                    spec_quiet = g;
+        end
+    endfunction
+
+    // Frame start offset epsilon of section 17.2
+    function automatic real spec_epsilon(input real theta);
+        integer g;
+        begin
+            g = spec_quiet(theta);
+            spec_epsilon = (g % 3) * 5.0 / 6.0 - quiet_delta(theta, g);
+        end
+    endfunction
+
+    task automatic tie_resync(input integer iteration, input integer shift, input integer choice,
+                              input real theta);
+        integer    slot0, n, quiet_low, quiet_high;
+        real       timing, epsilon, tim_min, tim_max;
+        reg [31:0] arm;
+        reg [287:0] got;
+        reg        ok;
+        begin
+            phase = "resync";
+            slot0 = bc_now + 30;
+            slot0 = slot0 + mod_floor(case_bc + shift - slot0, 8);
+            pending_grid_bc = slot0;
+            grid_pending[0] = 1'b1;
+            grid_pending[1] = 1'b1;
+            clear_received();
+            check_last = TIE_FRAMES - 1;
+            case_bc = slot0;
+            case_t0 = ref_time(slot0);
+            case_armed = 1'b1;
+            send_resync(slot0);
+            wait_until(case_t0 + OUT_FIRST_NS + SLOT_NS * TIE_FRAMES + 4.0 * BIT_NS);
+
+            reg_read(ADDR_ARM, arm, ok);
+            epsilon    = spec_epsilon(theta);
+            quiet_low  = spec_quiet(theta);
+            quiet_high = spec_quiet(theta + 5.0);
+            check(ok && arm[0] && arm[4] == choice,
+                  $sformatf("iteration %0d: arm register %08h, expected armed with launch choice %0d",
+                            iteration, arm, choice));
+            // Off the tie the measured quiet position must be the one of theta or theta + 5
+            if (abs_real(theta * 0.6 - $itor(real_floor(theta * 0.6 + 0.5))) > 0.05)
+                check(arm[3:1] == quiet_low || arm[3:1] == quiet_high,
+                      $sformatf("iteration %0d: quiet position g = %0d, section 17.1 gives %0d or %0d for theta %0.3f ns",
+                                iteration, arm[3:1], quiet_low, quiet_high, theta));
+
+            tim_min = 1.0e9;
+            tim_max = -1.0e9;
+            for (n = 0; n < TIE_FRAMES; n = n + 1) begin
+                if (!rx_seen[n]) begin
+                    note_fail($sformatf("iteration %0d: output frame %0d not received", iteration, n));
+                end else begin
+                    got = frame_payload(rx_frame[n]);
+                    timing = rx_start[n] - (case_t0 + OUT_FIRST_NS + SLOT_NS * n);
+                    if (timing < tim_min) tim_min = timing;
+                    if (timing > tim_max) tim_max = timing;
+                    check(rx_crc[n] && got[287:280] == n[7:0] && abs_real(timing - epsilon) < 0.01,
+                          $sformatf("iteration %0d: frame %0d number %0d, CRC %0s, starts %0.3f ns from its nominal time, section 17.2 gives %0.3f ns",
+                                    iteration, n, got[287:280], rx_crc[n] ? "good" : "bad", timing, epsilon));
+                end
+            end
+            iter_latency_min[iteration] = 0.0;
+            iter_latency_max[iteration] = 0.0;
+            iter_timing_min[iteration]  = tim_min;
+            iter_timing_max[iteration]  = tim_max;
+            $display("INFO  iteration %0d: grid offset %0d BC, launch choice %0d, g = %0d, c_L = %0d, b = %0d, Q = %0d, frame start offset %0.3f to %0.3f ns",
+                     iteration, mod_floor(slot0, 8), arm[4], arm[3:1], arm[9:5], arm[11:10], arm[18:12],
+                     tim_min, tim_max);
+            case_armed = 1'b0;
+            iteration_count = iteration + 1;
+        end
+    endtask
+
     // Sweep points over the input phase window (-6 < phi < phase_last core
     // cycles): both ends kept 0.5 ns inside so that the drift of 0.25 ns
     // never crosses them, and three points between
@@ -1342,7 +2066,10 @@ module tb_top;
 
     initial begin : main_sequence
         integer shift, point, phase_last;
-        reg [31:0] id_value;
+        integer join_slot, join_target, stop_slot, corrupt_slot;
+        integer run_start, run_length, run_tag, next_start, next_length, next_tag;
+        real    theta;
+        reg [31:0] id_value, crc_before, crc_after;
         reg        id_ok;
         #1;
         $display("INFO  test %s, vectors %s", test_name, vector_dir);
@@ -1431,6 +2158,136 @@ module tb_top;
             run_case(1, 1, -1);
             wait_joined();
             run_case(2, 2, -1);
+            compare_iterations();
+
+        end else if (test_name == "link_loss") begin
+            // Clock stopped for 40 us, then lanes dead for 200 us with the clock running
+            configure();
+            wait_joined();
+            derived_mode = 1'b1;
+            check_derivation();
+            check(chain_a_duplicates(0) == 0, "the case has a chain A duplicate, which the derivation cannot follow");
+            for (point = 0; point < 2; point = point + 1) begin
+                start_case(2 * point, point == 0 ? -1 : 3, -1);
+                check_last = MAX_FRAMES - 1;
+                clear_removed();
+                lose_link_a(point == 1, point == 0 ? 40000.0 : 200000.0, 24, join_slot);
+                check_last = loss_last_frame(join_slot);
+                finish_case(2 * point);
+
+                // The case again after the rejoin, with nothing lost
+                derived_mode = 1'b0;
+                wait_joined();
+                run_case(2 * point + 1, 2 * point + 1, -1);
+                derived_mode = 1'b1;
+            end
+            derived_mode = 1'b0;
+            compare_iterations();
+
+        end else if (test_name == "relock_mid_event") begin
+            // A first loss finds the time from the return to J, the second puts J inside an event
+            configure();
+            wait_joined();
+            derived_mode = 1'b1;
+            check_derivation();
+            check(chain_a_duplicates(0) == 0, "the case has a chain A duplicate, which the derivation cannot follow");
+            find_event_run(30, 5, run_start, run_length, run_tag);
+            find_event_run(run_start + run_length, 2, next_start, next_length, next_tag);
+            if (run_start < 0 || next_start < 0)
+                abort_run("the case has no chain A event over five slots followed by another event");
+            join_target = run_start + meta_k + 2;
+            drift_rate[0] = 0.0;
+            stop_slot = 2;
+            for (point = 0; point < 2; point = point + 1) begin
+                start_case(point, -1, -1);
+                check_last = MAX_FRAMES - 1;
+                clear_removed();
+                lose_link_a(1'b0, 3000.0, stop_slot, join_slot);
+                check_last = loss_last_frame(join_slot);
+                if (check_last > meta_last + 2 * meta_dec_delay)
+                    check_last = meta_last + 2 * meta_dec_delay;
+                finish_case(point);
+                if (point == 0) begin
+                    stop_slot = stop_slot + join_target - join_slot;
+                    if (stop_slot < 1)
+                        abort_run($sformatf("J = %0d after a loss from slot 2, too late for a join at %0d",
+                                            join_slot, join_target));
+                end
+            end
+            check_straddling_event(join_slot, run_start, run_length, run_tag, next_start, next_length, next_tag);
+            derived_mode = 1'b0;
+            compare_iterations();
+
+        end else if (test_name == "dec_miss") begin
+            // A CRC error inside an event over three slots, besides the model's own
+            configure();
+            wait_joined();
+            derived_mode = 1'b1;
+            check_derivation();
+            check(meta_w == 3, $sformatf("the case has W = %0d, the test needs 3", meta_w));
+            find_event_run(0, 3, run_start, run_length, run_tag);
+            if (run_start < 0)
+                abort_run("the case has no chain A event over three slots");
+            corrupt_slot = run_start + 1;
+            corrupt_link_a(corrupt_slot);
+            reg_read(ADDR_LINK_A + 1, crc_before, id_ok);
+
+            start_case(0, -1, -1);
+            clear_removed();
+            removed_a[corrupt_slot + meta_k] = 1'b1;
+            finish_case(0);
+
+            reg_read(ADDR_LINK_A + 1, crc_after, id_ok);
+            check(crc_after - crc_before == crc_errors_sent(0),
+                  $sformatf("link A CRC errors rose by %0d, %0d were sent", crc_after - crc_before,
+                            crc_errors_sent(0)));
+            check_decided_with_loss(run_tag);
+            check_window_flags(meta_first, meta_last);
+            derived_mode = 1'b0;
+
+        end else if (test_name == "tc_phase") begin
+            // Each sampling point at both ends of the sender launch window
+            configure();
+            // One decimal digit per tc_phase value, first digit first
+            for (point = (tc_phase_list > 9 ? 1 : 0); point >= 0; point = point - 1) begin
+                id_value = (tc_phase_list / (point == 1 ? 10 : 1)) % 10;
+                reg_write(ADDR_TC_PHASE, id_value, id_ok);
+                reg_read(ADDR_TC_PHASE, crc_after, id_ok);
+                check(id_ok && crc_after == id_value,
+                      $sformatf("tc_phase reads %0d after a write of %0d", crc_after, id_value));
+                for (shift = 0; shift < 2; shift = shift + 1) begin
+                    tc_delay = (shift == 0) ? 0.5 : 3.0;
+                    wait_joined();
+                    reg_read(ADDR_RESYNCS, crc_before, id_ok);
+                    $display("INFO  tc_phase %0d, trigger-control launch %0.1f ns after the reference edge",
+                             id_value, tc_delay);
+                    run_case(iteration_count, iteration_count == 0 ? -1 : (3 * iteration_count) % 8, -1);
+                    reg_read(ADDR_RESYNCS, crc_after, id_ok);
+                    check(crc_after - crc_before == 1,
+                          $sformatf("resync count rose by %0d for one resync", crc_after - crc_before));
+                end
+            end
+            compare_iterations();
+            reg_read(24'h000306, crc_before, id_ok);
+            reg_read(24'h000307, crc_after, id_ok);
+            check(crc_before == 0 && crc_after == 0,
+                  $sformatf("cmd_unknown %0d and cmd_errors %0d after the resyncs", crc_before, crc_after));
+
+        end else if (test_name == "resync_tie") begin
+            // No configuration, the frames are timed only
+            phase = "identification";
+            reg_read(ADDR_ID, id_value, id_ok);
+            check(id_ok && id_value == ID_VALUE, $sformatf("identification reads %08h", id_value));
+            configured = 1'b1;
+            out_unknown = 0;
+            theta = out_shift * (5.0 / 3.0) / 8.0;
+            $display("INFO  output PLL phase moved by %0d eighths of the VCO period, theta %0.3f or %0.3f ns, epsilon %0.3f ns",
+                     out_shift, theta, theta + 5.0, spec_epsilon(theta));
+            for (point = 0; point < 2; point = point + 1) begin
+                reg_write(ADDR_LAUNCH, point, id_ok);
+                for (shift = 0; shift < 4; shift = shift + 1)
+                    tie_resync(iteration_count, shift, point, theta);
+            end
             compare_iterations();
 
         end else begin
