@@ -69,7 +69,7 @@ below.
        only after alignment and eight consecutive fresh frames
        (specification, sections 13.1 and 16).
      - stale_frames, link_loss
-     - stale_frames (resync part) passes; link_loss not built, loss cases pass in the link unit testbench
+     - stale_frames (resync part) passes; link_loss passes its datapath checks and fails on unimplemented link registers
    * - R4
      - high
      - The relock rejoined at the first passing slot. An event with link A
@@ -144,7 +144,7 @@ below.
        missing. J comes at most 5.9 us after the clock returns
        (specification, section 16).
      - relock_idle, relock_mid_event, link_loss
-     - relock_idle passes; relock_mid_event and link_loss not built, join rule passes in the link unit testbench
+     - relock_idle passes; relock_mid_event and link_loss pass their datapath checks and fail on unimplemented link registers
    * - R10
      - high
      - At some core and out phases two launch cycles are equally clear of
@@ -157,7 +157,7 @@ below.
        launch gives the same frame start. The launch choice is a register,
        so a test can force each (specification, section 17.2).
      - resync_tie
-     - resync_tie not built; the tie passes in the link unit testbench, resync_offsets passes
+     - resync_tie and resync_offsets pass
    * - R11
      - high
      - The status of output frame N describes the tracks of read slot
@@ -169,7 +169,7 @@ below.
        decided event window is missing, in the output status and in the
        DAQ record header (specification, sections 8.4 and 19.2).
      - dec_miss
-     - dec_miss not built; windows pass in the core unit testbench
+     - dec_miss passes
    * - R12
      - high
      - The PHY reset timer and MDIO ran on the receive clock. Asserting the
@@ -192,7 +192,7 @@ below.
        from the input budget, and slot 0 starts only on a BC start
        (specification, section 18).
      - tc_phase
-     - tc_phase not built; every BC phase and tc_phase pass in the link unit testbench
+     - tc_phase passes
 
 The review also worked the following parts through and found no fault in
 them:

@@ -27,10 +27,12 @@ crash is a failure.
 ========
 
 The tests are listed below. "Needs" names the units a test cannot run
-without. Of these, smoke, latency, resync_offsets, clkdivf_phase,
-stale_frames (resync part only), relock_idle and event_window exist and
-pass on the real design, and four_state runs under Icarus. The README lists
-the others as not built.
+without. Of these, smoke, latency, resync_offsets, resync_tie,
+clkdivf_phase, stale_frames (resync part only), relock_idle, event_window,
+dec_miss and tc_phase exist and pass on the real design, and four_state
+runs under Icarus. link_loss and relock_mid_event exist and fail only on
+link registers that are not implemented. The README lists the others as
+not built.
 
 .. list-table::
    :header-rows: 1

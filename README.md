@@ -77,7 +77,8 @@ commit with an empty HOME (17 passed, 0 failed, about 16 minutes).
 | Resolution and correct drop | 1/pT 3.60e-4 /GeV, phi0 81.6 urad, tan lambda 1.55e-3, z0 694 um RMS; correct drop 94.1 % | `runs/model-resolution.md` (100,000 candidates, seed 1) |
 | Fit engine, one engine out of context | 180.7, 180.1 and 171.6 MHz on seeds 1 to 3 against 160 MHz; 8,995 LUT4 and carry halves, 40 DP16KD, 40 MULT18X18D | `runs/fit-engine-ooc.md` |
 | Top-level smoke test, real design | 170 passed, 0 failed; every output bit matches the model; latency 1,450.000 ns (174 core cycles) for every track | `tb/top/README.rst` |
-| Top-level latency, resync_offsets, clkdivf_phase, stale_frames, relock_idle, event_window | pass on the real design | `tb/top/README.rst` |
+| Top-level latency, resync_offsets, resync_tie, clkdivf_phase, stale_frames, relock_idle, event_window, dec_miss, tc_phase | pass on the real design | `tb/top/README.rst` |
+| Top-level link_loss, relock_mid_event | datapath checks pass, unimplemented link registers fail | known issue 10 |
 | Whole-design place and route | synthesized (25,732 LUT4, 4,241 CCU2C, 30,982 FF, 84 DP16KD, 80 MULT18X18D) and packed; routing does not converge | `runs/full-pnr.md` |
 | Ethernet port, DAQ builder, accept pipeline, flash controller, spy memories | not built | known issues below |
 
@@ -128,15 +129,14 @@ Each entry says what is missing, failing or unchecked, and why.
    the smoke test has not run on the synthesized netlist (the project has no
    DP16KD model), the Icarus four-state run (`+test=four_state`) is not in CI,
    and no bitstream of the whole design has been packed.
-10. **Top-level tests not built.** At the top level `link_loss`,
-    `relock_mid_event`, `dec_miss`, `tc_phase` and `resync_tie` are not
-    built, and `daq_rate`, `daq_burst`, `flash_guard`, `eth_no_ref` and
-    `phy_reset` wait for units that are not built. The link receiver's unit
-    testbench (`tb/link`) covers a 40 us clock loss, dead lanes for 200 us,
-    the join rule with interleaved events and idle traffic, the launch-cycle
-    tie of the output strobe and the BC phase at every `tc_phase`; the core
-    testbench (`tb/core`) covers the `dec_miss` windows. `stale_frames` covers
-    only its resync part.
+10. **Top-level tests failing or not built.** `link_loss` (1,838 passed,
+    6 failed) and `relock_mid_event` (420 passed, 8 failed) pass every
+    datapath check and fail only on the link registers 0x000106 to 0x00010A
+    of the interface document, which read 0 because they are not
+    implemented. `daq_rate`, `daq_burst`, `flash_guard`, `eth_no_ref` and
+    `phy_reset` wait for units that are not built. `stale_frames` covers only
+    its resync part. CI runs the smoke test only; the other top-level tests
+    were run by hand on commit 5f70c11 (`tb/top/README.rst`).
 11. **Zero margins in the core pipeline.** The engine's `fit_done` comes in
     cycle 36 after `start`, exactly the limit of the specification (cycle 12
     of slot r + 2), and the duplicate filter finishes in cycle 23 of that
