@@ -312,7 +312,7 @@ module ltf_top #(
     // =======================================================================
     // Control registers
     // =======================================================================
-    wire         run, parity_inject;
+    wire         run, running, parity_inject;
     wire [31:0]  score_dof4, score_dof6, score_dof8;
     wire [2:0]   dup_shared;
     wire [2:0]   cut_select;
@@ -344,6 +344,7 @@ module ltf_top #(
         .bus_err         (regs_err),
         .bus_rdata       (regs_rdata),
         .run             (run),
+        .running         (running),
         .parity_inject   (parity_inject),
         .counter_clear   (counter_clear),
         .resync          (tap_resync[TAP_REGS]),
@@ -402,6 +403,7 @@ module ltf_top #(
         .core_cycle    (tap_cycle[5*TAP_LINKA +: 5]),
         .resync        (tap_resync[TAP_LINKA]),
         .resync_soon   (tap_resync_soon[TAP_LINKA]),
+        .core_running  (running),
         .cfg_k         (cfg_k),
         .cfg_c         (cfg_c),
         .cfg_win_off   (cfg_win_off),
@@ -507,6 +509,7 @@ module ltf_top #(
         .core_cycle    (tap_cycle[5*TAP_LINKB +: 5]),
         .resync        (tap_resync[TAP_LINKB]),
         .resync_soon   (tap_resync_soon[TAP_LINKB]),
+        .core_running  (running),
         .cfg_k         (cfg_k),
         .cfg_c         (cfg_c),
         .cfg_win_off   (cfg_win_off),

@@ -16,6 +16,7 @@ module core_regs (
     output reg  [31:0]  bus_rdata,
 
     output reg          run,
+    output reg          running,
     output reg          parity_inject,
     output reg          counter_clear,
     input  wire         resync,
@@ -67,7 +68,6 @@ module core_regs (
     // -----------------------------------------------------------------------
     // Running follows run but starts only at slot 0 of a resync. The other
     // bits come from other clock domains or straight from a PLL.
-    reg  running;
     wire out_locked_synced;
     wire linka_reset_synced;
     wire linkb_reset_synced;

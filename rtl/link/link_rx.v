@@ -14,6 +14,7 @@ module link_rx #(
     input  wire [4:0]   core_cycle,
     input  wire         resync,
     input  wire         resync_soon,
+    input  wire         core_running,
     input  wire [2:0]   cfg_k,
     input  wire [4:0]   cfg_c,
     input  wire [8:0]   cfg_win_off,
@@ -996,7 +997,7 @@ module link_rx #(
     wire crc_increment     = (live_events && crc_event) || (rd_strobe && read_crc_failed);
     wire type_increment    = (live_events && type_event) || (rd_strobe && read_type_failed);
     wire sector_increment  = (live_events && sector_event) || (rd_strobe && read_sector_failed);
-    wire missing_increment = rd_strobe && rd_missing;
+    wire missing_increment = rd_strobe && rd_missing && core_running;
     wire dropped_increment = rd_strobe && read_dropped;
 
     reg was_up;

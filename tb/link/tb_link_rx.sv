@@ -299,7 +299,7 @@ module tb_link_rx;
     ) dut (
         .clk (clk), .rst (rst), .counter_clear (counter_clear),
         .core_slot (core_slot), .core_cycle (core_cycle),
-        .resync (resync), .resync_soon (resync_soon),
+        .resync (resync), .resync_soon (resync_soon), .core_running (1'b1),
         .cfg_k (3'(K)), .cfg_c (5'(C)), .cfg_win_off (9'(WIN_OFF)),
         .sclk (sclk), .data (data), .phy_rst (phy_rst),
         .rd_strobe (rd_strobe), .rd_present (rd_present), .rd_missing (rd_missing),
