@@ -199,7 +199,7 @@ out_sclk, core           Frame margin toggle                           Two regis
 out_sclk, core           Frame margin (6 bits)                         Held from the toggle to the next frame         16.0 ns
 out_sclk, core           Frame sent idle (0x000506)                    Toggle and two registers (event_sync)          8.0 ns
 bc_clk, core             BC phase toggle                               One register, edge 4.17 ns from core edges     3.5 ns
-tc pins, core            tc_accept, tc_command                         I/O cell register, bit of a selected cycle     6.0 ns
+tc pins, core            tc_accept, tc_command                         I/O cell register, bit of a selected cycle     4.5 ns
 several, core            Lock and domain resets of 0x000004            Two registers (sync_bit)                       7.7 ns
 eth_rx, core             Register bus request toggle                   Two registers                                  7.7 ns
 eth_rx, core             Register bus address, data, write flag        Held from the toggle until the answer          16.0 ns
@@ -292,8 +292,8 @@ register of their own I/O cell (IFS1P3DX in ``tc_phy``), and the decoder
 uses the bit of the cycle that ``tc_phase`` selects. The pad-to-register
 path has no routed segment, so its delay does not depend on placement. At
 the reset value of ``tc_phase`` the input budget of the specification,
-section 18.2, leaves a setup margin of 6.8 ns, which this delay must fit
-in. The bound of 6.0 ns keeps 0.8 ns of it in reserve. A later
+section 18.2, leaves a setup margin of 5.3 ns, which this delay must fit
+in. The bound of 4.5 ns keeps 0.8 ns of it in reserve. A later
 ``tc_phase`` only adds setup margin. The path from the I/O cell register
 into the decoder is a core_clk path that nextpnr times at 120 MHz.
 

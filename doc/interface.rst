@@ -94,7 +94,8 @@ core bus, so a backdoor or JTAG access to it ends with a time-out after
 256 cycles. An unlisted address inside a region reads as zero and ignores
 writes. Writes to read-only registers are acknowledged and ignored. A write
 with a value outside the range given for a field is acknowledged and
-changes nothing.
+changes nothing. Bits outside the fields of a register must be written as
+zero.
 
 Counters are 32 bits wide and saturate, except the engine parity counters
 (16 bits, read zero-extended). Counters of regions 0x000100 to 0x000600 are
@@ -242,7 +243,8 @@ Address     Access  Reset       Content
 0x000503    R       0           Re-arms
 0x000504    RW      0           [0] launch choice, 0 for h = 3, 1 for h = 4
 0x000505    R       0           Phase groups discarded
-0x000506    R       0           Idle frames sent for want of a frame
+0x000506    R       0           Idle frames sent for want of a frame,
+                                including one cut by a re-arm
 ==========  ======  ==========  ==============================================
 
 4.8 DAQ builder
@@ -378,9 +380,14 @@ resync.
 
 The output link carries one 320-bit frame per slot with the format of
 specification, section 10. Frame N starts 50 ns after core slot N within
-5/3 ns, and keeps that position after every resync, reset and PLL lock
-(specification, section 17). A slot without a frame from the core carries
-an idle frame. The output link stops while the out domain is in reset.
+5/3 ns (specification, section 17), and frame 0 of a resync keeps that
+position. After an out reset, a core reset or a lock of the core or output
+PLL the out domain sends idle frames at the phase at which out_sclk
+restarted, until the re-arm of specification, section 17.4, cuts off the
+frame then being sent. The first frame of the new arm starts on its position
+at most three slots and 50 ns after the release or lock, and every later
+frame keeps it. A slot without a frame from the core carries an idle frame.
+The output link stops while the out domain is in reset.
 
 8. Ethernet
 ===========
@@ -463,8 +470,9 @@ Flash status while an erase or program    Answered "OK", bit 10 of 0x00070F set
 runs in the chip
 Write to 0x000709 with bit 4 set during   "Busy", bits [3:0] unchanged
 a flash operation
-Write to 0x000709 with bit 4 set during   Bits [3:0] taken, no second sequence
-a PHY reset sequence
+Write to 0x000709 with bit 4 set after a  Bits [3:0] taken, no second sequence.
+sequence is requested and before it       From the start of a sequence no
+starts                                    request is received
 eth_rx reset during a flash operation     Operation abandoned, 0x00070F reads 0
 eth_rx reset with replies queued          Queued replies still sent
 ARP or echo request across an eth_tx      No reply, counted in 0x00070C

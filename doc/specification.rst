@@ -52,7 +52,8 @@ and the fit outputs are set by the model's geometry (section 12).
 
 A candidate on link A must carry a sector from 0 to 15 and one on link B a
 sector from 16 to 31. A candidate with the wrong half is counted in the
-receiver's ``sector_error`` counter and its slot is treated as empty.
+receiver's ``sector_error`` counter and its read slot is missing (section
+8.4).
 
 3. Input link frame
 ===================
@@ -83,7 +84,7 @@ n, which is nominally the start of core slot n. The phase between the two
 is unknown and drifts within the drift window of section 9.
 
 A frame of any type other than 0x00 and 0x01 is counted in ``type_error``
-and its slot is treated as empty.
+and its read slot is missing (section 8.4).
 
 4. Fit patterns and lanes
 =========================
@@ -333,8 +334,8 @@ the last bit of its track at the output pins is therefore
 which is 174 core cycles (1,450 ns) at K = 2. The decision delay in slots
 must satisfy dec_delay >= win_off + W - 1 + 4.
 
-A resync clears every slot-buffer valid bit, every pipeline stage and the
-decision counters. Read slots 0 to K - 1 of the new grid find no frame of
+A resync clears every slot-buffer valid bit, every pipeline stage, the
+duplicate history and the decision counters. Read slots 0 to K - 1 of the new grid find no frame of
 that grid and are missing, and read slots below 0 (the tracks of frames 0
 to 3) count as missing as well. The first frame after a resync is frame 0.
 
@@ -1095,9 +1096,11 @@ and launches in the slot before the new slot 0 (L = -1, N = 0), so that
 frame 0 of the new grid is sent. The resync command is therefore decoded
 within 8 BCs of its parity bit. Frame 0 is written into the output buffer
 during that slot. For every other re-arm L is the first slot after a valid
-measurement. Until the first frame of the new arm starts, the out domain
-keeps its previous arm, and the frame that it is sending at that moment is
-cut off.
+measurement, so the first frame of the new arm starts at most three slots
+and 50 ns after the release or lock. Until it starts, the out domain keeps
+its previous arm or, after a reset, sends idle frames at the phase at which
+out_sclk restarted, and the frame that it is sending at that moment is cut
+off. Only idle frames are sent off position, so no track or decision moves.
 
 In a slot for which the buffer holds no frame with the expected number the
 out domain sends an idle frame. It has frame type 01, its own frame number,
@@ -1140,23 +1143,28 @@ The accept and command pairs are taken on every core edge by the input
 register of their I/O cell, and one bit per BC is used, the one taken on
 the core edge that begins cycle ``tc_phase`` of the BC (0 to 2, register
 0x000309, reset 1). The bit of BC b is the one launched by the reference
-edge that starts BC b. The input budget below, with its assumed figures,
-sets the reset value. The setup margin must also hold the delay from the
-pad to the input register, which the clock and reset plan bounds.
+edge that starts BC b. Core PLL UL feeds back from CLKOP, so a core edge
+at the registers lags the reference edge at its pin only by the input
+buffer and the route to the PLL. The input budget below, with its assumed
+figures, gives the margins of each value, and the reset value is the
+earliest that meets it. The setup margin must also hold the delay from
+the pad to the input register, which the clock and reset plan bounds.
 
-===============================================  =========================
+===============================================  ==============================
 Item                                             Value, ns
-===============================================  =========================
+===============================================  ==============================
 Sender launch after the reference edge,          0.5 to 3.0
 assumed
-Core edge after the reference edge, assumed      2.0 to 4.0
-(internal PLL feedback)
+Core edge after the reference edge, assumed      0.5 to 1.5
+(reference input buffer and route to the PLL)
 Input register setup and hold (assumed)          0.5 each
 Data stable at the pins                          3.0 to 25.5
-tc_phase 0 samples at                            2.0 to 4.0, fails
-tc_phase 1 samples at                            10.3 to 12.3, margin 6.8
-tc_phase 2 samples at                            18.7 to 20.7, margin 4.3
-===============================================  =========================
+tc_phase 0 samples at                            0.5 to 1.5, fails
+tc_phase 1 samples at                            8.8 to 9.8, setup margin 5.3,
+                                                 hold margin 15.1
+tc_phase 2 samples at                            17.2 to 18.2, setup margin
+                                                 13.6, hold margin 6.8
+===============================================  ==============================
 
 The value is set again from measured figures when they exist. A write to
 ``tc_phase`` takes effect at the next BC start, and no bit is lost or read
@@ -1173,7 +1181,8 @@ event E = b - ``acc_delay``. An accept with b below ``acc_delay`` refers to
 the grid before the resync and is ignored. Every other accept takes the
 next accept number, 0 for the first after a resync. While DAQ is enabled
 (0x000600 bit 0) it is queued in the derandomiser, which holds 16 accepts
-including the one being built.
+including the one being built. While DAQ is disabled an accept takes its
+accept number and is neither queued nor counted.
 
 The accept pipeline keeps, for each chain and each of the last 128 read
 slots, the DAQ candidate entry handed over in slot r + 3 (section 13.3),
@@ -1309,8 +1318,11 @@ counter clear.
   decision byte, candidate count and flags [1] to [3] are zero.
 * Derandomiser full. The accept keeps its accept number but gets no record.
   It is counted in 0x000605.
-* Resync. The derandomiser is emptied at slot 0. The accepts that it held
-  are counted in 0x000605, and accept numbers restart at 0. An accept that
+* Resync. The derandomiser is emptied at slot 0. A record is being built
+  from its start (slot N_E or later) to its commit. One being built at the
+  resync is cut with flag [4] and counted in 0x000604 only, and the
+  accepts waiting behind it are counted in 0x000605. Accept numbers
+  restart at 0. An accept that
   reaches the accept pipeline in the resync cycle, or in the cycle before
   it, belongs to the old grid. It takes no accept number and is counted in
   0x000605.
@@ -1434,9 +1446,10 @@ chain is not affected.
 Out. The reset stops the output ECLKSYNC and CLKDIVF, so the output link
 carries no clock and no data. The core keeps writing frames. A frame
 written while out is in reset is dropped and counted in 0x000502. After the
-release the strobe is re-armed (section 17.4). The re-arm cuts off the
-frame being sent, so the receiver sees one frame with a bad CRC after an
-out or core reset.
+release the out domain sends idle frames at the phase at which out_sclk
+restarted until the strobe is re-armed (section 17.4). The re-arm cuts off
+the frame being sent, so the receiver sees one frame with a bad CRC after
+an out or core reset.
 
 eth_rx. The reset clears the receive MAC, the request decoder and the flash
 controller, and drives the flash chip select high. Register 0x00070F is
@@ -1532,8 +1545,9 @@ is held in reset while the eth PLL is not locked.
 The write is refused whole, with bits [3:0] unchanged, while a flash
 operation runs ("busy"), because the flash controller is in the eth_rx
 domain, and while the osc domain is in reset ("domain in reset"). A write
-with bit 4 set while a sequence runs takes bits [3:0] and starts no second
-sequence.
+with bit 4 set that arrives after a sequence has been requested and before
+it starts takes bits [3:0] and starts no second sequence. From the start of
+a sequence eth_rx is in reset and receives no request.
 
 Note that the 16-cycle lead covers the reply only when the transmitter is
 free. A DAQ datagram already on the wire takes up to 8.4 us (section 19.4),
