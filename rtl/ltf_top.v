@@ -312,14 +312,14 @@ module ltf_top #(
     // =======================================================================
     // Control registers
     // =======================================================================
-    wire         run, running, parity_inject;
+    wire         run, run_armed, running, parity_inject;
     wire [31:0]  score_dof4, score_dof6, score_dof8;
     wire [2:0]   dup_shared;
     wire [2:0]   cut_select;
     wire [48:0]  cut_limits;
     wire [15:0]  cut_mult;
     wire [107:0] roles;
-    wire [31:0]  late_tracks;
+    wire [31:0]  late_tracks, duplicate_tracks;
     wire [15:0]  parity_errors_a, parity_errors_b;
 
     wire         coef_a_req, coef_b_req, coef_we;
@@ -334,46 +334,50 @@ module ltf_top #(
     wire         linkb_domain_rst = linkb_phy_rst || hold_linkb;
 
     core_regs regs (
-        .clk             (core_clk),
-        .rst             (tap_rst[TAP_REGS]),
-        .bus_req         (slave_req[SLAVE_REGS]),
-        .bus_we          (slave_we[SLAVE_REGS]),
-        .bus_addr        (slave_addr[24*SLAVE_REGS +: 24]),
-        .bus_wdata       (slave_wdata[32*SLAVE_REGS +: 32]),
-        .bus_ack         (regs_ack),
-        .bus_err         (regs_err),
-        .bus_rdata       (regs_rdata),
-        .run             (run),
-        .running         (running),
-        .parity_inject   (parity_inject),
-        .counter_clear   (counter_clear),
-        .resync          (tap_resync[TAP_REGS]),
-        .score_dof4      (score_dof4),
-        .score_dof6      (score_dof6),
-        .score_dof8      (score_dof8),
-        .dup_shared      (dup_shared),
-        .cut_select      (cut_select),
-        .cut_limits      (cut_limits),
-        .cut_mult        (cut_mult),
-        .roles           (roles),
-        .late_tracks     (late_tracks),
-        .parity_errors_a (parity_errors_a),
-        .parity_errors_b (parity_errors_b),
-        .out_locked      (out_locked),
-        .linka_reset     (linka_domain_rst),
-        .linkb_reset     (linkb_domain_rst),
-        .out_reset       (out_rst),
-        .eth_tx_reset    (eth_tx_rst),
-        .coef_a_req      (coef_a_req),
-        .coef_b_req      (coef_b_req),
-        .coef_we         (coef_we),
-        .coef_ram        (coef_ram),
-        .coef_addr       (coef_addr),
-        .coef_wdata      (coef_wdata),
-        .coef_a_ack      (coef_a_ack),
-        .coef_b_ack      (coef_b_ack),
-        .coef_a_rdata    (coef_a_rdata),
-        .coef_b_rdata    (coef_b_rdata)
+        .clk              (core_clk),
+        .rst              (tap_rst[TAP_REGS]),
+        .bus_req          (slave_req[SLAVE_REGS]),
+        .bus_we           (slave_we[SLAVE_REGS]),
+        .bus_addr         (slave_addr[24*SLAVE_REGS +: 24]),
+        .bus_wdata        (slave_wdata[32*SLAVE_REGS +: 32]),
+        .bus_ack          (regs_ack),
+        .bus_err          (regs_err),
+        .bus_rdata        (regs_rdata),
+        .run              (run),
+        .run_armed        (run_armed),
+        .running          (running),
+        .parity_inject    (parity_inject),
+        .counter_clear    (counter_clear),
+        .core_cycle       (tap_cycle[5*TAP_REGS +: 5]),
+        .resync           (tap_resync[TAP_REGS]),
+        .resync_soon      (tap_resync_soon[TAP_REGS]),
+        .score_dof4       (score_dof4),
+        .score_dof6       (score_dof6),
+        .score_dof8       (score_dof8),
+        .dup_shared       (dup_shared),
+        .cut_select       (cut_select),
+        .cut_limits       (cut_limits),
+        .cut_mult         (cut_mult),
+        .roles            (roles),
+        .late_tracks      (late_tracks),
+        .duplicate_tracks (duplicate_tracks),
+        .parity_errors_a  (parity_errors_a),
+        .parity_errors_b  (parity_errors_b),
+        .out_locked       (out_locked),
+        .linka_reset      (linka_domain_rst),
+        .linkb_reset      (linkb_domain_rst),
+        .out_reset        (out_rst),
+        .eth_tx_reset     (eth_tx_rst),
+        .coef_a_req       (coef_a_req),
+        .coef_b_req       (coef_b_req),
+        .coef_we          (coef_we),
+        .coef_ram         (coef_ram),
+        .coef_addr        (coef_addr),
+        .coef_wdata       (coef_wdata),
+        .coef_a_ack       (coef_a_ack),
+        .coef_b_ack       (coef_b_ack),
+        .coef_a_rdata     (coef_a_rdata),
+        .coef_b_rdata     (coef_b_rdata)
     );
 
     // =======================================================================
@@ -602,7 +606,7 @@ module ltf_top #(
         .core_cycle        (tap_cycle[5*TAP_DECIDE +: 5]),
         .resync            (tap_resync[TAP_DECIDE]),
         .resync_soon       (tap_resync_soon[TAP_DECIDE]),
-        .run               (run),
+        .run_armed         (run_armed),
         .counter_clear     (counter_clear),
         .cfg_dec_delay     (cfg_dec_delay),
         .cfg_window        (cfg_window),
@@ -622,7 +626,8 @@ module ltf_top #(
         .frame_bits        (frame_bits),
         .late_a            (late_a),
         .late_b            (late_b),
-        .late_tracks       (late_tracks)
+        .late_tracks       (late_tracks),
+        .duplicate_tracks  (duplicate_tracks)
     );
 
     wire [15:0] out_word;
@@ -805,9 +810,9 @@ module ltf_top #(
     wire unused = &{1'b0, timer_slot, timer_cycle, timer_bc, timer_slot_start, timer_resync,
                     timer_resync_soon, frame_count, late_a, late_b, tap_bc[12*TAP_DAQ-1:0],
                     tap_bc[12*TAPS-1:12*(TAP_DAQ+1)], tap_slot_start[TAP_DAQ-1:0],
-                    tap_slot_start[TAPS-1:TAP_DAQ+1], tap_resync_soon[TAP_REGS],
+                    tap_slot_start[TAPS-1:TAP_DAQ+1],
                     tap_resync_soon[TAPS-1:TAP_DAQ], tap_slot[9*TAP_REGS +: 9],
-                    tap_cycle[5*TAP_REGS +: 5], tap_cycle[5*TAP_OUT +: 5],
+                    tap_cycle[5*TAP_OUT +: 5],
                     linka_clock_present, linka_aligned, linka_joined,
                     linkb_clock_present, linkb_aligned, linkb_joined};
 

@@ -16,10 +16,13 @@ module core_regs (
     output reg  [31:0]  bus_rdata,
 
     output reg          run,
+    output reg          run_armed,
     output reg          running,
     output reg          parity_inject,
     output reg          counter_clear,
+    input  wire [4:0]   core_cycle,
     input  wire         resync,
+    input  wire         resync_soon,
     output reg  [31:0]  score_dof4,
     output reg  [31:0]  score_dof6,
     output reg  [31:0]  score_dof8,
@@ -30,6 +33,7 @@ module core_regs (
     output reg  [107:0] roles,
 
     input  wire [31:0]  late_tracks,
+    input  wire [31:0]  duplicate_tracks,
     input  wire [15:0]  parity_errors_a,
     input  wire [15:0]  parity_errors_b,
 
@@ -55,9 +59,8 @@ module core_regs (
     localparam [31:0] SCORE_RESET    = 32'h0000_0006;
     localparam [3:0]  COEF_TIMEOUT   = 4'd12;
 
-    // A dup_shared above 6 can never be met, so it is passed on as 7
-    reg [31:0] dup_word;
-    assign dup_shared = (dup_word[31:3] != 29'd0) ? 3'd7 : dup_word[2:0];
+    reg [2:0] dup_word;
+    assign dup_shared = dup_word;
 
     // Rows 0 to 3 carry invpt, phi0, tanl and z0, rows 4 to 11 chi
     localparam [35:0]  ROLES_SIZE  = {{8{3'd7}}, 3'd3, 3'd2, 3'd1, 3'd0};
@@ -66,8 +69,7 @@ module core_regs (
     // -----------------------------------------------------------------------
     // Status
     // -----------------------------------------------------------------------
-    // Running follows run but starts only at slot 0 of a resync. The other
-    // bits come from other clock domains or straight from a PLL.
+    // The other bits come from other clock domains or straight from a PLL
     wire out_locked_synced;
     wire linka_reset_synced;
     wire linkb_reset_synced;
@@ -123,6 +125,11 @@ module core_regs (
     wire       is_coef_b   = (request_addr[23:16] == 8'h20);
     wire       is_cut      = is_select && (offset[7:4] == 4'h1 || offset[7:4] == 4'h2);
 
+    // Ranges of the one-field registers
+    wire dup_in_range = (request_data[31:3] == 29'd0) && (request_data[2:0] != 3'd7);
+    wire cut_in_range = (offset[1:0] == 2'd0) ? (request_data[31:13] == 19'd0)
+                      : (offset[1:0] == 2'd3) || (request_data[31:12] == 20'd0);
+
     reg        decoded;
     reg        decoded_we;
     reg [31:0] decoded_data;
@@ -135,9 +142,9 @@ module core_regs (
     reg [1:0]  field;
     reg        read_id, read_control, read_status;
     reg        read_score4, read_score6, read_score8, read_dup, read_late;
-    reg        read_parity_a, read_parity_b;
+    reg        read_parity_a, read_parity_b, read_duplicates;
     reg        write_control, write_clear;
-    reg        write_score4, write_score6, write_score8, write_dup;
+    reg        write_score4, write_score6, write_score8, write_dup, write_cut;
 
     integer row;
 
@@ -170,23 +177,25 @@ module core_regs (
         cut           <= {offset[5], offset[3:2]};
         field         <= offset[1:0];
 
-        read_id       <= is_global && (offset == 8'h00);
-        read_control  <= is_global && (offset == 8'h02);
-        read_status   <= is_global && (offset == 8'h04);
-        read_score4   <= is_select && (offset == 8'h00);
-        read_score6   <= is_select && (offset == 8'h01);
-        read_score8   <= is_select && (offset == 8'h02);
-        read_dup      <= is_select && (offset == 8'h03);
-        read_late     <= is_select && (offset == 8'h04);
-        read_parity_a <= is_select && (offset == 8'h05);
-        read_parity_b <= is_select && (offset == 8'h06);
+        read_id         <= is_global && (offset == 8'h00);
+        read_control    <= is_global && (offset == 8'h02);
+        read_status     <= is_global && (offset == 8'h04);
+        read_score4     <= is_select && (offset == 8'h00);
+        read_score6     <= is_select && (offset == 8'h01);
+        read_score8     <= is_select && (offset == 8'h02);
+        read_dup        <= is_select && (offset == 8'h03);
+        read_late       <= is_select && (offset == 8'h04);
+        read_parity_a   <= is_select && (offset == 8'h05);
+        read_parity_b   <= is_select && (offset == 8'h06);
+        read_duplicates <= is_select && (offset == 8'h07);
 
-        write_control <= request_we && is_global && (offset == 8'h02);
-        write_clear   <= request_we && is_global && (offset == 8'h03) && request_data[0];
-        write_score4  <= request_we && is_select && (offset == 8'h00);
-        write_score6  <= request_we && is_select && (offset == 8'h01);
-        write_score8  <= request_we && is_select && (offset == 8'h02);
-        write_dup     <= request_we && is_select && (offset == 8'h03);
+        write_control   <= request_we && is_global && (offset == 8'h02);
+        write_clear     <= request_we && is_global && (offset == 8'h03) && request_data[0];
+        write_score4    <= request_we && is_select && (offset == 8'h00);
+        write_score6    <= request_we && is_select && (offset == 8'h01);
+        write_score8    <= request_we && is_select && (offset == 8'h02);
+        write_dup       <= request_we && is_select && (offset == 8'h03) && dup_in_range;
+        write_cut       <= request_we && is_cut && cut_in_range;
     end
 
     wire hit_coef = hit_coef_a | hit_coef_b;
@@ -203,13 +212,20 @@ module core_regs (
     reg [11:0] chi2_mem  [0:7];
     reg [31:0] written;
 
-    wire cut_write = decoded && decoded_we && cut_field && !rst;
+    reg        select_held;
+    reg        held_score4, held_score6, held_score8, held_dup, held_cut;
+    reg [2:0]  held_cut_index;
+    reg [1:0]  held_field;
+    reg [31:0] held_data;
+    wire       select_commit;
+
+    wire cut_write = select_commit && held_cut && !rst;
 
     always @(posedge clk) begin
-        if (cut_write && field == 2'd0) invpt_mem[cut] <= decoded_data[12:0];
-        if (cut_write && field == 2'd1) tanl_mem[cut]  <= decoded_data[11:0];
-        if (cut_write && field == 2'd2) z0_mem[cut]    <= decoded_data[11:0];
-        if (cut_write && field == 2'd3) chi2_mem[cut]  <= decoded_data[11:0];
+        if (cut_write && held_field == 2'd0) invpt_mem[held_cut_index] <= held_data[12:0];
+        if (cut_write && held_field == 2'd1) tanl_mem[held_cut_index]  <= held_data[11:0];
+        if (cut_write && held_field == 2'd2) z0_mem[held_cut_index]    <= held_data[11:0];
+        if (cut_write && held_field == 2'd3) chi2_mem[held_cut_index]  <= held_data[11:0];
     end
 
     assign cut_limits = {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
@@ -255,18 +271,61 @@ module core_regs (
     wire [2:0] role_value = (role_size == 2'd0) ? role_values[2:0]
                           : (role_size == 2'd1) ? role_values[5:3] : role_values[8:6];
 
-    wire [31:0] read_value = ({32{read_id}}       & IDENTIFICATION)
-                           | ({32{read_control}}  & {30'd0, parity_inject, run})
-                           | ({32{read_status}}   & status)
-                           | ({32{read_score4}}   & score_dof4)
-                           | ({32{read_score6}}   & score_dof6)
-                           | ({32{read_score8}}   & score_dof8)
-                           | ({32{read_dup}}      & dup_word)
-                           | ({32{read_late}}     & late_tracks)
-                           | ({32{read_parity_a}} & {16'd0, parity_errors_a})
-                           | ({32{read_parity_b}} & {16'd0, parity_errors_b})
-                           | ({32{cut_field}}     & cut_value)
-                           | ({32{role_row}}      & {29'd0, role_value});
+    wire [31:0] read_value = ({32{read_id}}         & IDENTIFICATION)
+                           | ({32{read_control}}    & {30'd0, parity_inject, run})
+                           | ({32{read_status}}     & status)
+                           | ({32{read_score4}}     & score_dof4)
+                           | ({32{read_score6}}     & score_dof6)
+                           | ({32{read_score8}}     & score_dof8)
+                           | ({32{read_dup}}        & {29'd0, dup_word})
+                           | ({32{read_late}}       & late_tracks)
+                           | ({32{read_duplicates}} & duplicate_tracks)
+                           | ({32{read_parity_a}}   & {16'd0, parity_errors_a})
+                           | ({32{read_parity_b}}   & {16'd0, parity_errors_b})
+                           | ({32{cut_field}}       & cut_value)
+                           | ({32{role_row}}        & {29'd0, role_value});
+
+    // -----------------------------------------------------------------------
+    // Selection writes
+    // -----------------------------------------------------------------------
+    // Score, dup_shared and cut writes are held and answered at the end of
+    // cycle 23, so every stage sees one setting for a whole core slot. A
+    // resync also ends a slot, and the wait limit serves a core whose slot
+    // counter has not yet started.
+    reg       slot_last;
+    reg [4:0] select_wait;
+
+    always @(posedge clk)
+        slot_last <= (core_cycle == 5'd22);
+
+    assign select_commit = select_held && (slot_last || resync || select_wait == 5'd24);
+
+    wire select_write = decoded && (write_score4 || write_score6 || write_score8 || write_dup
+                                    || write_cut);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            select_held <= 1'b0;
+            select_wait <= 5'd0;
+        end else if (select_write) begin
+            select_held <= 1'b1;
+            select_wait <= 5'd0;
+        end else if (select_held) begin
+            select_held <= !select_commit;
+            select_wait <= select_wait + 5'd1;
+        end
+
+    always @(posedge clk)
+        if (select_write) begin
+            held_score4    <= write_score4;
+            held_score6    <= write_score6;
+            held_score8    <= write_score8;
+            held_dup       <= write_dup;
+            held_cut       <= write_cut;
+            held_cut_index <= cut;
+            held_field     <= field;
+            held_data      <= decoded_data;
+        end
 
     // -----------------------------------------------------------------------
     // Register writes and answers
@@ -290,7 +349,7 @@ module core_regs (
             score_dof4    <= SCORE_RESET;
             score_dof6    <= SCORE_RESET;
             score_dof8    <= SCORE_RESET;
-            dup_word      <= 32'd0;
+            dup_word      <= 3'd0;
             written       <= 32'd0;
             cut_mult      <= 16'd0;
             answer_ack    <= 1'b0;
@@ -338,26 +397,29 @@ module core_regs (
                     coef_ram      <= decoded_addr[15:10];
                     coef_addr     <= decoded_addr[9:0];
                     coef_wdata    <= decoded_data[16:0];
-                end else begin
+                end else if (!select_write) begin
                     answer_ack  <= 1'b1;
                     answer_data <= decoded_we ? 32'd0 : read_value;
                 end
             end
+
+            if (select_commit)
+                answer_ack <= 1'b1;
 
             if (decoded && write_control) begin
                 run           <= decoded_data[0];
                 parity_inject <= decoded_data[1];
             end
 
-            if (decoded && write_score4) score_dof4 <= decoded_data;
-            if (decoded && write_score6) score_dof6 <= decoded_data;
-            if (decoded && write_score8) score_dof8 <= decoded_data;
-            if (decoded && write_dup)    dup_word   <= decoded_data;
+            if (select_commit && held_score4) score_dof4 <= held_data;
+            if (select_commit && held_score6) score_dof6 <= held_data;
+            if (select_commit && held_score8) score_dof8 <= held_data;
+            if (select_commit && held_dup)    dup_word   <= held_data[2:0];
 
             if (cut_write) begin
-                written[{cut, field}] <= 1'b1;
-                if (field == 2'd3)
-                    cut_mult[2*cut +: 2] <= decoded_data[17:16];
+                written[{held_cut_index, held_field}] <= 1'b1;
+                if (held_field == 2'd3)
+                    cut_mult[2*held_cut_index +: 2] <= held_data[17:16];
             end
         end
     end
@@ -381,13 +443,18 @@ module core_regs (
     // -----------------------------------------------------------------------
     // Counter clear and running
     // -----------------------------------------------------------------------
+    // Frame 0 of a grid is built in slot -1, so run is armed at the start of
+    // that slot and running follows at slot 0 only when it was armed. Both
+    // clear with run.
     always @(posedge clk or posedge rst)
         if (rst) begin
             counter_clear <= 1'b0;
+            run_armed     <= 1'b0;
             running       <= 1'b0;
         end else begin
             counter_clear <= decoded && write_clear;
-            running       <= run && (running || resync);
+            run_armed     <= run && (run_armed || resync_soon);
+            running       <= run && (running || (resync && run_armed));
         end
 
     // A unit in reset refuses at once and changes nothing

@@ -10,7 +10,7 @@ module decision_unit (
     input  wire [4:0]   core_cycle,
     input  wire         resync,
     input  wire         resync_soon,
-    input  wire         run,
+    input  wire         run_armed,
     input  wire         counter_clear,
     input  wire [8:0]   cfg_dec_delay,
     input  wire [3:0]   cfg_window,
@@ -33,7 +33,8 @@ module decision_unit (
     output reg  [271:0] frame_bits,
     output reg          late_a,
     output reg          late_b,
-    output wire [31:0]  late_tracks
+    output wire [31:0]  late_tracks,
+    output wire [31:0]  duplicate_tracks
 );
 
     // -----------------------------------------------------------------------
@@ -73,12 +74,15 @@ module decision_unit (
     reg        missing_a, missing_b;
     reg        sent_a, sent_b;
     reg        count_a, count_b;
+    reg        duplicate_a, duplicate_b;
     reg [12:0] abs_invpt_a, abs_invpt_b;
     reg [11:0] abs_tanl_a, abs_tanl_b;
     reg [11:0] abs_z0_a, abs_z0_b;
 
     wire present_a = track_a_word[95] & ~track_a_duplicate & ~track_a_missing & ~resync;
     wire present_b = track_b_word[95] & ~track_b_duplicate & ~track_b_missing & ~resync;
+    wire removed_a = track_a_duplicate & ~track_a_missing & ~resync;
+    wire removed_b = track_b_duplicate & ~track_b_missing & ~resync;
 
     // The distance is tag + dec_delay - (core_slot + 1), and -(x + 1) is ~x,
     // so it is summed from three operands in one carry-save step and one
@@ -116,23 +120,27 @@ module decision_unit (
     // they carry no reset.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            missing_a <= 1'b1;
-            missing_b <= 1'b1;
-            sent_a    <= 1'b0;
-            sent_b    <= 1'b0;
-            late_a    <= 1'b0;
-            late_b    <= 1'b0;
-            count_a   <= 1'b0;
-            count_b   <= 1'b0;
+            missing_a   <= 1'b1;
+            missing_b   <= 1'b1;
+            sent_a      <= 1'b0;
+            sent_b      <= 1'b0;
+            late_a      <= 1'b0;
+            late_b      <= 1'b0;
+            count_a     <= 1'b0;
+            count_b     <= 1'b0;
+            duplicate_a <= 1'b0;
+            duplicate_b <= 1'b0;
         end else if (core_cycle == CYCLE_TAKE) begin
-            missing_a <= track_a_missing | resync;
-            missing_b <= track_b_missing | resync;
-            sent_a    <= present_a;
-            sent_b    <= present_b;
-            late_a    <= present_a & too_late_a;
-            late_b    <= present_b & too_late_b;
-            count_a   <= present_a & ~too_late_a & ~track_a_word[94];
-            count_b   <= present_b & ~too_late_b & ~track_b_word[94];
+            missing_a   <= track_a_missing | resync;
+            missing_b   <= track_b_missing | resync;
+            sent_a      <= present_a;
+            sent_b      <= present_b;
+            late_a      <= present_a & too_late_a;
+            late_b      <= present_b & too_late_b;
+            count_a     <= present_a & ~too_late_a & ~track_a_word[94];
+            count_b     <= present_b & ~too_late_b & ~track_b_word[94];
+            duplicate_a <= removed_a;
+            duplicate_b <= removed_b;
         end
     end
 
@@ -174,7 +182,7 @@ module decision_unit (
         end
     end
 
-    // Chain A's late track is counted in cycle 1 and chain B's in cycle 2
+    // Late and duplicate tracks, chain A in cycle 1 and chain B in cycle 2
     wire late_event = (core_cycle == CYCLE_COUNT_LATE && late_a)
                    || (core_cycle == CYCLE_COUNT_LATE + 5'd1 && late_b);
 
@@ -184,6 +192,17 @@ module decision_unit (
         .clear     (counter_clear),
         .increment (late_event),
         .count     (late_tracks)
+    );
+
+    wire duplicate_event = (core_cycle == CYCLE_COUNT_LATE && duplicate_a)
+                        || (core_cycle == CYCLE_COUNT_LATE + 5'd1 && duplicate_b);
+
+    sat_counter duplicate_counter (
+        .clk       (clk),
+        .rst       (rst),
+        .clear     (counter_clear),
+        .increment (duplicate_event),
+        .count     (duplicate_tracks)
     );
 
     // -----------------------------------------------------------------------
@@ -346,8 +365,18 @@ module decision_unit (
         end
     endfunction
 
-    // An idle frame (run = 0) carries no decisions, tracks or flags
-    wire decide_enable = run & ~sweep_active;
+    // Local copy of the run state. It is armed from slot -1 of the grid that
+    // starts the run, when frame 0 of that grid is built.
+    reg data_frames;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            data_frames <= 1'b0;
+        else
+            data_frames <= run_armed;
+
+    // An idle frame carries no decisions, tracks or flags
+    wire decide_enable = data_frames & ~sweep_active;
 
     // Both are rewritten in every slot before the frame cycle reads them
     always @(posedge clk) begin
@@ -472,12 +501,14 @@ module decision_unit (
 
     wire soon_frame = resync_pending && (soon_cycle == CYCLE_FRAME);
 
-    wire [7:0]  status      = run ? {2'b00, missing_a, missing_b, window_missing, 2'b00}
-                                  : 8'h40;
-    wire [7:0]  status_zero = run ? {2'b00, 2'b11, {2{cfg_window != 4'd0}}, 2'b00}
-                                  : {2'b01, 6'd0};
-    wire [95:0] sent_word_a = (sent_a & run) ? {word_a[95:94], late_a, word_a[92:0]} : 96'd0;
-    wire [95:0] sent_word_b = (sent_b & run) ? {word_b[95:94], late_b, word_b[92:0]} : 96'd0;
+    wire [7:0]  status      = data_frames ? {2'b00, missing_a, missing_b, window_missing, 2'b00}
+                                          : 8'h40;
+    wire [7:0]  status_zero = data_frames ? {2'b00, 2'b11, {2{cfg_window != 4'd0}}, 2'b00}
+                                          : {2'b01, 6'd0};
+    wire [95:0] sent_word_a = (sent_a & data_frames) ? {word_a[95:94], late_a, word_a[92:0]}
+                                                     : 96'd0;
+    wire [95:0] sent_word_b = (sent_b & data_frames) ? {word_b[95:94], late_b, word_b[92:0]}
+                                                     : 96'd0;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, word_a[93], word_b[93], decided_full[8:5], frame_held[8]};

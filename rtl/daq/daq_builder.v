@@ -968,6 +968,7 @@ module daq_builder (
     reg        request_write;
     reg  [8:0] request_register;
     reg        request_enable;
+    reg        request_in_range;
 
     // request_register is one-hot over registers 0x00 to 0x08
     wire [8:0] register_select = (bus_addr[7:4] == 4'd0) ? 9'd1 << bus_addr[3:0] : 9'd0;
@@ -990,6 +991,7 @@ module daq_builder (
             request_write    <= 1'b0;
             request_register <= 9'd0;
             request_enable   <= 1'b0;
+            request_in_range <= 1'b0;
             bus_ack          <= 1'b0;
             bus_rdata        <= 32'd0;
             daq_enable       <= 1'b0;
@@ -998,16 +1000,17 @@ module daq_builder (
             request_write    <= bus_hit && bus_we;
             request_register <= register_select;
             request_enable   <= bus_wdata[0];
+            request_in_range <= (bus_wdata[31:1] == 31'd0);
             bus_ack          <= request_read || request_write;
             bus_rdata        <= request_read ? read_value : 32'd0;
-            if (request_write && request_register[0])
+            if (request_write && request_register[0] && request_in_range)
                 daq_enable <= request_enable;
         end
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, core_cycle, core_bc, units_end[9], fifo_peak[11], doubled[127:64],
                      accept_sum[11:0], window_next[0], frame_bits[271], frame_bits[263:260],
-                     frame_bits[257:256], frame_bits[191:0], bus_wdata[31:1]};
+                     frame_bits[257:256], frame_bits[191:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

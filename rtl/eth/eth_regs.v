@@ -206,31 +206,35 @@ module eth_regs (
     reg        commit;
     reg [15:0] commit_target;
     reg [31:0] commit_data;
+    reg        commit_narrow;
 
     initial begin
         commit        = 1'b0;
         commit_target = 16'd0;
         commit_data   = 32'd0;
+        commit_narrow = 1'b0;
     end
 
+    // The 16-bit registers take no word with bits above [15:0]
     always @(posedge clk) begin
         commit        <= access && write && status == STATUS_OK;
         commit_target <= (offset_q[7:4] == 4'h0) ? (16'd1 << offset_q[3:0]) : 16'd0;
         commit_data   <= write_data;
+        commit_narrow <= (write_data[31:16] == 16'd0);
     end
 
     wire unused_targets = &{1'b0, commit_target[15], commit_target[13:10], commit_target[8]};
 
     always @(posedge clk)
         if (commit) begin
-            if (commit_target[0]) board_mac_high <= commit_data[15:0];
-            if (commit_target[1]) board_mac_low  <= commit_data;
-            if (commit_target[2]) board_ip_reg   <= commit_data;
-            if (commit_target[3]) ctl_port_reg   <= commit_data[15:0];
-            if (commit_target[4]) daq_mac_high   <= commit_data[15:0];
-            if (commit_target[5]) daq_mac_low    <= commit_data;
-            if (commit_target[6]) daq_ip_reg     <= commit_data;
-            if (commit_target[7]) daq_port_reg   <= commit_data[15:0];
+            if (commit_target[0] && commit_narrow) board_mac_high <= commit_data[15:0];
+            if (commit_target[1])                  board_mac_low  <= commit_data;
+            if (commit_target[2])                  board_ip_reg   <= commit_data;
+            if (commit_target[3] && commit_narrow) ctl_port_reg   <= commit_data[15:0];
+            if (commit_target[4] && commit_narrow) daq_mac_high   <= commit_data[15:0];
+            if (commit_target[5])                  daq_mac_low    <= commit_data;
+            if (commit_target[6])                  daq_ip_reg     <= commit_data;
+            if (commit_target[7] && commit_narrow) daq_port_reg   <= commit_data[15:0];
             if (commit_target[9]) begin
                 reset_bits <= commit_data[3:0];
                 if (commit_data[4] && !phy_sequence)

@@ -842,7 +842,7 @@ module out_tx #(
     always @* bus_err = bus_hit && rst;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, bus_wdata[31:1], core_slot[8]};
+    wire unused = &{1'b0, core_slot[8]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [31:0] read_value;
@@ -869,7 +869,7 @@ module out_tx #(
         end else begin
             bus_ack   <= bus_hit;
             bus_rdata <= (bus_hit && !bus_we) ? read_value : 32'd0;
-            if (bus_hit && bus_we && register == 8'h04)
+            if (bus_hit && bus_we && register == 8'h04 && bus_wdata[31:1] == 31'd0)
                 launch_choice <= bus_wdata[0];
         end
 

@@ -254,7 +254,7 @@ module slot_timer (
     end
 
     wire k_ok         = (request_data[31:3] == 29'd0) && (request_data[2:0] != 3'd0);
-    wire c_ok         = (request_data[31:5] == 27'd0) && (request_data[4:0] <= 5'd23);
+    wire c_ok         = (request_data[31:5] == 27'd0) && (request_data[4:0] <= 5'd17);
     wire slots_ok     = (request_data[31:9] == 23'd0);
     wire window_ok    = (request_data[31:4] == 28'd0) && (request_data[3:0] != 4'd0)
                       && (request_data[3:0] <= 4'd8);

@@ -3,6 +3,7 @@
 # core_cases.py  Stimulus and expected results for the core testbench
 # ===========================================================================
 import argparse
+import copy
 import os
 import random
 import sys
@@ -18,6 +19,7 @@ ADDR_CONTROL = 0x000002
 ADDR_SCORE = {4: 0x000400, 6: 0x000401, 8: 0x000402}
 ADDR_DUP = 0x000403
 ADDR_LATE = 0x000404
+ADDR_DUPLICATES = 0x000407
 ADDR_PARITY = (0x000405, 0x000406)
 ADDR_CUT = 0x000410
 ADDR_KPHI = (0x001000, 0x001100)
@@ -138,6 +140,7 @@ class Registers:
             self.words[ADDR_CUT + j] = 0
         self.roles = [[r if r < 4 else 7 for r in range(12)] for _ in range(3)]
         self.late = 0
+        self.duplicates = 0
 
     def reset(self):
         # kphi is LUT RAM and keeps its contents through a reset
@@ -156,6 +159,12 @@ class Registers:
             if row < 12:
                 self.roles[size][row] = data & 7
             return
+        # a one-field register keeps its value on a word outside its range
+        if address == ADDR_DUP and data > 6:
+            return
+        if ADDR_CUT <= address < ADDR_CUT + 32 and (address - ADDR_CUT) % 4 != 3:
+            if data >> (13 if (address - ADDR_CUT) % 4 == 0 else 12):
+                return
         if address in self.words:
             self.words[address] = data & 0xFFFFFFFF
             return
@@ -170,6 +179,8 @@ class Registers:
             return self.words[address]
         if address == ADDR_LATE:
             return self.late
+        if address == ADDR_DUPLICATES:
+            return self.duplicates
         if address in ADDR_PARITY:
             return PARITY_INPUTS[ADDR_PARITY.index(address)]
         if ADDR_CUT <= address < ADDR_CUT + 32:
@@ -233,11 +244,16 @@ class Segment:
         self.K, self.C, self.D, self.W, self.O, self.F = K, C, D, W, O, F
         self.tail, self.pre, self.reset, self.abrupt = tail, pre, reset, abrupt
         self.writes = []
+        self.mid_writes = []
         self.readback = []
         self.links = [[SlotIn(present=False) for _ in range(slots)] for _ in (0, 1)]
 
     def write(self, address, data):
         self.writes.append((address, data & 0xFFFFFFFF))
+
+    def write_at(self, slot, cycle, address, data):
+        """A write in the running segment, issued in the given slot and cycle (1 to 18)."""
+        self.mid_writes.append((slot, cycle, address, data & 0xFFFFFFFF))
 
     def put(self, chain, r, slot):
         self.links[chain][r] = slot
@@ -277,9 +293,23 @@ def passes(track, cut):
             and abs(track["z0"]) <= cut["z0_max"] and track["chi2"] <= cut["chi2_max"])
 
 
+def settings_by_slot(regs, seg):
+    """Registers in force in each core slot. A write issued in slot s takes
+    effect at the end of that slot, and run only arms at a resync."""
+    table = []
+    current = copy.deepcopy(regs)
+    for b in range(seg.slots + 8):
+        table.append(current)
+        changes = [w for w in seg.mid_writes if w[0] == b]
+        if changes:
+            current = copy.deepcopy(current)
+            for _, _, address, data in changes:
+                current.write(address, data)
+    return table
+
+
 def reference_segment(regs, seg):
-    scores, cuts = regs.scores(), regs.cuts()
-    dup_limit = regs.words[ADDR_DUP]
+    settings = settings_by_slot(regs, seg)
     tracks = ([], [])
     out = dict(frames={}, daq={}, engine={}, late=0, duplicates=0,
                kphi=[[list(row) for row in table] for table in regs.kphi])
@@ -288,6 +318,9 @@ def reference_segment(regs, seg):
     for chain in (0, 1):
         history = []
         for r in range(seg.slots):
+            # the selector and the duplicate filter judge read slot r in slot r+2
+            scores = settings[r + 2].scores()
+            dup_limit = settings[r + 2].words[ADDR_DUP]
             slot = seg.links[chain][r]
             missing = (not slot.strobe) or slot.missing or r < seg.K
             present = slot.present and not missing
@@ -356,8 +389,13 @@ def reference_segment(regs, seg):
     # flight at the end of the segment are followed to frame slots+3 for the
     # late count, because the testbench lets them drain before reading it.
     counts = {}
+    stopped = min([s + 1 for s, _, address, data in seg.mid_writes
+                   if address == ADDR_CONTROL and not data & 1] + [seg.slots + 4])
     for N in range(seg.slots + 4):
         r = N - 4
+        # tracks of read slot r are cut in slot r+3, the decisions of frame N
+        # are taken in slot N-1
+        cuts = settings[max(N - 1, 0)].cuts()
         words = [0, 0]
         for chain in (0, 1):
             if r < 0 or r >= seg.slots:
@@ -389,7 +427,7 @@ def reference_segment(regs, seg):
         status = (missing(0, r) << 5 | missing(1, r) << 4
                   | any(missing(0, x) for x in window) << 3
                   | any(missing(1, x) for x in window) << 2)
-        if regs.run:
+        if regs.run and N < stopped:
             bits = (N % 256) << 264 | status << 256 | decisions << 192 | words[0] << 96 | words[1]
         else:
             bits = (N % 256) << 264 | 0x40 << 256
@@ -461,6 +499,11 @@ def cross_check(case, expected):
         for address, data in seg.writes:
             board.write(address, data)
         frames, result = model_segment(board, formats, seg, ours["kphi"])
+        # the model takes register writes between runs only
+        if seg.mid_writes:
+            for _, _, address, data in seg.mid_writes:
+                board.write(address, data)
+            continue
         for N in range(seg.slots + 1):
             if frames[N] != ours["frames"][N]:
                 raise SystemExit("model disagrees on frame %d: model %068x, reference %068x"
@@ -753,7 +796,7 @@ def case_duplicates(rng):
                     hitmap = rng.choice([SIX, SIX & ~(1 << rng.randrange(6)), 0b111100])
                     best_lane(chain, r, hitmap, variant(shared), tag=tag,
                               pick=rng.choice(list(lanes_for_hitmap(hitmap))))
-        seg.readback = [ADDR_DUP]
+        seg.readback = [ADDR_DUP, ADDR_DUPLICATES]
         segments.append(seg)
     return segments
 
@@ -921,6 +964,64 @@ def case_idle(rng):
     return [first, second]
 
 
+def case_settings(rng):
+    """Score, dup_shared, cut and run writes while the segment runs."""
+    first = Segment(150, tail=5)
+    random_kphi(first, rng)
+    first.write(ADDR_CONTROL, 1)
+    random_registers(first, rng)
+    first.write(ADDR_SCORE[4], score_word(6))
+    first.write(ADDR_DUP, 2)
+    tags = near_tags(first, rng)
+    fill_random(first, rng, busy=0.95, tags=tags)
+    # five-layer candidates, whose dof-4 lanes swap with the dof-6 lane when
+    # the dof-4 offset moves, some repeating the stubs of an earlier one
+    for chain in (0, 1):
+        for r in range(first.slots):
+            if rng.random() < 0.6:
+                hitmap = SIX & ~(1 << rng.randrange(6))
+                seg_record = random_record(rng, chain, tag=rng.choice(tags(r)), hitmap=hitmap)
+                earlier = first.links[chain][r - rng.randrange(1, 8)] if r >= 8 else None
+                if earlier is not None and earlier.present and rng.random() < 0.4:
+                    fields = record_fields(earlier.record)
+                    seg_record = pack_record(fields["tag"], fields["sector"], hitmap,
+                                             fields["seed"], fields["stubs"])
+                lanes = [lane() for _ in range(7)]
+                for k, pid in lanes_for_hitmap(hitmap).items():
+                    dof = 2 * len(PATTERNS[pid]) - 4
+                    lanes[k] = lane(ran=1, pattern=pid, dof=dof, invpt=rng.randrange(-4096, 4096),
+                                    chi2=rng.randrange(30, 60) if dof == 6 else rng.randrange(0, 60))
+                first.put(chain, r, SlotIn(present=True, record=seg_record, lanes=lanes))
+    offset = 0
+    for slot in range(6, first.slots - 6, 3):
+        offset = 3000 - offset
+        first.write_at(slot, rng.randrange(1, 19), ADDR_SCORE[4], score_word(6, offset=offset))
+    for slot in range(7, first.slots - 6, 9):
+        first.write_at(slot, rng.randrange(1, 19), ADDR_DUP, rng.choice([0, 1, 2, 3, 7, 9]))
+    for slot in range(8, first.slots - 6, 6):
+        words = cut_words(rng.randrange(8192), rng.randrange(4096), rng.randrange(4096),
+                          rng.randrange(4096), rng.randrange(4))
+        k = rng.randrange(32)
+        data = words[k % 4] if rng.random() < 0.8 else words[k % 4] | 1 << 13
+        first.write_at(slot, rng.randrange(1, 19), ADDR_CUT + k, data)
+    first.readback = [ADDR_DUP, ADDR_SCORE[4], ADDR_DUPLICATES, ADDR_LATE] \
+        + [ADDR_CUT + k for k in range(32)]
+
+    # run set after the resync starts nothing, run cleared early in slot s
+    # makes frame s+1 idle
+    second = Segment(40, tail=3)
+    second.write(ADDR_CONTROL, 0)
+    fill_random(second, rng, tags=near_tags(second, rng))
+    second.write_at(10, rng.randrange(1, 6), ADDR_CONTROL, 1)
+    second.readback = [ADDR_CONTROL]
+    third = Segment(40, tail=3)
+    fill_random(third, rng, busy=0.9, tags=near_tags(third, rng))
+    third.write_at(25, rng.randrange(1, 6), ADDR_CONTROL, 0)
+    third.write_at(30, rng.randrange(1, 6), ADDR_CONTROL, 1)
+    third.readback = [ADDR_CONTROL, ADDR_DUPLICATES]
+    return [first, second, third]
+
+
 def case_random(rng, slots=700, F=12, C=12):
     segments = []
     for index in range(2):
@@ -961,6 +1062,7 @@ CASES = {
     "window": case_window,
     "resync": case_resync,
     "idle": case_idle,
+    "settings": case_settings,
     "random": case_random,
     "early_fit": lambda rng: case_random(rng, slots=240, F=3, C=0),
     "late_read": lambda rng: case_random(rng, slots=240, F=12, C=17),
@@ -988,6 +1090,8 @@ def write_case(name, segments, expected, out, corrupt=None):
             seg.K, seg.C, seg.D, seg.W, seg.O, seg.F))
         for address, data in seg.writes:
             lines.append("W %d %06x %08x" % (s, address, data))
+        for slot, cycle, address, data in sorted(seg.mid_writes):
+            lines.append("MW %d %d %d %06x %08x" % (s, slot, cycle, address, data))
         for chain in (0, 1):
             for r, slot in enumerate(seg.links[chain]):
                 g = base + r
@@ -1042,8 +1146,11 @@ def build(name, seed, use_model):
         for address, data in seg.writes:
             regs.write(address, data)
         ref = reference_segment(regs, seg)
-        # late_tracks is read back as the increase since the segment's resync
+        for _, _, address, data in seg.mid_writes:
+            regs.write(address, data)
+        # both track counters are read back as the increase since the resync
         regs.late = ref["late"]
+        regs.duplicates = ref["duplicates"]
         assert not (seg.abrupt and seg.readback), "an abrupt segment has no read-back"
         ref["readback"] = [(address, regs.read(address)) for address in seg.readback]
         expected.append(ref)

@@ -41,8 +41,8 @@ done
 python3 tb/core/core_cases.py "$out/cases" | tee "$out/cases.log"
 result "case generation and model cross-check" "${PIPESTATUS[0]}"
 cases=$(ls "$out/cases" | sed -n 's/\.txt$//p')
-[ "$(echo $cases | wc -w)" = 10 ]
-result "ten case files" $?
+[ "$(echo $cases | wc -w)" = 11 ]
+result "eleven case files" $?
 
 simulate() {
     local name=$1 vvp=$2 case_file=$3 log=$4
@@ -116,6 +116,8 @@ mutants=(
     "entry_chain|dup_filter|CHAIN_B = (CHAIN != 0)|CHAIN_B = (CHAIN == 0)|select"
     "entry_lanes|dup_filter|daq_lanes[16*(6-lane) +: 16]|daq_lanes[16*lane +: 16]|select"
     "entry_reset|dup_filter|track_missing   <= 1'b1;\n            daq_present     <= 1'b0;\n        end else if (resync)|track_missing   <= 1'b1;\n            daq_present     <= 1'b1;\n        end else if (resync)|resync"
+    "select_hold|core_regs|(slot_last || resync || select_wait == 5'd24)|(1'b1)|settings"
+    "run_arming|core_regs|run_armed     <= run && (run_armed || resync_soon);|run_armed     <= run;|settings"
 )
 for entry in "${mutants[@]}"; do
     IFS='|' read -r name unit pattern replacement catcher <<< "$entry"

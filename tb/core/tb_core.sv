@@ -52,6 +52,13 @@ module tb_core;
     reg [23:0] write_addr [0:WRITES-1];
     reg [31:0] write_data [0:WRITES-1];
 
+    integer    mid_count = 0;
+    integer    mid_seg    [0:READS-1];
+    integer    mid_slot   [0:READS-1];
+    integer    mid_cycle  [0:READS-1];
+    reg [23:0] mid_addr   [0:READS-1];
+    reg [31:0] mid_data   [0:READS-1];
+
     integer    read_count = 0;
     integer    read_seg   [0:READS-1];
     reg [23:0] read_addr  [0:READS-1];
@@ -142,6 +149,14 @@ module tb_core;
                     write_addr[write_count] = v0[23:0];
                     write_data[write_count] = v1;
                     write_count = write_count + 1;
+                end else if (keyword == "MW") begin
+                    code = $fscanf(fd, "%d %d %d %h %h", s, a0, a1, v0, v1);
+                    mid_seg[mid_count]   = s;
+                    mid_slot[mid_count]  = a0;
+                    mid_cycle[mid_count] = a1;
+                    mid_addr[mid_count]  = v0[23:0];
+                    mid_data[mid_count]  = v1;
+                    mid_count = mid_count + 1;
                 end else if (keyword == "RB") begin
                     code = $fscanf(fd, "%d %h %h", s, v0, v1);
                     read_seg[read_count]   = s;
@@ -249,7 +264,7 @@ module tb_core;
     wire [11:0]  daq_tag [0:1];
     wire [479:0] daq_entry [0:1];
 
-    wire        run, parity_inject;
+    wire        run, run_armed, running, parity_inject;
     wire [31:0] score_dof4, score_dof6, score_dof8;
     wire [2:0]  dup_shared;
     wire [2:0]  cut_select;
@@ -259,7 +274,7 @@ module tb_core;
     wire        frame_we;
     wire [271:0] frame_bits;
     wire        late_a, late_b;
-    wire [31:0] late_tracks;
+    wire [31:0] late_tracks, duplicate_tracks;
 
     wire        coef_a_req, coef_b_req, coef_we;
     wire [5:0]  coef_ram;
@@ -330,7 +345,8 @@ module tb_core;
 
     decision_unit decision (
         .clk(clk), .rst(rst), .core_slot(core_slot), .core_cycle(core_cycle),
-        .resync(resync), .resync_soon(resync_soon), .run(run), .cfg_dec_delay(cfg_dec_delay),
+        .resync(resync), .resync_soon(resync_soon), .run_armed(run_armed),
+        .cfg_dec_delay(cfg_dec_delay),
         .cfg_window(cfg_window), .cfg_win_off(cfg_win_off),
         .cut_select(cut_select), .cut_limits(cut_limits), .cut_mult(cut_mult),
         .track_a_word(track_word[0]), .track_a_tag(track_tag[0]),
@@ -338,19 +354,21 @@ module tb_core;
         .track_b_word(track_word[1]), .track_b_tag(track_tag[1]),
         .track_b_duplicate(track_duplicate[1]), .track_b_missing(track_missing[1]),
         .frame_we(frame_we), .frame_bits(frame_bits), .late_a(late_a), .late_b(late_b),
-        .late_tracks(late_tracks));
+        .late_tracks(late_tracks), .duplicate_tracks(duplicate_tracks));
 
     core_regs registers (
         .clk(clk), .rst(rst),
         .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(ack_regs), .bus_err(err_regs), .bus_rdata(rdata_regs),
-        .run(run), .parity_inject(parity_inject), .counter_clear(), .resync(resync),
+        .run(run), .run_armed(run_armed), .running(running), .parity_inject(parity_inject),
+        .counter_clear(), .core_cycle(core_cycle), .resync(resync), .resync_soon(resync_soon),
         .out_locked(1'b1), .linka_reset(1'b0), .linkb_reset(1'b0), .out_reset(1'b0),
         .eth_tx_reset(1'b0),
         .score_dof4(score_dof4), .score_dof6(score_dof6), .score_dof8(score_dof8),
         .dup_shared(dup_shared), .cut_select(cut_select), .cut_limits(cut_limits),
         .cut_mult(cut_mult), .roles(roles),
-        .late_tracks(late_tracks), .parity_errors_a(16'h1234), .parity_errors_b(16'hBEEF),
+        .late_tracks(late_tracks), .duplicate_tracks(duplicate_tracks),
+        .parity_errors_a(16'h1234), .parity_errors_b(16'hBEEF),
         .coef_a_req(coef_a_req), .coef_b_req(coef_b_req), .coef_we(coef_we),
         .coef_ram(coef_ram), .coef_addr(coef_addr), .coef_wdata(coef_wdata),
         .coef_a_ack(coef_a_ack), .coef_b_ack(coef_b_ack),
@@ -363,6 +381,7 @@ module tb_core;
     integer checks = 0;
     integer cycle_now = 0;
     integer late_base = 0;
+    integer duplicate_base = 0;
     integer active = 0;
     integer started = 0;
     integer segment = 0;
@@ -498,6 +517,7 @@ module tb_core;
             started    = 1;
             // late_tracks is compared as its increase from the resync cycle on
             late_base  = late_tracks;
+            duplicate_base = duplicate_tracks;
         end else begin
             if (soon_count > 1)
                 soon_count = soon_count - 1;
@@ -637,8 +657,9 @@ module tb_core;
             end
             value = bus_rdata;
             error = bus_err | (wait_cycles >= 64);
-            if (wait_cycles > 16)
-                fail("bus answer later than 16 cycles", address);
+            // selection writes wait for the end of the slot
+            if (wait_cycles > ((write && address[23:8] == 16'h0004) ? 30 : 16))
+                fail("bus answer later than allowed", address);
         end
     endtask
 
@@ -688,7 +709,22 @@ module tb_core;
             segment = s;
             resync_request = 1'b1;
             while (!active) @(negedge clk);
-            while (active) @(negedge clk);
+            n = 0;
+            while (active) begin
+                // writes while the segment runs, in file order
+                while (n < mid_count && mid_seg[n] != s)
+                    n = n + 1;
+                if (n < mid_count && seg_slot > mid_slot[n]) begin
+                    fail("write missed its slot", mid_slot[n]);
+                    n = n + 1;
+                end else if (n < mid_count && seg_slot == mid_slot[n] && cycle_now >= mid_cycle[n]) begin
+                    bus_access(1'b1, mid_addr[n], mid_data[n], value, error);
+                    if (error) fail("bus write refused", mid_addr[n]);
+                    n = n + 1;
+                end else begin
+                    @(negedge clk);
+                end
+            end
 
             junk_present = seg_abrupt[s];
             repeat (seg_tail[s]) @(negedge clk);
@@ -700,6 +736,8 @@ module tb_core;
                     checks = checks + 1;
                     if (read_addr[n] == 24'h000404)
                         value = value - late_base;
+                    if (read_addr[n] == 24'h000407)
+                        value = value - duplicate_base;
                     if (error || value !== read_value[n]) begin
                         fail("register read-back", read_addr[n]);
                         if (errors <= 20)

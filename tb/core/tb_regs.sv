@@ -26,7 +26,7 @@ module tb_regs;
     // -----------------------------------------------------------------------
     // Units under test
     // -----------------------------------------------------------------------
-    wire        run, parity_inject;
+    wire        run, run_armed, running, parity_inject;
     wire [31:0] score_dof4, score_dof6, score_dof8;
     wire [2:0]  dup_shared;
     reg  [2:0]  cut_select = 3'd0;
@@ -34,9 +34,17 @@ module tb_regs;
     wire [15:0] cut_mult;
     wire [107:0] roles;
     reg  [31:0] late_tracks = 32'h0000_0000;
+    reg  [31:0] duplicate_tracks = 32'h0000_0000;
     reg         rd_strobe = 1'b0;
     wire        counter_clear;
     reg         resync = 1'b0;
+    reg         resync_soon = 1'b0;
+    reg  [4:0]  core_cycle = 5'd0;
+    reg         grid_on = 1'b1;
+
+    always @(posedge clk)
+        if (grid_on)
+            core_cycle <= (core_cycle == 5'd23) ? 5'd0 : core_cycle + 5'd1;
     reg  [4:0]  domain_status = 5'b00000;
 
     wire        coef_a_req, coef_b_req, coef_we;
@@ -52,11 +60,14 @@ module tb_regs;
         .clk(clk), .rst(rst),
         .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(ack_regs), .bus_err(err_regs), .bus_rdata(rdata_regs),
-        .run(run), .parity_inject(parity_inject), .counter_clear(counter_clear), .resync(resync),
+        .run(run), .run_armed(run_armed), .running(running), .parity_inject(parity_inject),
+        .counter_clear(counter_clear), .core_cycle(core_cycle), .resync(resync),
+        .resync_soon(resync_soon),
         .score_dof4(score_dof4), .score_dof6(score_dof6), .score_dof8(score_dof8),
         .dup_shared(dup_shared), .cut_select(cut_select), .cut_limits(cut_limits),
         .cut_mult(cut_mult), .roles(roles),
-        .late_tracks(late_tracks), .parity_errors_a(16'h00A5), .parity_errors_b(16'hFFFF),
+        .late_tracks(late_tracks), .duplicate_tracks(duplicate_tracks),
+        .parity_errors_a(16'h00A5), .parity_errors_b(16'hFFFF),
         .out_locked(domain_status[0]), .linka_reset(domain_status[1]),
         .linkb_reset(domain_status[2]), .out_reset(domain_status[3]),
         .eth_tx_reset(domain_status[4]),
@@ -194,8 +205,9 @@ module tb_regs;
             answer   = bus_rdata;
             refused  = bus_err;
             answered = bus_ack | bus_err;
-            if (answer_cycles > 16 && answered)
-                fail("answer later than 16 cycles", address);
+            // selection writes are answered at the end of the slot
+            if (answer_cycles > ((write && address[23:8] == 16'h0004) ? 30 : 16) && answered)
+                fail("answer later than allowed", address);
         end
     endtask
 
@@ -221,6 +233,32 @@ module tb_regs;
             access(1'b1, address, value);
             checks = checks + 1;
             if (!answered || refused) fail("write refused", {8'd0, address});
+        end
+    endtask
+
+    // A selection write is answered once it is stored, at the end of cycle 23
+    task expect_slot_write;
+        input [23:0] address;
+        input [31:0] value;
+        begin
+            expect_write(address, value);
+            checks = checks + 1;
+            if (grid_on && core_cycle != 5'd0)
+                fail("selection write answered in cycle", core_cycle);
+        end
+    endtask
+
+    task pulse_resync;
+        input soon;
+        begin
+            @(negedge clk);
+            resync_soon <= soon;
+            @(negedge clk);
+            resync_soon <= 1'b0;
+            repeat (22) @(negedge clk);
+            resync <= 1'b1;
+            @(negedge clk);
+            resync <= 1'b0;
         end
     endtask
 
@@ -323,7 +361,6 @@ module tb_regs;
         // unlisted addresses read as zero
         expect_read(24'h000001, 32'd0);
         expect_read(24'h0000FF, 32'd0);
-        expect_read(24'h000407, 32'd0);
         expect_read(24'h00040F, 32'd0);
         expect_read(24'h000430, 32'd0);
         expect_read(24'h0004FF, 32'd0);
@@ -333,6 +370,8 @@ module tb_regs;
         // counters from outside
         late_tracks = 32'hDEAD_BEEF;
         expect_read(24'h000404, 32'hDEAD_BEEF);
+        duplicate_tracks = 32'hCAFE_0017;
+        expect_read(24'h000407, 32'hCAFE_0017);
         expect_read(24'h000405, 32'h0000_00A5);
         expect_read(24'h000406, 32'h0000_FFFF);
 
@@ -341,27 +380,43 @@ module tb_regs;
         expect_read(24'h000002, 32'd2);
         if (run || !parity_inject) fail("control outputs", 0);
         expect_write(24'h000002, 32'd0);
-        expect_write(24'h000400, 32'h1234_5678);
-        expect_write(24'h000401, 32'hFFFF_FFFF);
-        expect_write(24'h000402, 32'h0000_0106);
+        expect_slot_write(24'h000400, 32'h1234_5678);
+        expect_slot_write(24'h000401, 32'hFFFF_FFFF);
+        expect_slot_write(24'h000402, 32'h0000_0106);
         expect_read(24'h000400, 32'h1234_5678);
         expect_read(24'h000401, 32'hFFFF_FFFF);
         expect_read(24'h000402, 32'h0000_0106);
         if (score_dof4 != 32'h1234_5678 || score_dof6 != 32'hFFFF_FFFF || score_dof8 != 32'h106)
             fail("score outputs", score_dof4);
-        for (k = 0; k < 10; k = k + 1) begin
-            word = (k == 8) ? 32'h0000_0100 : (k == 9) ? 32'h8000_0003 : k;
+        // dup_shared 0 to 6, and a word out of range keeps the last value
+        for (k = 0; k < 7; k = k + 1) begin
+            expect_slot_write(24'h000403, k);
+            expect_read(24'h000403, k);
+            if (dup_shared != k) fail("dup_shared output", k);
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            word = (k == 0) ? 32'd7 : (k == 1) ? 32'h0000_0100 : (k == 2) ? 32'h8000_0003 : 32'd9;
             expect_write(24'h000403, word);
-            expect_read(24'h000403, word);
-            if (dup_shared != ((word > 7) ? 3'd7 : word[2:0])) fail("dup_shared output", word);
+            expect_read(24'h000403, 32'd6);
+            if (dup_shared != 3'd6) fail("dup_shared taken out of range", word);
         end
 
-        // cuts, field by field
+        // with the slot counter stopped a selection write is stored after the wait limit
+        grid_on = 1'b0;
+        expect_slot_write(24'h000403, 32'd2);
+        expect_read(24'h000403, 32'd2);
+        grid_on = 1'b1;
+
+        // cuts, field by field. A limit word with bits above its field is
+        // out of range and changes nothing.
         for (j = 0; j < 8; j = j + 1) begin
-            expect_write(24'h000410 + 4 * j, 32'hFFFF_E000 | (j * 1000 + 5));
-            expect_write(24'h000411 + 4 * j, 32'hFFFF_F000 | (j * 300 + 7));
-            expect_write(24'h000412 + 4 * j, 32'hFFFF_F000 | (4095 - j * 17));
-            expect_write(24'h000413 + 4 * j, 32'hFFFC_F000 | (j << 16) | (j * 500));
+            expect_slot_write(24'h000410 + 4 * j, j * 1000 + 5);
+            expect_slot_write(24'h000411 + 4 * j, j * 300 + 7);
+            expect_slot_write(24'h000412 + 4 * j, 4095 - j * 17);
+            expect_slot_write(24'h000413 + 4 * j, 32'hFFFC_F000 | (j << 16) | (j * 500));
+            expect_write(24'h000410 + 4 * j, 32'h0000_2000 | j);
+            expect_write(24'h000411 + 4 * j, 32'h8000_0000 | j);
+            expect_write(24'h000412 + 4 * j, 32'h0000_1000);
         end
         for (j = 0; j < 8; j = j + 1) begin
             expect_read(24'h000410 + 4 * j, j * 1000 + 5);
@@ -439,7 +494,7 @@ module tb_regs;
         expect_error(1'b0, 24'h100000 + 77);
         coef_silent = 0;
 
-        // coefficients refused while running, tables read but not written
+        // running starts only at a resync whose slot -1 began with run set
         expect_write(24'h000002, 32'd1);
         if (!run) fail("run output", 0);
         expect_read(24'h000004, 32'd0);
@@ -447,7 +502,25 @@ module tb_regs;
         resync <= 1'b1;
         @(negedge clk);
         resync <= 1'b0;
+        expect_read(24'h000004, 32'd0);
+        checks = checks + 1;
+        if (run_armed || running) fail("running without resync_soon", 0);
+        @(negedge clk);
+        resync_soon <= 1'b1;
+        expect_write(24'h000002, 32'd0);
+        resync_soon <= 1'b0;
+        expect_write(24'h000002, 32'd1);
+        @(negedge clk);
+        resync <= 1'b1;
+        @(negedge clk);
+        resync <= 1'b0;
+        expect_read(24'h000004, 32'd0);
+        pulse_resync(1'b1);
         expect_read(24'h000004, 32'd1);
+        checks = checks + 1;
+        if (!run_armed || !running) fail("running after resync_soon and resync", 0);
+
+        // coefficients refused while running, tables read but not written
         requests_before = coef_requests;
         expect_error(1'b1, 24'h100000 + 1024 * 2 + 9);
         expect_error(1'b0, 24'h200000 + 1024 * 2 + 9);
@@ -466,9 +539,13 @@ module tb_regs;
         expect_read(24'h001100 + 95, sext18(kphi_value(1, 95)));
         expect_write(24'h000002, 32'd0);
         expect_read(24'h000004, 32'd0);
+        checks = checks + 1;
+        if (run_armed || running) fail("running after run cleared", 0);
         expect_write(24'h001200 + 16 * 1 + 3, 32'd5);
         expect_read(24'h001200 + 16 * 1 + 3, 32'd5);
         expect_write(24'h000002, 32'd1);
+        expect_read(24'h000004, 32'd0);
+        pulse_resync(1'b0);
         expect_read(24'h000004, 32'd0);
         expect_write(24'h000002, 32'd0);
         expect_read(24'h100000 + 1024 * 39 + 5, {14'd0, 18'h1ABCD ^ {6'd39, 12'd0}});
@@ -504,7 +581,7 @@ module tb_regs;
         rst <= 1'b1;
         @(negedge clk);
         rst <= 1'b0;
-        expect_write(24'h000411, 32'd123);
+        expect_slot_write(24'h000411, 32'd123);
         expect_read(24'h000411, 32'd123);
 
         if (errors == 0 && checks > 0)
