@@ -94,7 +94,10 @@ core bus, so a backdoor or JTAG access to it ends with a time-out after
 256 cycles. An unlisted address inside a region reads as zero and ignores
 writes. Writes to read-only registers are acknowledged and ignored. A write
 with a value outside the range given for a field is acknowledged and
-changes nothing.
+changes nothing, and the register reads back its old value. A register
+that holds one field takes the whole word as the value of that field, so a
+word with a bit set above the field is out of range. In a register of
+several fields the bits outside the fields are not used.
 
 Counters are 32 bits wide and saturate, except the engine parity counters
 (16 bits, read zero-extended). Counters of regions 0x000100 to 0x000600 are
@@ -150,7 +153,12 @@ Address     Access  Reset       Content
 ==========  ======  ==========  ==============================================
 
 Running (bit 0) is set at slot 0 of the first resync after run is set and
-clears with run (specification, section 24). Bits 1 to 5 are levels of
+clears with run (specification, section 24). Because frame 0 of a grid is
+built in slot -1, run must already be set when slot -1 begins, one slot
+before slot 0. A write of run later than that waits for the following
+resync. Data frames, their decision bits and track words, and the
+missing-slot counters follow running. The refusals of coefficient, kphi
+and row-role accesses follow run (section 4.10). Bits 1 to 5 are levels of
 other domains, taken through two flops in the core, so they follow their
 source within three core cycles. Bit 1 follows PLL UL, which also clocks
 the core.
@@ -204,8 +212,12 @@ Address     Access  Reset       Content
 4.6 Selection, duplicate removal and cuts
 -----------------------------------------
 
-The selection registers are listed below. Writes take effect at the next
-slot boundary.
+The selection registers are listed below. A write is stored at the end of
+the core slot in which it arrives and is answered then, up to 24 core
+cycles later than a write to another register. In core slot s every stage uses the values stored
+before s began: the selector and the duplicate filter on the candidates of
+read slot s - 2, and the decision unit on the track words of read slot
+s - 3 and the decision bits of frame s + 1.
 
 ==========  ======  ==========  ==============================================
 Address     Access  Reset       Content
@@ -218,7 +230,7 @@ Address     Access  Reset       Content
 0x000404    R       0           ``late_tracks``
 0x000405    R       0           Engine A parity errors, 16 bits
 0x000406    R       0           Engine B parity errors, 16 bits
-0x000407    R       0           Duplicate tracks removed
+0x000407    R       0           Duplicate tracks removed, both chains
 0x000410    RW      0           Cut 0: invpt_max, [12:0]
 0x000411    RW      0           Cut 0: tanl_max, [11:0]
 0x000412    RW      0           Cut 0: z0_max, [11:0]
@@ -443,8 +455,9 @@ Counter clear during a run                Counters cleared, 0x000501 back to
                                           255, 0x000601 unchanged
 Write to K, C, ``dec_delay``, W,          Read back at once, active from the
 ``win_off`` or ``acc_delay`` mid-run      next resync
-Write to score, cut or ``dup_shared``     Active from the next slot boundary in
-mid-run                                   every stage
+Write to score, cut or ``dup_shared``     Stored and answered at the end of the
+mid-run                                   core slot, used from the next slot in
+                                          every stage (section 4.6)
 Write to ``tc_phase``                     Active from the next BC, no bit lost
                                           or read twice
 Link loss during a DAQ build              Record built from the history, with

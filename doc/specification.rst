@@ -526,6 +526,7 @@ Address     Access  Content
 0x000404    R       late_tracks
 0x000405    R       Engine A parity errors
 0x000406    R       Engine B parity errors
+0x000407    R       Duplicate tracks removed
 0x000410    RW      Cut 0 invpt_max (u13), reset 0
 0x000411    RW      Cut 0 tanl_max (u12), reset 0
 0x000412    RW      Cut 0 z0_max (u12), reset 0
@@ -1773,8 +1774,9 @@ Code    Name                  Cause
 0x00    OK
 0x01    Domain in reset       The target domain is in reset, or the request
                               met ``bus_err`` outside the cases of 0x02
-0x02    Engine running        Write to coefficients, kphi, row roles or an
-                              enabled playback memory while running
+0x02    Engine running        Write to coefficients, kphi or row roles
+                              while run is 1, or to an enabled playback
+                              memory
 0x03    Address not mapped    No answer within 256 core cycles of the
                               port's request (section 12.1)
 0x04    Flash region refused  Erase or program outside the field region, or
@@ -1983,12 +1985,14 @@ Address     Reset       Meaning
 0x000404    0           Late tracks (section 15)
 0x000405    0           Bad coefficient words read by engine A
 0x000406    0           Bad coefficient words read by engine B
+0x000407    0           Duplicate tracks removed, both chains
 ==========  ==========  =================================================
 
 Writes to 0x000300 to 0x000305 (K, C, ``dec_delay``, W, ``win_off`` and
 ``acc_delay``) read back at once but take effect at the next resync, so the
 grid and the latency never change in mid-run. The score, duplicate and cut
-registers take effect at the next slot boundary. The kphi and row-role
+registers take effect at the next core slot boundary, in every stage at
+once. The kphi and row-role
 tables, like the coefficient RAMs, are written only while run is 0, and a
 write while run is 1 is answered with ``bus_err``.
 

@@ -209,7 +209,9 @@ module decision_unit (
     // Cuts, one per cycle in cycles 1 to 8
     // -----------------------------------------------------------------------
     // cut_limits is {chi2_max, z0_max, tanl_max, invpt_max} of cut_select,
-    // registered a cycle ahead of its compare.
+    // registered a cycle ahead of its compare. The register unit writes the
+    // table and cut_mult only at the end of cycle 23, so one slot uses one
+    // setting.
     reg [48:0] limits;
 
     assign cut_select = core_cycle[2:0];

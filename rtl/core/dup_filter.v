@@ -158,7 +158,9 @@ module dup_filter #(
         layers_q <= selected_layers;
 
     // The setting is decoded in the register unit, across the die from both
-    // chains, so each filter compares against its own registered copy
+    // chains, so each filter compares against its own registered copy. It
+    // changes only at the end of cycle 23, so the counts of cycle 22 and the
+    // decision of cycle 23 use one value.
     wire [2:0] shared_setting;
 
     fit_tap #(.WIDTH(3)) shared_copy (

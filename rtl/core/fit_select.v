@@ -100,7 +100,9 @@ module fit_select (
     // Each selector keeps its own registered score settings. Both chains take
     // the same register outputs, and without the copies synthesis shares the
     // setting decode between them, which places it across the die from one
-    // of the engines.
+    // of the engines. The register unit changes the settings only at the end
+    // of cycle 23 and the lanes are scored in cycles 13 to 21, so all lanes
+    // of a candidate see one setting.
     wire [74:0] settings;
 
     fit_tap #(.WIDTH(75)) score_copy (

@@ -424,6 +424,10 @@ def single(seed):
     bench = Bench("single")
     case = new_case("single", seed, 120)
     bench.enable(5)
+    # words above 1 are out of range for the enable and change nothing
+    bench.bus(30, 1, 0x000600, 0x00000002, 2)
+    bench.bus(60, 1, 0x000600, 0x80000000, 2)
+    bench.bus(90, 0, 0x000600, 0, 1, 1)
     events = []
     for k, (slot, chains, slots) in enumerate([(20, (0,), (0,)), (32, (0, 1), (1,)),
                                               (44, (0, 1), (0, 1, 2)), (56, (), ()),

@@ -409,6 +409,13 @@ module tb_out_tx;
         @(negedge clk);
         rst = 1'b0;
         write_register(24'h000504, launch);
+
+        // a word above 1 is out of range and leaves the launch choice
+        write_register(24'h000504, {30'd1, !launch[0]});
+        read_register(24'h000504, value);
+        checks++;
+        if (value !== launch)
+            fail($sformatf("launch choice 0x%0x after a word out of range", value));
         while (!dut.phase_valid) @(posedge clk);
         counting = 1;
         settle(4);

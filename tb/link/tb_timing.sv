@@ -355,6 +355,20 @@ module tb_timing;
         expect_register(24'h000305, 32'd200);
         expect_register(24'h000309, 32'd1);
 
+        // C 0 to 17 taken, 18 to 23 and wider words acknowledged and ignored
+        write_register(24'h000301, 32'd17);
+        expect_register(24'h000301, 32'd17);
+        for (int value = 18; value < 24; value++) begin
+            write_register(24'h000301, value);
+            expect_register(24'h000301, 32'd17);
+        end
+        write_register(24'h000301, 32'h0000_0020);
+        expect_register(24'h000301, 32'd17);
+        write_register(24'h000301, 32'd0);
+        expect_register(24'h000301, 32'd0);
+        write_register(24'h000301, 32'd12);
+        expect_register(24'h000301, 32'd12);
+
         // resync at every BC offset of the grid and every sampling phase
         cases = 0;
         for (int tc_phase = 0; tc_phase < 3; tc_phase++) begin

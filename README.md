@@ -231,10 +231,7 @@ Each entry says what is missing, failing or unchecked, and why.
     return an entry whose words are partly old and partly new.
 16. **Register bus.** The arbiter keeps no tag, so an answer later than 64
     cycles after issue would reach the next master; no unit answers that
-    late. Score, cut and `dup_shared` writes take effect at once in the
-    register unit, not at the next slot boundary as the interface document
-    states, so a write during scoring can mix settings across the lanes of
-    one candidate. A backdoor read meant for a given slot can be delayed
+    late. A backdoor read meant for a given slot can be delayed
     behind other masters (design review R18); the tests that time a loss
     read through the backdoor alone.
 17. **Model scope.** Resolution and correct-drop figures cover six-layer
