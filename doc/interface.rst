@@ -95,9 +95,10 @@ core bus, so a backdoor or JTAG access to it ends with a time-out after
 writes. Writes to read-only registers are acknowledged and ignored. A write
 with a value outside the range given for a field is acknowledged and
 changes nothing, and the register reads back its old value. A register
-that holds one field takes the whole word as the value of that field, so a
-word with a bit set above the field is out of range. In a register of
-several fields the bits outside the fields are not used.
+of sections 4.3 to 4.9 that holds one field takes the whole word as the
+value of that field, so a word with a bit set above the field is out of
+range. In a register of several fields the bits outside the fields are not
+used.
 
 Counters are 32 bits wide and saturate, except the engine parity counters
 (16 bits, read zero-extended). Counters of regions 0x000100 to 0x000600 are
@@ -214,10 +215,10 @@ Address     Access  Reset       Content
 
 The selection registers are listed below. A write is stored at the end of
 the core slot in which it arrives and is answered then, up to 24 core
-cycles later than a write to another register. In core slot s every stage uses the values stored
-before s began: the selector and the duplicate filter on the candidates of
-read slot s - 2, and the decision unit on the track words of read slot
-s - 3 and the decision bits of frame s + 1.
+cycles later than a write to another register. In core slot s every stage
+uses the values stored before s began: the selector and the duplicate
+filter on the candidates of read slot s - 2, and the decision unit on the
+track words of read slot s - 3 and the decision bits of frame s + 1.
 
 ==========  ======  ==========  ==============================================
 Address     Access  Reset       Content

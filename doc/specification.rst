@@ -1992,9 +1992,9 @@ Writes to 0x000300 to 0x000305 (K, C, ``dec_delay``, W, ``win_off`` and
 ``acc_delay``) read back at once but take effect at the next resync, so the
 grid and the latency never change in mid-run. The score, duplicate and cut
 registers take effect at the next core slot boundary, in every stage at
-once. The kphi and row-role
-tables, like the coefficient RAMs, are written only while run is 0, and a
-write while run is 1 is answered with ``bus_err``.
+once. The kphi and row-role tables, like the coefficient RAMs, are written
+only while run is 0, and a write while run is 1 is answered with
+``bus_err``.
 
 25. Fit performance of the integer model
 ========================================
