@@ -273,7 +273,8 @@ same tag and sector, and the number of layers L that are in both selected
 patterns and have identical 32-bit stubs is at least ``dup_shared``
 (1 to 6). A value of 0 disables the removal. A duplicate is not kept, is
 left out of the output frame (its track word is all zeros) and is counted
-in no decision. It is kept in the DAQ record with its duplicate flag.
+in no decision. It is kept in the DAQ record with its duplicate flag and
+counted in register 0x000407.
 
 8.2 Cuts
 --------
