@@ -116,8 +116,8 @@ mutants=(
     "entry_chain|dup_filter|CHAIN_B = (CHAIN != 0)|CHAIN_B = (CHAIN == 0)|select"
     "entry_lanes|dup_filter|daq_lanes[16*(6-lane) +: 16]|daq_lanes[16*lane +: 16]|select"
     "entry_reset|dup_filter|track_missing   <= 1'b1;\n            daq_present     <= 1'b0;\n        end else if (resync)|track_missing   <= 1'b1;\n            daq_present     <= 1'b1;\n        end else if (resync)|resync"
-    "select_hold|core_regs|(slot_last || resync || select_wait == 5'd24)|(1'b1)|settings"
-    "run_arming|core_regs|run_armed     <= run && (run_armed || resync_soon);|run_armed     <= run;|settings"
+    "select_hold|core_regs|select_commit = select_held && (slot_last|select_commit = select_held && (1'b1|settings"
+    "run_arming|core_regs|run_armed     <= run && (run_armed|run_armed     <= run && (1'b1|settings"
 )
 for entry in "${mutants[@]}"; do
     IFS='|' read -r name unit pattern replacement catcher <<< "$entry"
