@@ -1,0 +1,69 @@
+# Selection settings, armed run and register ranges out of context
+
+## 1. Cause and fix
+
+Score, cut and `dup_shared` writes reached the selector, duplicate filter
+and decision unit in the cycle they were decoded. The selector scores two
+lanes a cycle from cycle 13 to 21, so a write in that window scored some
+lanes of a candidate under the old setting and the rest under the new one.
+`core_regs` now holds a selection write and stores it, and answers it, at
+the end of cycle 23 (or at a resync, or after 24 cycles while the slot
+counter is stopped).
+
+Data frames followed the raw run bit, so a run write between resyncs
+started data frames at once. `core_regs` now arms run at the start of
+slot -1 of a grid and sets running at its slot 0. The decision unit keeps
+a registered copy of the armed state, which also covers frame 0, built in
+slot -1. Register 0x000407 counts duplicates from the decision unit, and C,
+`dup_shared` and the one-field registers refuse words out of range.
+
+## 2. Result
+
+The units were run with `flow/ooc_unit.sh TOP 160 SEED` on the logic of
+commit 6f9e2b1 (later commits change comments only), as in the run record
+of the slot timer, core registers and decision unit. Fmax of the core clock is listed below
+in MHz, before from that record and from the fit-chain record.
+
+| Unit | Before, seed 1 | Before, seed 2 | Before, seed 3 | After, seed 1 | After, seed 2 | After, seed 3 |
+|---|---|---|---|---|---|---|
+| core_regs | 161.3 | 172.6 | 188.3 | 155.5 | 172.4 | 168.0 |
+| decision_unit | 178.1 | 173.9 | 179.3 | 171.4 | 133.1 | 154.5 |
+| fit_select | 171.4 | 174.9 | 190.1 | 171.4 | not run | not run |
+
+The cell counts of seed 1, wrapper registers included, are listed below.
+
+| Unit | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|
+| core_regs | 720 | 740 | 1079 | 1142 |
+| decision_unit | 763 | 815 | 1744 | 1812 |
+
+Every figure stays above the 120 MHz core clock. The decision unit on
+seed 2 misses the 160 MHz target of these runs. Its worst path starts at
+the wrapper register of the `resync` port, whose route alone takes
+4.49 ns, and ends at the write address of the decision counters through
+four LUTs. That logic is unchanged, and in the design `resync` comes from
+the unit's own slot tap.
+
+```
+posedge clk -> posedge clk: 7.52 ns
+    clk-to  0.40  held_resync_TRELLIS_FF_Q
+    route   4.49  held_resync
+    ...
+    logic   0.18  unit.counter_waddr_LUT4_Z_5
+```
+
+The new duplicate counter gives the worst path of seed 1 (5.84 ns), from
+`core_cycle` through the cycle decode into the counter's carry chain, the
+same shape as the late counter beside it.
+
+## 3. Checks
+
+`scripts/lint.sh`, `tb/core/run.sh` (tb_regs with 791 checks, tb_core on
+eleven cases in Icarus and Verilator, the new `settings` case with 1,628
+checks, every planted fault caught), `tb/link/run.sh`, `tb/daq/run.sh`,
+`tb/eth_request/run.sh` and `tb/spy/run.sh` pass. The top-level `smoke`
+test passed 178 checks and `cuts` 189 checks on each of `cuts` and
+`cuts_zero`, with 0 failures.
+
+Not run: fit_select on seeds 2 and 3, the whole design's place and route
+and the release checks.
