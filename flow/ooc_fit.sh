@@ -15,9 +15,9 @@ cd "$root"
 # Synthesis
 # ============================================================================
 
+files=$(grep -v -e '^#' -e '^[[:space:]]*$' rtl/files.f | tr '\n' ' ')
 yosys -q -l "$work/yosys.log" -p "
-  read_verilog -Irtl/fit rtl/fit/fit_engine.v rtl/fit/fit_row_unit.v rtl/fit/fit_decode.v \
-               rtl/fit/fit_coef_ram.v rtl/fit/fit_square.v rtl/fit/mult18.v
+  read_verilog -DSYNTHESIS -Irtl/fit $files
   synth_ecp5 -top fit_engine -nodsp -nowidelut -json $work/fit_engine.json
   tee -o $work/utilisation.txt stat
 "
