@@ -42,9 +42,8 @@ pack: synth
 # ---------------------------------------------------------------------------
 # Full-size runs, outside CI
 # ---------------------------------------------------------------------------
-full: synth
-	@for seed in $(SEEDS); do flow/pnr.sh $$seed > build/pnr-seed$$seed.out 2>&1 & done; wait; \
-	 for seed in $(SEEDS); do tail -n 30 build/pnr-seed$$seed.out; done
+full:
+	SEEDS="$(SEEDS)" flow/full.sh
 
 crossings:
 	$(PYTHON) scripts/check_crossings.py --signals $(foreach seed,$(SEEDS),build/pnr/seed$(seed)/report.json)
@@ -53,7 +52,7 @@ hold:
 	$(PYTHON) scripts/check_hold.py $(foreach seed,$(SEEDS),build/pnr/seed$(seed)/routed.sdf)
 
 pnr: synth
-	flow/pnr.sh 1
+	flow/pnr.sh
 
 ooc-fit:
 	flow/ooc_fit.sh
