@@ -2,41 +2,20 @@
 # ===========================================================================
 # multiboot.sh  Multiboot flash image and its layout check
 # ===========================================================================
+# Usage: flow/multiboot.sh [BITSTREAM]
+# The bitstream defaults to that of the committed seed, packed by make full.
+# It serves as both the field and the golden image.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
+committed=$(grep -v "^#" "$root/flow/committed_seed")
+bitstream=$(realpath -m "${1:-$root/build/pnr/seed$committed/ltf_top.bit}")
+[ -s "$bitstream" ] || { echo "multiboot: no bitstream $bitstream, run make full first" >&2; exit 1; }
 out=$root/build/flash/multiboot
 rm -rf "$out"
 mkdir -p "$out"
 cd "$out"
-
-# ---------------------------------------------------------------------------
-# Test bitstreams
-# ---------------------------------------------------------------------------
-# Two small designs stand in for the field and golden images. They differ
-# only in the blink rate, on the PHY reset ball of the pin plan.
-cat > blink.v <<'EOF'
-module blink #(parameter integer RATE = 20) (output wire eth_rst_n);
-    wire clk;
-    reg [31:0] count = 32'd0;
-    OSCG #(.DIV(128)) oscillator (.OSC(clk));
-    always @(posedge clk) count <= count + 32'd1;
-    assign eth_rst_n = count[RATE];
-endmodule
-EOF
-cat > blink.lpf <<'EOF'
-LOCATE COMP "eth_rst_n" SITE "D14";
-IOBUF  PORT "eth_rst_n" IO_TYPE=LVCMOS25;
-EOF
-
-for image in field golden; do
-    rate=20
-    [ "$image" = golden ] && rate=24
-    yosys -q -l "$image.yosys.log" -p "read_verilog blink.v; chparam -set RATE $rate blink;
-        synth_ecp5 -top blink -json $image.json"
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --threads 2 --json "$image.json" \
-        --lpf blink.lpf --textcfg "$image.config" --log "$image.nextpnr.log" > /dev/null 2>&1
-    ecppack --input "$image.config" --bit "$image.bit"
-done
+cp "$bitstream" field.bit
+cp "$bitstream" golden.bit
 
 # ---------------------------------------------------------------------------
 # Multiboot image
@@ -46,9 +25,17 @@ done
 # therefore come from a run without --golden, and the jump sector from a
 # second run whose extra golden copy at 0x400000 is thrown away.
 ecpmulti --flashsize 64 --input field.bit --input golden.bit --address 0x200000 \
-    --output images.bin > ecpmulti-images.log 2>&1
+    --output images.bin > ecpmulti-images.log 2>&1 || {
+    tail -n 1 ecpmulti-images.log >&2
+    echo "multiboot: ecpmulti failed, see $out/ecpmulti-images.log" >&2
+    exit 1
+}
 ecpmulti --flashsize 64 --input field.bit --input golden.bit --address 0x400000 \
-    --golden golden.bit --goldenaddr 0x200000 --output jump.bin > ecpmulti-jump.log 2>&1
+    --golden golden.bit --goldenaddr 0x200000 --output jump.bin > ecpmulti-jump.log 2>&1 || {
+    tail -n 1 ecpmulti-jump.log >&2
+    echo "multiboot: ecpmulti failed, see $out/ecpmulti-jump.log" >&2
+    exit 1
+}
 
 head -c 8388608 /dev/zero | tr '\000' '\377' > multiboot.bin
 dd if=images.bin of=multiboot.bin conv=notrunc status=none

@@ -40,6 +40,9 @@ PROG_INCR_RTI  = 0x82
 PROG_USERCODE  = 0xC2
 PROG_SECURITY  = 0xCE
 PROG_DONE      = 0x5E
+EBR_ADDRESS    = 0xF6
+EBR_WRITE      = 0xB2
+EBR_FRAME      = 9
 JUMP           = 0x7E
 DUMMY          = 0xFF
 
@@ -110,7 +113,7 @@ def parse_bitstream(data, start, limit, name):
         raise LayoutError("%s: no preamble in the page at 0x%06X" % (name, start))
 
     reader = Reader(data, found + len(PREAMBLE), limit)
-    facts = {"start": start, "preamble": found, "idcode": None, "frames": 0}
+    facts = {"start": start, "preamble": found, "idcode": None, "frames": 0, "ebr_blocks": 0}
     while True:
         command = reader.byte()
         if command == DUMMY:
@@ -139,6 +142,14 @@ def parse_bitstream(data, start, limit, name):
             reader.possible_dummy(4)
             reader.possible_dummy(8)
             facts["frames"] = frames
+        elif command == EBR_ADDRESS:
+            reader.take(3)
+            reader.word()
+        elif command == EBR_WRITE:
+            settings = reader.take(3)
+            reader.take(((settings[1] << 8) | settings[2]) * EBR_FRAME)
+            reader.check_crc("%s block RAM write %d" % (name, facts["ebr_blocks"]))
+            facts["ebr_blocks"] += 1
         elif command == PROG_USERCODE:
             flags = reader.byte()
             reader.take(2)
@@ -213,7 +224,8 @@ def check(arguments):
            "starts at 0x%06X" % field["start"])
     result("Preamble in the mark page", MARK_PAGE <= field["preamble"] < MARK_PAGE + PAGE,
            "preamble at 0x%06X" % field["preamble"])
-    result("Field frames", field["frames"] == FRAMES_85F, "%d frames" % field["frames"])
+    result("Field frames", field["frames"] == FRAMES_85F,
+           "%d frames, %d block RAM writes" % (field["frames"], field["ebr_blocks"]))
     result("Field image in its region", field["end"] - 1 <= FIELD_END,
            "ends at 0x%06X" % (field["end"] - 1))
     stray = erased(data, field["end"], GOLDEN_BASE - 1)
@@ -230,7 +242,8 @@ def check(arguments):
         result("Golden padding erased", erased(data, GOLDEN_BASE, GOLDEN_BASE + PAGE - 1) is None,
                "0x200000 to 0x2000FF")
         result("Golden bitstream at 0x200100", True, "preamble at 0x%06X" % golden["preamble"])
-        result("Golden frames", golden["frames"] == FRAMES_85F, "%d frames" % golden["frames"])
+        result("Golden frames", golden["frames"] == FRAMES_85F,
+               "%d frames, %d block RAM writes" % (golden["frames"], golden["ebr_blocks"]))
         result("Golden image in its region", golden["end"] - 1 <= GOLDEN_END,
                "ends at 0x%06X" % (golden["end"] - 1))
         stray = erased(data, golden["end"], GOLDEN_END)
