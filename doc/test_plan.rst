@@ -271,7 +271,7 @@ criteria.
        0x200000, and the registers of specification, section 22.1 match.
        It fails on a missing or unparsable image and is shown to fail on a
        corrupted one
-     - The flow's multiboot target
+     - The bitstream of the committed seed (``make full``)
    * - Trial placement of the pin plan (run)
      - The real top-level I/O and clock structure places with every port on
        its ball and standard, the link clocks on PCLK pins, tc_clk on the
@@ -282,9 +282,12 @@ criteria.
        160 MHz, a third above 120 MHz
      - Fit engine
    * - Full-device placement
-     - Every clock is met, hold included, on the committed seed and on one
-       of three others, all four reported, and each engine's multipliers
-       lie in its own half of DSP rows 34 and 58
+     - Every clock is met, hold included, and the bitstream packs, on the
+       committed seed and on one of three others, all four reported, and
+       each engine's multipliers lie in its own half of DSP rows 34 and 58.
+       A seed that crashes, is killed or reaches the time limit fails, and
+       so does a missing or unreadable report, clock or section.
+       ``make full`` checks every criterion but the multiplier halves
      - Whole design, floorplan constraints
    * - Four-state run (``scripts/four_state.sh``)
      - In Icarus, no output of the top level is unknown at a reference

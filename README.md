@@ -44,7 +44,7 @@ It runs every CI check and ends with a line `N passed, M failed`: tool
 presence, the pin check, Verilator lint of the whole design, the model
 tests, the smoke test vectors, the primitive tests, the unit testbenches
 (the bus arbiter's among them), the DP16KD model test, the self-tests of
-the crossing and hold checks, the Icarus four-state run, the top-level
+the crossing, hold and release checks, the Icarus four-state run, the top-level
 smoke test and CI case in Verilator, the planted-fault table, synthesis of
 the whole design with Yosys and `nextpnr-ecp5 --pack-only` for the device.
 The testbenches run from a pool of five slots beside synthesis. `.ci/run`
@@ -56,15 +56,35 @@ Full-size runs are outside CI:
 
 | Target | Run |
 |---|---|
-| `make full` | Synthesis and place and route on seeds 1 to 4, side by side (static placer, floorplan of `flow/floorplan.py`, router2) |
-| `make ooc-fit` | One fit engine out of context at 160 MHz |
+| `make full` | Release run: synthesis, then place and route, ecppack and the hold check on seeds 1 to 4 side by side, the release verdict and the multiboot image of the committed seed |
+| `make pnr` | Place and route, ecppack and the hold check on the committed seed alone |
+| `make ooc-fit` | One fit engine out of context at 160 MHz, with the files of `rtl/files.f` |
 | `make trial-io` | Trial placement of the I/O and clock structure |
-| `make multiboot` | Multiboot flash image built with ecpmulti and its layout checked |
+| `make multiboot` | Multiboot flash image of the committed seed's bitstream, built with ecpmulti and its layout checked |
 | `make crossings` | Routed clock crossings of `make full` checked by signal against the clock and reset plan |
 | `make hold` | Hold check of the routed SDF of `make full` |
 | `make netlist` | Top-level smoke test on the synthesized netlist |
 | `make coverage` | Line coverage of the RTL over the top-level tests |
 | `make resolution` | Model resolution and correct-drop run of 100,000 candidates |
+
+Place and route uses the static placer, the floorplan of
+`flow/floorplan.py` and router2, with no allow-fail option. The committed
+seed is 1, set in `flow/committed_seed`. Seed 1 finished on every netlist
+run so far, while seeds 2 and 4 each stayed in the static placer on some of
+them. Each seed writes `build/pnr/seedN/` with the report, the SDF, the
+bitstream `ltf_top.bit`, the hold result and `status.txt`, which records the
+exit status of every step. nextpnr is stopped after `PNR_TIME_LIMIT`
+seconds (9,000 by default, `make full PNR_TIME_LIMIT=...`).
+
+`scripts/check_release.py` then judges every seed. A seed passes when its
+run finished, every clock of the clock and reset plan, section 8, meets the
+target that nextpnr took from the constraints, hold is met on every clock
+of its SDF and ecppack packed its configuration. A seed that crashed, was
+killed or reached the time limit fails, and so does any missing or
+unreadable report, clock or section. `make full` fails unless the committed
+seed and at least one other seed pass, with four seeds run, and unless the
+multiboot image of the committed seed passes its layout check. It ends by
+printing `build/full-summary.txt`, one line per seed and clock.
 
 `flow/ooc_unit.sh TOP FREQ SEED` times one unit alone with a register on
 every port, so that paths from its inputs and to its outputs are timed.
@@ -92,12 +112,12 @@ commits change documents and run records only.
 | Pin and bank plan | frozen, proved by a trial placement; trigger-control pins captured in their I/O registers | `runs/pin-plan-placement.md`, `runs/tc-pins-iologic.md` |
 | Integer model | fit, selection, duplicates, decisions, frames and DAQ records; pytest suite passes | `model/`, `tests/model/` |
 | Resolution and correct drop | 1/pT 3.60e-4 /GeV, phi0 81.6 urad, tan lambda 1.55e-3, z0 694 um RMS; correct drop 94.1 % | `runs/model-resolution.md` (100,000 candidates, seed 1) |
-| Whole-design place and route | every finished seed routes with no overused wire and meets every clock but core_clk and eth_tx_clk. Commit 9d702af (the present RTL): core_clk 111.3, 95.9 and 100.7 MHz against 120, eth_tx 116.8, 119.2 and 102.6 MHz against 125 (seeds 1, 3 and 4; seed 2 stopped in placement). Commit 31468c0: eth_tx 130.4 MHz on seed 4 | `runs/full-pnr.md`, sections 10 to 12 |
+| Whole-design place and route | every finished seed routes with no overused wire and meets every clock but core_clk and eth_tx_clk. Commit 9d702af (the present RTL): core_clk 111.3, 95.9 and 100.7 MHz against 120, eth_tx 116.8, 119.2 and 102.6 MHz against 125 (seeds 1, 3 and 4; seed 2 stopped in placement). Commit 31468c0: eth_tx 130.4 MHz on seed 4. Commit 1bb0a8e, seed 1 alone with `make full SEEDS=1`: core_clk 108.5 and eth_tx 103.0 MHz, hold met on all 10 clocks, bitstream packed (2,212,839 bytes), release check FAIL | `runs/full-pnr.md`, sections 10 to 13 |
 | Utilisation | commit 9d702af: 40,103 LUT4, 4,965 CCU2C, 49,352 FF, 123 DP16KD, 80 MULT18X18D; packed 55,972 of 83,640 TRELLIS_COMB (66 %) | `runs/full-pnr.md`, section 12 |
 | Hold | met on every clock of every seed checked (four of the netlist of 359e461, three each of d06d512, d2e1302 and 9d702af) with common clock path pessimism removed; JTCK fails by up to 128 ps without that credit | `runs/hold-check.md`, `make hold` |
 | Clock crossings | checked by signal against the bounds of the clock and reset plan; on commit 9d702af one unlisted endpoint on every seed (a synthesis name) and one row over its bound on seed 1; on d2e1302 seeds 1 and 2 pass (known issue 3) | `runs/crossing-check.md`, `make crossings` |
 | Units out of context | residual unit, selector, link receiver, output transmitter, slot timer, registers, decision unit, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx at or above a third over their clocks on seeds 1 to 3; spy memories, Ethernet eth_rx, DAQ builder core clock and the whole fit chain below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/link-timing-ooc.md` |
-| Multiboot image and layout check | built with two ecpmulti runs, layout check passes and fails on a wrong layout | `runs/multiboot-layout.md` |
+| Multiboot image and layout check | with stand-in bitstreams (`flow/multiboot.sh` at commit 1bb0a8e), built with two ecpmulti runs, the layout check passes and fails on a wrong layout. With the real bitstream of seed 1 on the RTL of 1bb0a8e, ecpmulti refuses the image, because the bitstream does not fit the field region (known issue 21) | `runs/multiboot-layout.md`, section 6 |
 | Unit testbenches | fit, link, core, flash, spy, eth_frame, eth_request, daq, arbiter, primitives and DP16KD model pass | `make unit-test`, CI |
 | Top-level tests | every test of the test plan exists and runs; 33 of 34 pass in one run on commit e9c38a7, and `eth_no_ref`, the 34th, passes on 6d85fe7; `resync_tie` passes at four output PLL phases on e3bb918 | `tb/top/README.rst`, sections 13 to 18 |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
@@ -244,9 +264,9 @@ Each entry says what is missing, failing or unchecked, and why.
 18. **Planted faults.** Row m02 of `tests/mutants.tsv` was shown equivalent
     (the reset value of `core_slot` is overwritten at slot 0 of every
     resync) and stays listed; m05 was drawn in its place. No planted fault
-    aims at the arbiter, the crossing check or the hold check in
-    `scripts/mutants.py`; each of these has its own self-test with bad
-    inputs.
+    aims at the arbiter, the crossing check, the hold check or the release
+    check in `scripts/mutants.py`; each of these has its own self-test with
+    bad inputs.
 19. **Tools.** `.ci/run` installs Yosys, nextpnr-ecp5, Project Trellis,
     Verilator and Icarus from Debian only where the machine image lacks
     them. The Debian versions are older than the image's (Yosys 0.52,
@@ -255,3 +275,14 @@ Each entry says what is missing, failing or unchecked, and why.
 20. **Unit sizes against the estimates.** The spy memories take about 3,100
     LUT4 against an estimate of 1,800, the DAQ builder about 3,200 against
     2,500. The estimates are not targets.
+21. **Bitstream larger than the field region.** ecppack writes the
+    contents of each of the 123 DP16KD into the bitstream (2,318 bytes
+    each), so the uncompressed bitstream of seed 1 on the RTL of 1bb0a8e
+    is 2,212,839 bytes. With the 256 bytes of padding that ecpmulti puts in
+    front, it needs 2,213,095 bytes against the 2,097,152 of the field
+    region (specification, section 22.1). ecpmulti refuses the image
+    ("Addresses must be ordered and smaller than flash size"), so `make
+    full` fails at its multiboot step. `ecppack --compress` gives 1,551,645
+    bytes, which would fit, but the flash map, the layout check and the
+    specification assume an uncompressed bitstream, and the map and the
+    packing are unchanged.

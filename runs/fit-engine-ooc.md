@@ -127,7 +127,23 @@ The closure steps are summarised below.
 
 Fmax is in MHz, COMB and FF are nextpnr's TRELLIS_COMB and TRELLIS_FF.
 
-## 4. Not checked
+## 4. File list
+
+`make ooc-fit` stopped in synthesis once the engine instantiated
+`fit_tap` and `reset_tap`, because `flow/ooc_fit.sh` read a fixed list of
+six files.
+
+```
+ERROR: Module `\fit_tap' referenced in module `\fit_engine' in cell `\result[6].lane_control' is not part of the design.
+```
+
+The script now reads every file of `rtl/files.f`, as the whole-design
+synthesis does, and Yosys keeps the modules under `fit_engine`. On the RTL
+of commit 1bb0a8e, `SEEDS=1 make ooc-fit` builds and routes in 164 s and
+reaches 185.8 MHz against 160 MHz with 9,055 TRELLIS_COMB, 10,708
+TRELLIS_FF, 40 DP16KD and 40 MULT18X18D. Seeds 2 and 3 were not run.
+
+## 5. Not checked
 
 The engine was timed alone, with no I/O, no placement constraints and no
 neighbouring logic. The floorplan of the architecture (engine A in the left

@@ -424,12 +424,70 @@ whose launch register synthesis named `adopt_now`, which no pattern
 matches, and on seed 1 JRSTN into the JTAG bridge at 8.44 ns against
 8.0 ns.
 
-## 13. Not done
+## 13. Commit 1bb0a8e, packed
+
+`make full` now packs every routed seed with ecppack, runs the hold check
+on its SDF and judges the seeds with `scripts/check_release.py`. Before
+this, the recipe ignored the exit status of every seed and returned 0 even
+when `flow/pnr.sh` failed on all four, no step ran ecppack on `ltf_top`,
+and no multiboot image was built from a real bitstream.
+
+The netlist of commit 1bb0a8e (the core running-state change) was placed
+and routed on seed 1 alone with `make full SEEDS=1`. nextpnr exited 1
+after 845 s, and its only errors were the two missed clocks, so the run
+counts as routed. ecppack packed the configuration, and the hold check
+ran. An earlier run of the same netlist and seed, before the flow packed,
+took 769 s and gave the same figures. The routed frequencies in MHz are
+listed below.
+
+| Clock | Target | Seed 1 |
+|---|---|---|
+| core_clk | 120 | 108.48 |
+| eth_tx_clk | 125 | 102.99 |
+| eth_rxc | 125 | 143.93 |
+| linka_sclk | 100 | 136.26 |
+| linkb_sclk | 100 | 127.60 |
+| out_sclk | 100 | 127.98 |
+| jtag.jtck | 12 | 156.91 |
+| osc_clk | 2.42 | 114.80 |
+| bc_clk | 40 | 1,154.73 |
+
+Packed, the design takes 55,969 TRELLIS_COMB (66 %), 49,350 TRELLIS_FF,
+586 TRELLIS_RAMW, 123 DP16KD and 80 MULT18X18D. Hold is met on all 10
+clocks with the common path credited (worst 0.359 ns), and JTCK has
+-0.131 ns without that credit. The bitstream is 2,212,839 bytes: 13,294
+configuration frames and the contents of the 123 DP16KD. The release
+check fails, as it must with one seed and two missed clocks:
+
+```
+1     $glbnet$core_clk                      120.00 MHz    108.48 MHz  FAIL
+1     $glbnet$eth_tx_clk                    125.00 MHz    102.99 MHz  FAIL
+1     hold, 10 clocks                         0.000 ns      0.359 ns  PASS
+1     bitstream                                            2212839 B  PASS
+release: FAIL, 1 seeds given, a release needs the committed seed and 3 others; the committed seed 1 fails; no other seed passes
+multiboot: FAIL, exit 1, see build/full-multiboot.log
+```
+
+The recipe before and after the change is compared below. The stub case
+ran in a copy of the tree whose `flow/synth.sh` exits 0 and whose
+`flow/pnr.sh` exits 1 for every seed.
+
+| Case | Before | After |
+|---|---|---|
+| `flow/pnr.sh` exits 1 on seeds 1 to 4 | `make full` exits 0 | release FAIL on every seed ("no status.txt"), multiboot FAIL, `make full` exits 2 |
+| Seed 1 of 1bb0a8e, two clocks missed | exit status ignored, no bitstream | clocks, hold and bitstream judged, release FAIL, `make full` exits 2 |
+| nextpnr stopped by a 20 s `PNR_TIME_LIMIT` (seed 5) | no limit | "stopped at the time limit of 20 s" |
+
+The multiboot step fails because the bitstream does not fit the field
+region (`runs/multiboot-layout.md`, section 6). Seeds 2 to 4 were not run
+on this commit, and the crossing check was not run on it.
+
+## 14. Not done
 
 core_clk misses 120 MHz on every seed of every run (best 111.3 MHz, commit
 9d702af), and eth_tx_clk misses 125 MHz on every seed but one (130.4 MHz,
-seed 4 of 31468c0). One seed of each of the last three runs stayed in the
-static placer and has no figure. No configuration of these runs was packed
-into a bitstream, because timing fails. Hold is checked from the routed
+seed 4 of 31468c0). One seed of each of the runs of sections 10 to 12
+stayed in the static placer and has no figure. Only seed 1 of commit
+1bb0a8e was packed into a bitstream. Hold is checked from the routed
 SDF (`runs/hold-check.md`) and the crossings by signal
 (`runs/crossing-check.md`), and both checks rest on nextpnr's own delays.

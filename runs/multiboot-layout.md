@@ -85,3 +85,29 @@ device from this image is not simulated, and no board was programmed. The
 controller testbench (`tb/flash`) also passes with this image loaded into
 the flash model (`+flash_image=build/flash/multiboot/multiboot.hex`, 2,685
 checks), but that run is not part of the flow.
+
+## 6. Real bitstream
+
+`flow/multiboot.sh` now takes the bitstream of the committed seed, packed
+by `make full`, as both the field and the golden image. The stand-in
+designs of section 1 are built by the script of commit 1bb0a8e. The
+bitstream of seed 1 on commit 1bb0a8e is 2,212,839 bytes, because ecppack
+writes the contents of each of the 123 DP16KD after the 13,294 frames
+(2,318 bytes each). The layout check stopped on the first of these writes
+with "unknown command 0xF6" and now walks them and checks the CRC-16 of
+each.
+
+The image does not fit the map. With 256 bytes of padding the field image
+needs 2,213,095 bytes against the 2,097,152 of its region, and ecpmulti
+refuses it:
+
+```
+Addresses must be ordered and smaller than flash size
+multiboot: ecpmulti failed, see build/flash/multiboot/ecpmulti-images.log
+```
+
+The check was also run by hand on an erased 8 MiB file holding the first
+ecpmulti output, and it fails with "bitstream runs past 0x200000". The same
+configuration packed with `ecppack --compress` is 1,551,645 bytes and would
+fit, but the map, the check and the specification assume an uncompressed
+bitstream, and no compressed image was built or checked.
