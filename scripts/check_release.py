@@ -57,9 +57,11 @@ def read_status(directory):
             status[fields[0]] = int(fields[1])
         else:
             raise CheckError("%s:%d: unparsed line: %s" % (path, number, line.strip()))
-    for key in ("seed", "limit", "nextpnr"):
+    for key in ("seed", "limit"):
         if key not in status:
             raise CheckError("%s: no '%s' line" % (path, key))
+    if "nextpnr" not in status:
+        raise CheckError("no nextpnr result in status.txt, the run was stopped or is still running")
     return status
 
 
