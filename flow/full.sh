@@ -30,6 +30,7 @@ for seed in $seeds; do
     directories+=("build/pnr/seed$seed")
 done
 verdict=0
+rm -f build/full-summary.txt
 python3 scripts/check_release.py --committed "$committed" --summary build/full-summary.txt \
     "${directories[@]}" > build/full-release.log 2>&1 || verdict=1
 [ -s build/full-summary.txt ] || { cat build/full-release.log; exit 1; }
