@@ -16,6 +16,7 @@ module link_lane #(
 
     output wire        locked,
     output wire        done,
+    output reg         in_place,
     output wire [2:0]  moved,
     output wire [20:0] moved_shift,
     output wire [6:0]  phase,
@@ -223,6 +224,15 @@ module link_lane #(
 
     assign locked = (state == LOCKED);
     assign phase  = lock_bits;
+
+    // Sync word of the current frame
+    always @(posedge clk or posedge rst)
+        if (rst)
+            in_place <= 1'b0;
+        else if (adopt)
+            in_place <= 1'b1;
+        else if (expected)
+            in_place <= hit;
 
     // -----------------------------------------------------------------------
     // Payload

@@ -81,6 +81,7 @@ module link_rx #(
     reg  [1:0]  adopt_entry  [0:3];
     wire [3:0]  lane_locked;
     wire [3:0]  lane_done;
+    wire [3:0]  lane_in_place;
     wire [2:0]  lane_moved   [0:3];
     wire [20:0] lane_shift   [0:3];
     wire [6:0]  lane_phase   [0:3];
@@ -101,6 +102,7 @@ module link_rx #(
                 .adopt_entry (adopt_entry[lane]),
                 .locked      (lane_locked[lane]),
                 .done        (lane_done[lane]),
+                .in_place    (lane_in_place[lane]),
                 .moved       (lane_moved[lane]),
                 .moved_shift (lane_shift[lane]),
                 .phase       (lane_phase[lane]),
@@ -213,12 +215,12 @@ module link_rx #(
     // skew, against 8 allowed).
     reg [287:0] frame;
     reg [63:0]  crc_terms;
+    reg [3:0]   sync_found;
     wire [15:0] lane_crc [0:3];
     wire [15:0] last_lane_crc;
     reg [3:0]   pending;
     reg [1:0]   skew_cycles;
     reg         frame_end;
-    reg         skew_error;
     reg         first_dropped;
     reg         ready_dropped;
     wire        dropping;
@@ -273,6 +275,7 @@ module link_rx #(
             if (lane_done[part] && !adopt) begin
                 frame[287-72*part -: 72] <= lane_payload[part];
                 crc_terms[16*part +: 16] <= lane_crc[part];
+                sync_found[part]         <= lane_in_place[part];
             end
 
     always @(posedge sclk or posedge link_rst)
@@ -280,12 +283,10 @@ module link_rx #(
             pending       <= 4'd0;
             skew_cycles   <= 2'd0;
             frame_end     <= 1'b0;
-            skew_error    <= 1'b0;
             first_dropped <= 1'b0;
             ready_dropped <= 1'b0;
         end else begin
             frame_end  <= frame_complete;
-            skew_error <= 1'b0;
 
             // A frame's place in the resync drop window is taken from its
             // first lane, so lane skew does not move the window edges.
@@ -300,7 +301,6 @@ module link_rx #(
                 if (skew_cycles == 2'd3) begin
                     pending     <= 4'd0;
                     skew_cycles <= 2'd0;
-                    skew_error  <= 1'b1;
                 end else begin
                     pending     <= gathered;
                     skew_cycles <= skew_cycles + 2'd1;
@@ -375,32 +375,23 @@ module link_rx #(
     // -----------------------------------------------------------------------
     wire [15:0]  crc_syndrome = crc_terms[15:0] ^ crc_terms[31:16] ^ crc_terms[47:32]
                               ^ crc_terms[63:48];
-    wire [7:0]   frame_slot   = frame[287:280];
+    wire [2:0]   frame_entry  = frame[282:280];
     wire [7:0]   frame_type   = frame[279:272];
 
-    wire crc_ok     = (crc_syndrome == 16'd0);
-    wire type_ok    = (frame_type[7:1] == 7'd0);
-    wire candidate  = (frame_type == 8'h01);
-    wire sector_ok  = !candidate || (frame[259] == CHAIN[0]);
+    wire crc_ok    = (crc_syndrome == 16'd0);
+    wire sync_ok   = (sync_found == 4'hF);
+    wire type_ok   = (frame_type[7:1] == 7'd0);
+    wire candidate = (frame_type == 8'h01);
 
     reg crc_failed;
-    reg type_failed;
-    reg sector_failed;
 
     always @(posedge sclk or posedge link_rst)
-        if (link_rst) begin
-            crc_failed    <= 1'b0;
-            type_failed   <= 1'b0;
-            sector_failed <= 1'b0;
-        end else begin
-            crc_failed    <= frame_ready && !crc_ok;
-            type_failed   <= frame_ready && crc_ok && !type_ok;
-            sector_failed <= frame_ready && crc_ok && type_ok && !sector_ok;
-        end
+        if (link_rst)
+            crc_failed <= 1'b0;
+        else
+            crc_failed <= frame_ready && !crc_ok;
 
-    wire crc_error    = crc_failed && !adopt;
-    wire type_error   = type_failed && !adopt;
-    wire sector_error = sector_failed && !adopt;
+    wire crc_error = crc_failed && !adopt;
 
     // -----------------------------------------------------------------------
     // Resync drop window
@@ -452,42 +443,14 @@ module link_rx #(
     // -----------------------------------------------------------------------
     // Checked frame
     // -----------------------------------------------------------------------
-    reg       checked;
-    wire      checked_kept = checked && !adopt;
-    reg       checked_crc_ok;
-    reg       checked_good;
-    reg       checked_continuous;
-    reg       checked_drop;
-    reg       checked_candidate;
-    reg [7:0] last_slot;
-    reg       have_last;
+    reg checked_type_ok;
+    reg checked_candidate;
 
-    always @(posedge sclk or posedge link_rst)
-        if (link_rst) begin
-            checked            <= 1'b0;
-            checked_crc_ok     <= 1'b0;
-            checked_good       <= 1'b0;
-            checked_continuous <= 1'b0;
-            checked_drop       <= 1'b0;
-            have_last          <= 1'b0;
-        end else begin
-            checked <= frame_ready;
-            if (frame_ready) begin
-                checked_crc_ok     <= crc_ok;
-                checked_good       <= crc_ok && type_ok && sector_ok;
-                checked_continuous <= have_last && (frame_slot == last_slot + 8'd1);
-                checked_drop       <= ready_dropped;
-            end
-            if (checked_kept && checked_crc_ok)
-                have_last <= 1'b1;
-        end
-
-    always @(posedge sclk) begin
-        if (frame_ready)
+    always @(posedge sclk)
+        if (frame_ready) begin
+            checked_type_ok   <= type_ok;
             checked_candidate <= candidate;
-        if (checked_kept && checked_crc_ok)
-            last_slot <= frame_slot;
-    end
+        end
 
     // -----------------------------------------------------------------------
     // Slot buffer write
@@ -495,7 +458,8 @@ module link_rx #(
     // A frame goes to entry slot mod 8. Entries skipped on the way are
     // written first as empty, so the write pointer passes only entries that
     // hold a frame of the current run. Frames with a bad CRC are not written
-    // because their slot number cannot be trusted. A resync fills up to
+    // because their slot number cannot be trusted, and neither are frames
+    // with a sync word out of place. A resync fills up to
     // entry 0 inside the drop window, so frame 0 of the new grid needs no
     // fill and keeps its margin. The fill waits for a frame still in
     // assembly, so that frame is never pushed past the resync by the fill.
@@ -522,9 +486,9 @@ module link_rx #(
         end else begin
             if (adopt) begin
                 writing <= 1'b0;
-            end else if (frame_ready && crc_ok && !ready_dropped) begin
+            end else if (frame_ready && crc_ok && sync_ok && !ready_dropped) begin
                 writing <= 1'b1;
-                target  <= frame_slot[2:0];
+                target  <= frame_entry;
             end else if (write_real) begin
                 writing <= 1'b0;
             end
@@ -566,41 +530,21 @@ module link_rx #(
             published_gray <= write_gray;
         end
 
+    // Entry flags above the payload: written frame, type 0x00 or 0x01,
+    // candidate. Entries skipped by a write or a fill have no written flag.
     (* ram_style = "distributed" *)
-    reg  [289:0] slot_buffer [0:7];
-    wire [289:0] write_word = {checked_good && store_real, checked_candidate, frame};
+    reg  [290:0] slot_buffer [0:7];
+    wire [290:0] write_word = {store_real, checked_type_ok, checked_candidate, frame};
 
     integer initial_entry;
 
     initial
         for (initial_entry = 0; initial_entry < 8; initial_entry = initial_entry + 1)
-            slot_buffer[initial_entry] = 290'd0;
+            slot_buffer[initial_entry] = 291'd0;
 
     always @(posedge sclk)
         if (store)
             slot_buffer[store_entry] <= write_word;
-
-    // -----------------------------------------------------------------------
-    // Fresh frame count
-    // -----------------------------------------------------------------------
-    reg [3:0] fresh_count;
-    reg       fresh_full;
-    reg       ready;
-
-    always @(posedge sclk or posedge link_rst)
-        if (link_rst) begin
-            fresh_count <= 4'd0;
-            fresh_full  <= 1'b0;
-            ready       <= 1'b0;
-        end else begin
-            if (!all_locked || skew_error || (checked_kept && (!checked_crc_ok || checked_drop)))
-                fresh_count <= 4'd0;
-            else if (store_real)
-                fresh_count <= !checked_continuous ? 4'd1 :
-                               (fresh_count == 4'd8) ? 4'd8 : fresh_count + 4'd1;
-            fresh_full <= (fresh_count == 4'd8);
-            ready      <= fresh_full;
-        end
 
     // =======================================================================
     // Core clock domain
@@ -611,22 +555,19 @@ module link_rx #(
     // -----------------------------------------------------------------------
     wire       clock_synced;
     wire       aligned_synced;
-    wire       ready_synced;
     wire [2:0] pointer_gray_synced;
     wire [2:0] pointer_synced;
     wire       crc_event;
-    wire       type_event;
-    wire       sector_event;
     wire       skew_synced;
     wire [15:0] skew_bits_synced;
 
     sync_bit #(
-        .WIDTH (7)
+        .WIDTH (6)
     ) status_sync (
         .clk  (clk),
         .arst (rst),
-        .d    ({clock_toggle, all_locked, ready, published_gray, skew_ready}),
-        .q    ({clock_synced, aligned_synced, ready_synced, pointer_gray_synced, skew_synced})
+        .d    ({clock_toggle, all_locked, published_gray, skew_ready}),
+        .q    ({clock_synced, aligned_synced, pointer_gray_synced, skew_synced})
     );
 
     // The skews are held from four sclk cycles before skew_ready rises, so
@@ -654,24 +595,6 @@ module link_rx #(
         .dest_clk     (clk),
         .dest_rst     (rst),
         .dest_event   (crc_event)
-    );
-
-    event_sync type_crossing (
-        .source_clk   (sclk),
-        .source_rst   (link_rst),
-        .source_event (type_error),
-        .dest_clk     (clk),
-        .dest_rst     (rst),
-        .dest_event   (type_event)
-    );
-
-    event_sync sector_crossing (
-        .source_clk   (sclk),
-        .source_rst   (link_rst),
-        .source_event (sector_error),
-        .dest_clk     (clk),
-        .dest_rst     (rst),
-        .dest_event   (sector_event)
     );
 
     event_sync resync_crossing (
@@ -807,7 +730,7 @@ module link_rx #(
     // are registered with the read, so the judgement only XORs them and
     // tests for zero. Read slot 0 of a grid is missing in playback because its
     // entry is fetched during slot -1, before the resync sets K.
-    wire [289:0] read_word = slot_buffer[read_entry];
+    wire [290:0] read_word = slot_buffer[read_entry];
     wire [15:0]  playback_crc [0:3];
 
     generate
@@ -833,11 +756,10 @@ module link_rx #(
 
     reg        grid_start;
     reg        joined;
-    reg        ready_seen;
     reg        judging;
     reg        strobe_pending;
     reg        read_valid;
-    reg        read_good;
+    reg        read_written;
     reg        read_candidate;
     reg        read_playback;
     reg        read_type_ok;
@@ -845,7 +767,8 @@ module link_rx #(
     reg [63:0] read_crc_terms;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
-    reg        read_joins;
+    reg        live_clean;
+    reg [7:0]  live_number;
     reg [8:0]  join_slot;
 
     wire [7:0] playback_type = pb_payload[279:272];
@@ -875,11 +798,13 @@ module link_rx #(
         read_playback   <= pb_active;
         read_valid      <= !resync && (pb_active ? !grid_start : running && valid[read_entry]);
         read_expected   <= core_slot[7:0] - {5'd0, cfg_k};
-        read_good       <= read_word[289];
-        read_joins      <= !joined && ready_seen;
+        read_written    <= read_word[290];
         read_candidate  <= pb_active ? (playback_type == 8'h01) : read_word[288];
-        read_type_ok    <= (playback_type[7:1] == 7'd0);
-        read_sector_ok  <= (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0]);
+        read_type_ok    <= pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
+        read_sector_ok  <= pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
+                                     : !read_word[288] || (read_word[259] == CHAIN[0]);
+        live_clean      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289];
+        live_number     <= read_word[287:280];
         read_crc_terms  <= {playback_crc[3] ^ crc_start_term ^ pb_payload[15:0], playback_crc[2],
                             playback_crc[1], playback_crc[0]};
         read_payload    <= pb_active ? pb_payload : read_word[287:0];
@@ -911,36 +836,44 @@ module link_rx #(
     // -----------------------------------------------------------------------
     // Join
     // -----------------------------------------------------------------------
-    // The join read slot J is the first read after the eighth fresh frame
-    // is in the buffer. For the next eight reads a candidate is used only
-    // if its event window opened at or after J, so no event is reported
-    // with part of its candidates. Playback counts as joined and skips the
-    // window test, and the live link joins and leaves beneath it.
+    // The live entry is judged apart from the played-back one, so the live
+    // link can join beneath playback. The read that brings the fresh count
+    // to eight is J, and it is used. From J for eight reads a candidate is
+    // used only if its event window opened at or after J, so no event is
+    // reported with part of its candidates. Playback counts as joined and
+    // skips the window test.
+    reg [2:0] fresh_count;
     reg [2:0] guard_reads;
+
+    wire live_fresh = live_clean && (live_number == read_expected);
+    wire read_joins = !joined && (fresh_count == 3'd7) && live_fresh;
 
     wire guarded   = read_joins || (guard_reads != 3'd0);
     wire window_ok = !guarded || (read_joins ? read_window_new : read_window_old);
 
     wire join_now  = link_up && judge && read_joins;
     // The CRC test of a played-back entry is kept to the last gate
-    wire live_hit      = read_fits && read_good && (joined || read_joins);
-    wire live_use      = live_hit && (!read_candidate || window_ok);
+    wire entry_fits    = read_fits && read_written;
+    wire live_hit      = entry_fits && read_type_ok && (joined || read_joins);
+    wire live_use      = live_hit && read_sector_ok && (!read_candidate || window_ok);
     wire playback_fits = read_fits && read_type_ok && read_sector_ok;
     wire use_record    = read_playback ? playback_fits && playback_crc_ok : live_use;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             joined      <= 1'b0;
-            ready_seen  <= 1'b0;
+            fresh_count <= 3'd0;
             join_slot   <= 9'd0;
             guard_reads <= 3'd0;
         end else if (!link_up) begin
             joined      <= 1'b0;
-            ready_seen  <= 1'b0;
+            fresh_count <= 3'd0;
             guard_reads <= 3'd0;
         end else begin
-            if (ready_synced && !joined)
-                ready_seen <= 1'b1;
+            if (resync || joined)
+                fresh_count <= 3'd0;
+            else if (judge)
+                fresh_count <= live_fresh ? fresh_count + 3'd1 : 3'd0;
             if (resync) begin
                 guard_reads <= 3'd0;
             end else if (join_now) begin
@@ -953,13 +886,17 @@ module link_rx #(
         end
 
     // Read results are counted with the strobe, so a read withdrawn by a
-    // resync is not counted.
+    // resync is not counted. Only the first failed check of a read counts,
+    // in the order slot number, CRC, type and sector. A live entry was
+    // written only with a good CRC and its sector counts only once joined.
     reg read_crc_failed;
     reg read_type_failed;
     reg read_sector_failed;
     reg read_dropped;
 
-    wire playback_judge = read_playback && read_valid;
+    wire crc_passed = !read_playback || playback_crc_ok;
+    wire type_fits  = (read_playback ? read_fits : entry_fits) && crc_passed;
+    wire sector_due = read_playback ? read_fits && playback_crc_ok : live_hit;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -976,10 +913,10 @@ module link_rx #(
 
     always @(posedge clk)
         if (judge) begin
-            read_crc_failed    <= playback_judge && !playback_crc_ok;
-            read_type_failed   <= playback_judge && playback_crc_ok && !read_type_ok;
-            read_sector_failed <= playback_judge && playback_crc_ok && read_type_ok && !read_sector_ok;
-            read_dropped       <= !read_playback && live_hit && read_candidate && !window_ok;
+            read_crc_failed    <= read_playback && read_fits && !playback_crc_ok;
+            read_type_failed   <= type_fits && !read_type_ok;
+            read_sector_failed <= sector_due && read_type_ok && !read_sector_ok;
+            read_dropped       <= !read_playback && live_hit && read_sector_ok && read_candidate && !window_ok;
         end
 
     assign rd_strobe    = strobe_pending && !resync;
@@ -995,10 +932,27 @@ module link_rx #(
     wire live_events = running && !pb_active;
 
     wire crc_increment     = (live_events && crc_event) || (rd_strobe && read_crc_failed);
-    wire type_increment    = (live_events && type_event) || (rd_strobe && read_type_failed);
-    wire sector_increment  = (live_events && sector_event) || (rd_strobe && read_sector_failed);
-    wire missing_increment = rd_strobe && rd_missing && core_running;
+    wire type_increment    = rd_strobe && read_type_failed;
+    wire sector_increment  = rd_strobe && read_sector_failed;
     wire dropped_increment = rd_strobe && read_dropped;
+
+    // core_running comes from the register block across the die, so each
+    // receiver takes it into a flop of its own and delays the missing
+    // strobe to match. A missing slot counts when the core runs in its
+    // strobe cycle.
+    reg running_copy;
+    reg missing_strobe;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            running_copy   <= 1'b0;
+            missing_strobe <= 1'b0;
+        end else begin
+            running_copy   <= core_running;
+            missing_strobe <= rd_strobe && rd_missing;
+        end
+
+    wire missing_increment = missing_strobe && running_copy;
 
     reg was_up;
 
