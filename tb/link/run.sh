@@ -152,8 +152,11 @@ expect link-fault-saturate $work/tb_link_rx_short/tb_link_rx_short fail +fault=s
 
 # Each fault breaks one register or hook: the clear, the skew capture, the
 # loss and join counters, J, the drop counter, the payload, the playback
-# CRC check and error counts, the read cycle and the payload hold.
-for fault in clear skew loss join join_slot drop payload playback errors cycle hold; do
+# CRC check and error counts, the read cycle, the payload hold, the fresh
+# read, the sync word test, the order of the read checks and the running
+# state of the missing counter.
+for fault in clear skew loss join join_slot drop payload playback errors cycle hold fresh sync order \
+             running; do
     expect "link-fault-$fault" $work/tb_link_rx/tb_link_rx fail +fault=$fault
 done
 

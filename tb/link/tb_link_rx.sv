@@ -93,6 +93,8 @@ module tb_link_rx;
         bit [7:0]    ftype;
         bit [255:0]  record;
         bit          crc_bad;
+        bit          sync_bad;
+        bit          misnumbered;
         bit          damaged;
         bit          uncertain;
         int          event_slot;
@@ -104,6 +106,11 @@ module tb_link_rx;
 
     function automatic longint frame_key(input int frame_epoch, input longint number);
         return (longint'(frame_epoch) << 32) + number;
+    endfunction
+
+    // A frame that the receiver must never use
+    function automatic bit spoiled(input frame_t frame);
+        return frame.damaged || frame.crc_bad || frame.sync_bad || frame.misnumbered;
     endfunction
 
     function automatic [15:0] crc16(input [271:0] message);
@@ -126,6 +133,13 @@ module tb_link_rx;
     int  crc_error_at [longint];
     int  chain = CHAIN;
 
+    // Sender faults: a frame numbered n + 8, every frame of one grid
+    // numbered n + shift, a sync word sent XOR 0x5A on one lane
+    int  number_error_at [longint];
+    int  shifted_epoch = -1;
+    int  number_shift  = 0;
+    int  sync_error_at [longint];
+
     function automatic frame_t make_frame(input int frame_epoch, input longint number);
         frame_t      frame;
         logic [271:0] message;
@@ -136,6 +150,8 @@ module tb_link_rx;
         frame.damaged = 0;
         frame.uncertain = 0;
         frame.crc_bad = 0;
+        frame.sync_bad = sync_error_at.exists(frame_key(frame_epoch, number));
+        frame.misnumbered = 0;
         frame.event_slot = -1;
         frame.record  = 256'd0;
         frame.ftype   = 8'h00;
@@ -162,6 +178,14 @@ module tb_link_rx;
             frame.record[243] = ~chain[0];
         end
         message = {8'(number), frame.ftype, frame.record};
+        if (number_error_at.exists(frame_key(frame_epoch, number))) begin
+            message[271:264] = 8'(number + 8);
+            frame.misnumbered = 1;
+        end
+        if (frame_epoch == shifted_epoch && 8'(number_shift) != 8'd0) begin
+            message[271:264] = 8'(number + number_shift);
+            frame.misnumbered = 1;
+        end
         // Fault mode: the previous frame's record sent again under a good CRC
         if (fault_stale && frame_epoch == stale_epoch && number == stale_from
                 && frames.exists(frame_key(frame_epoch, number - 1)))
@@ -211,6 +235,8 @@ module tb_link_rx;
             frames[frame_key(frame_epoch, number)].damaged = 1;
         frames[frame_key(frame_epoch, number)].finish_time = $realtime;
         sync_word = 8'hF0 | (8'h01 << lane);
+        if (sync_error_at.exists(frame_key(frame_epoch, number)) && sync_error_at[frame_key(frame_epoch, number)] == lane)
+            sync_word = sync_word ^ 8'h5A;
         // Dead lanes send zeros, which spoil a frame only where it has a one
         if (position < 8) begin
             if (!lanes_alive && sync_word[7 - position]) frames[frame_key(frame_epoch, number)].damaged = 1;
@@ -271,6 +297,7 @@ module tb_link_rx;
     wire [255:0] rd_record;
     wire [287:0] rd_payload;
     logic       counter_clear = 1'b0;
+    logic       core_running  = 1'b0;
     logic       pb_active = 1'b0;
     logic [287:0] pb_payload = 288'd0;
     wire        link_present, link_aligned, link_joined;
@@ -299,7 +326,7 @@ module tb_link_rx;
     ) dut (
         .clk (clk), .rst (rst), .counter_clear (counter_clear),
         .core_slot (core_slot), .core_cycle (core_cycle),
-        .resync (resync), .resync_soon (resync_soon), .core_running (1'b1),
+        .resync (resync), .resync_soon (resync_soon), .core_running (core_running),
         .cfg_k (3'(K)), .cfg_c (5'(C)), .cfg_win_off (9'(WIN_OFF)),
         .sclk (sclk), .data (data), .phy_rst (phy_rst),
         .rd_strobe (rd_strobe), .rd_present (rd_present), .rd_missing (rd_missing),
@@ -331,6 +358,7 @@ module tb_link_rx;
     int  missing_seen  = 0;
     int  dropped_seen  = 0;
     int  joins_seen    = 0;
+    int  sync_missing  = 0;
 
     task automatic fail(input string text);
         failures++;
@@ -342,8 +370,10 @@ module tb_link_rx;
     // -----------------------------------------------------------------------
     // Entry i holds frame i with slot number i mod 256. Some entries carry a
     // CRC error, a bad type, a sector of the other chain or a wrong slot
-    // number, and must be missing and counted.
-    typedef enum {ENTRY_GOOD, ENTRY_CRC, ENTRY_TYPE, ENTRY_SECTOR, ENTRY_NUMBER} entry_kind_t;
+    // number, and must be missing. Each error is counted unless the slot
+    // number is also wrong.
+    typedef enum {ENTRY_GOOD, ENTRY_CRC, ENTRY_TYPE, ENTRY_SECTOR, ENTRY_NUMBER,
+                  ENTRY_NUMBER_CRC, ENTRY_NUMBER_TYPE, ENTRY_NUMBER_SECTOR} entry_kind_t;
 
     logic [287:0] playback_entry [0:511];
     entry_kind_t  playback_kind  [0:511];
@@ -355,6 +385,9 @@ module tb_link_rx;
         if (index % 41 == 7)  return ENTRY_TYPE;
         if (index % 43 == 9)  return ENTRY_SECTOR;
         if (index % 47 == 11) return ENTRY_NUMBER;
+        if (index % 53 == 13) return ENTRY_NUMBER_CRC;
+        if (index % 59 == 15) return ENTRY_NUMBER_TYPE;
+        if (index % 61 == 17) return ENTRY_NUMBER_SECTOR;
         return ENTRY_GOOD;
     endfunction
 
@@ -369,12 +402,15 @@ module tb_link_rx;
                       {6{16'($urandom), 16'($urandom)}}};
             playback_kind[index] = kind_of(index);
             case (playback_kind[index])
-            ENTRY_TYPE:   ftype = 8'h05;
-            ENTRY_SECTOR: begin ftype = 8'h01; record[243] = ~CHAIN[0]; end
+            ENTRY_TYPE, ENTRY_NUMBER_TYPE:     ftype = 8'h05;
+            ENTRY_SECTOR, ENTRY_NUMBER_SECTOR: begin ftype = 8'h01; record[243] = ~CHAIN[0]; end
             default: ;
             endcase
-            message = {(playback_kind[index] == ENTRY_NUMBER) ? 8'(index + 1) : 8'(index), ftype, record};
-            playback_entry[index] = {message, crc16(message) ^ {15'd0, playback_kind[index] == ENTRY_CRC}};
+            message = {8'(index), ftype, record};
+            if (playback_kind[index] inside {ENTRY_NUMBER, ENTRY_NUMBER_CRC, ENTRY_NUMBER_TYPE, ENTRY_NUMBER_SECTOR})
+                message[271:264] = 8'(index + 1);
+            playback_entry[index] = {message, crc16(message)
+                                     ^ {15'd0, playback_kind[index] inside {ENTRY_CRC, ENTRY_NUMBER_CRC}}};
             playback_candidate[index] = (ftype == 8'h01);
         end
     end
@@ -438,7 +474,7 @@ module tb_link_rx;
             if (rd_present) present_count++;
             if (rd_missing) begin
                 missing_count++;
-                missing_seen++;
+                if (core_running) missing_seen++;
             end
             if (rd_present && rd_missing) fail("rd_present and rd_missing together");
             if (rd_record !== rd_payload[271:16]) fail("rd_record differs from the record of rd_payload");
@@ -450,10 +486,22 @@ module tb_link_rx;
                 fail($sformatf("link_joined %0b with the live link joined %0b and playback %0b",
                                link_joined, live_joined, pb_active));
             if (live_joined && !was_joined) begin
+                int stale;
                 join_slot  = read_slot;
                 join_epoch = epoch;
                 join_time  = $realtime;
                 joins_seen++;
+
+                // J must be the eighth of eight fresh reads in a row
+                stale = 0;
+                for (longint back = 0; back < 8; back++)
+                    if (number - back < 0 || !frames.exists(frame_key(epoch, number - back))
+                            || spoiled(frames[frame_key(epoch, number - back)])
+                            || frames[frame_key(epoch, number - back)].ftype[7:1] != 7'd0)
+                        stale++;
+                if (stale != 0)
+                    fail($sformatf("joined at slot %0d with %0d of the eight reads up to it not fresh",
+                                   read_slot, stale));
             end
             was_joined = live_joined;
 
@@ -471,14 +519,14 @@ module tb_link_rx;
                     fail($sformatf("playback slot %0d (entry %0d, %s): present %0b missing %0b, expected %0b %0b",
                                    read_slot, index, kind.name(), rd_present, rd_missing,
                                    expect_present, expect_missing));
-                if (read_slot != 0 && kind != ENTRY_GOOD && kind != ENTRY_NUMBER)
+                if (read_slot != 0 && kind inside {ENTRY_CRC, ENTRY_TYPE, ENTRY_SECTOR})
                     playback_errors[kind]++;
             end else begin
                 // Every presented record is the sender's frame for this read slot
                 if (rd_present) begin
                     if (number < 0 || !frames.exists(key))
                         fail($sformatf("slot %0d presented with no frame of this grid", read_slot));
-                    else if (frames[key].ftype != 8'h01 || frames[key].crc_bad || frames[key].damaged)
+                    else if (frames[key].ftype != 8'h01 || spoiled(frames[key]))
                         fail($sformatf("slot %0d presented from a bad frame", read_slot));
                     else if (rd_record !== frames[key].record)
                         fail($sformatf("slot %0d presented a record other than frame %0d", read_slot, number));
@@ -497,9 +545,9 @@ module tb_link_rx;
                     expect_missing = 1;
                     if (number >= 0 && frames.exists(key)) begin
                         frame = frames[key];
-                        if (!frame.damaged && !frame.crc_bad && frame.ftype == 8'h00) begin
+                        if (!spoiled(frame) && frame.ftype == 8'h00) begin
                             expect_missing = 0;
-                        end else if (!frame.damaged && !frame.crc_bad && frame.ftype == 8'h01
+                        end else if (!spoiled(frame) && frame.ftype == 8'h01
                                      && frame.event_slot >= 0) begin
                             expect_present = 1;
                             expect_missing = 0;
@@ -513,6 +561,8 @@ module tb_link_rx;
                     end
                     if (number >= 0 && frames.exists(key) && frames[key].uncertain && !frames[key].damaged)
                         exact = 0;
+                    if (number >= 0 && frames.exists(key) && frames[key].sync_bad && rd_missing)
+                        sync_missing++;
                     if (exact) exact_reads++;
                     if (exact && (rd_present !== expect_present || rd_missing !== expect_missing))
                         fail($sformatf("slot %0d (frame %0d): present %0b missing %0b, expected %0b %0b",
@@ -554,6 +604,12 @@ module tb_link_rx;
         checks++;
         if (value != 32'(expected))
             fail($sformatf("%s (0x%06x) reads %0d, expected %0d", name, link_address(register), value, expected));
+    endtask
+
+    // The core runs from the next cycle, as the register block changes it
+    task automatic set_running(input bit value);
+        @(posedge clk);
+        core_running <= value;
     endtask
 
     task automatic pulse_clear();
@@ -636,7 +692,7 @@ module tb_link_rx;
             if ((key >> 32) != grid) continue;
             if (frames[key].ftype != 8'h01 || frames[key].event_slot < 0) continue;
             if ((key & 32'hFFFFFFFF) + K < from_slot || (key & 32'hFFFFFFFF) + K > to_slot) continue;
-            if (frames[key].damaged || frames[key].crc_bad) continue;
+            if (spoiled(frames[key])) continue;
             sent[frames[key].event_slot]++;
             if (presented.exists(key)) shown[frames[key].event_slot]++;
         end
@@ -684,6 +740,7 @@ module tb_link_rx;
     // Saturation, with counters of COUNTER_WIDTH bits
     task automatic saturation_sequence();
         logic [31:0] value;
+        set_running(1'b1);
         wait_join("start-up", 0.0, 20000.0);
         wait_slots(10);
         check_counter(4, missing_seen, "missing read slots at the join");
@@ -738,6 +795,10 @@ module tb_link_rx;
         "drop":      force dut.read_dropped = 1'b0;
         "cycle":     force dut.cfg_c = 5'(C + 1);
         "hold":      fault_hold = 1;
+        "fresh":     force dut.live_fresh = 1'b1;
+        "sync":      force dut.sync_ok = 1'b1;
+        "order":     force dut.type_fits = 1'b1;
+        "running":   force dut.running_copy = 1'b1;
         "saturate":  ;
         default:     fail($sformatf("unknown fault %s", fault_name));
         endcase
@@ -750,11 +811,38 @@ module tb_link_rx;
             saturation_sequence();
         end else begin
 
-        // Start-up
-        wait_join("start-up", 0.0, 20000.0);
+        // Start-up with the sender numbering unrelated to the core grid and
+        // the core not running, then the first resync, which starts the run
+        shifted_epoch = 0;
+        number_shift  = 100;
+        wait_slots(10);
+        pulse_clear();
+        wait_slots(60);
+        read_register(link_address(0), value);
+        checks++;
+        if (value[2:0] != 3'b011)
+            fail($sformatf("status 0x%0x before the first resync, expected aligned and not joined", value));
+        check_counter(4, 0, "missing read slots before the core runs");
+        check_counter(7, 0, "joins before the first resync");
+        $display("INFO  no join and no missing slot counted in 60 slots with unrelated numbers, %0d reads missing",
+                 missing_count);
+        resync_request = 3;
+        wait (resync_countdown == 0);
+        set_running(1'b1);
+        @(posedge clk);
+        returned_at = $realtime;
+        wait_join("first resync", returned_at, 20000.0);
+        checks++;
+        if (join_epoch != epoch || join_slot != K + 7)
+            fail($sformatf("first join at slot %0d of grid %0d, expected slot %0d of grid %0d",
+                           join_slot, join_epoch, K + 7, epoch));
         wait_slots(40);
         check_rejoin("start-up");
         check_counter(4, missing_seen, "missing read slots after start-up");
+        checks++;
+        if (missing_seen != K + 7 + dropped_seen)
+            fail($sformatf("%0d missing read slots from the first resync, expected %0d before J and %0d dropped",
+                           missing_seen, K + 7, dropped_seen));
 
         // CRC, type and sector errors in steady traffic
         read_register(link_address(1), value);
@@ -766,6 +854,14 @@ module tb_link_rx;
         end
         type_error_at[frame_key(epoch, grid_slot + 12)] = 1;
         sector_error_at[frame_key(epoch, grid_slot + 20)] = 1;
+
+        // A wrong slot number fails first, so these count only as missing
+        for (int index = 0; index < 3; index++) begin
+            number_error_at[frame_key(epoch, grid_slot + 25 + 2 * index)] = 1;
+            type_error_at[frame_key(epoch, grid_slot + 25 + 2 * index)] = 1;
+            number_error_at[frame_key(epoch, grid_slot + 32 + 2 * index)] = 1;
+            sector_error_at[frame_key(epoch, grid_slot + 32 + 2 * index)] = 1;
+        end
         wait_slots(60);
         read_register(link_address(1), value);
         checks++;
@@ -778,6 +874,27 @@ module tb_link_rx;
         $display("INFO  minimum arrival margin %0d core cycles", value);
         checks++;
         if (value == 0 || value > 8'd200) fail("implausible arrival margin");
+
+        // Sync word of one lane out of place in one frame of every ten
+        read_register(link_address(1), value);
+        crc_before = value;
+        sync_missing = 0;
+        for (int index = 0; index < 12; index++)
+            sync_error_at[frame_key(epoch, grid_slot + 10 + 10 * index)] = index % 4;
+        wait_slots(140);
+        checks++;
+        if (sync_missing != 12)
+            fail($sformatf("%0d of 12 frames with a sync word out of place read as missing", sync_missing));
+        else
+            $display("INFO  12 frames with a sync word out of place, every read slot missing");
+        read_register(link_address(0), value);
+        checks++;
+        if (value[2:0] != 3'b111) fail($sformatf("status 0x%0x after sync word errors, expected 7", value));
+        read_register(link_address(1), value);
+        checks++;
+        if (value != crc_before) fail("sync word errors counted as CRC errors");
+        check_counter(6, losses_seen, "link losses after sync word errors");
+        check_counter(4, missing_seen, "missing read slots after sync word errors");
 
         // Counter clear, alone and in the cycle of an increment
         crc_error_at[frame_key(epoch, grid_slot + 3)] = 1;
@@ -883,11 +1000,47 @@ module tb_link_rx;
         wait_slots(30);
         check_rejoin("after playback");
 
-        // Loss of the link clock for 40 us, events interleaved with idles
+        // Sender numbering n + 8 after a 2 us clock loss, so every frame
+        // lands in its own entry and no read is fresh
+        read_register(link_address(8), value);
+        stop_clock();
+        #2us;
+        shifted_epoch = epoch;
+        number_shift  = 8;
+        clock_running = 1;
+        lanes_alive = 1;
+        losses_seen++;
+        wait_slots(80);
+        checks++;
+        if (dut.joined) fail("joined with the sender numbering n + 8");
+        begin
+            logic [31:0] status;
+            read_register(link_address(0), status);
+            checks++;
+            if (status[2:0] != 3'b011)
+                fail($sformatf("status 0x%0x with the sender numbering n + 8, expected 3", status));
+        end
+        check_counter(6, losses_seen, "link losses with the sender numbering n + 8");
+        check_counter(7, joins_seen, "joins with the sender numbering n + 8");
+        check_counter(8, value, "join slot with the sender numbering n + 8");
+        $display("INFO  sender numbering n + 8: no join in 80 slots");
+        number_shift = 0;
+        returned_at = $realtime;
+        wait_join("numbering restored", returned_at, 20000.0);
+        wait_slots(20);
+        check_rejoin("numbering restored");
+
+        // Loss of the link clock for 40 us, events interleaved with idles,
+        // with the core stopped for the first 20 us
         idle_percent = 50;
+        read_register(link_address(4), value);
+        set_running(1'b0);
         stop_clock();
         lost_at = $realtime;
-        #40us;
+        #20us;
+        check_counter(4, value, "missing read slots with the core stopped");
+        set_running(1'b1);
+        #20us;
         clock_running = 1;
         lanes_alive = 1;
         losses_seen++;
