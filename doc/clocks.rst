@@ -179,9 +179,9 @@ From, to                 Signals                                       Synchroni
 link sclk, core          Slot buffer write pointer (3 bits)            Gray code, two registers (sync_bit)            8.0 ns
 link sclk, core          Slot buffer entries (distributed RAM)         Read only after the pointer has passed         16.0 ns
 link sclk, core          Link clock toggle (loss watch)                Two registers, loss after no change            8.0 ns
-link sclk, core          Aligned and ready flags                       Two registers                                  8.0 ns
+link sclk, core          Aligned and skew-ready flags                  Two registers                                  8.0 ns
 link sclk, core          Lane skews (16 bits)                          Held from four sclk cycles before skew_ready   16.0 ns
-link sclk, core          CRC, type, sector, resync events              Toggle and two registers (event_sync)          8.0 ns
+link sclk, core          CRC error events                              Toggle and two registers (event_sync)          8.0 ns
 core, link sclk          phy_rst to ECLKSYNCB, CLKDIVF, IDDRX2F        Asynchronous assert, release through STOP      5.0 ns
 core, link sclk          phy_rst into the link domain reset            Asynchronous assert, release through STOP      5.0 ns
 core, link sclk          Resync marker                                 Toggle and two registers (event_sync)          8.0 ns
@@ -454,10 +454,9 @@ Signals                                       Capture pins                      
 Slot buffer write pointer (3 bits)            link*_rx.published_gray*
 Slot buffer entries (distributed RAM)         untimed
 Link clock toggle (loss watch)                link*_rx.clock_toggle
-Aligned and ready flags                       link*_rx.all_locked link*_rx.ready link*_rx.skew_ready
+Aligned and skew-ready flags                  link*_rx.all_locked link*_rx.skew_ready
 Lane skews (16 bits)                          link*_rx.lane_skew_bits*
-CRC, type, sector, resync events              link*_rx.crc_crossing.toggle link*_rx.type_crossing.toggle
-                                              link*_rx.sector_crossing.toggle
+CRC error events                              link*_rx.crc_crossing.toggle
 phy_rst to ECLKSYNCB, CLKDIVF, IDDRX2F        linka_phy.fabric_divider.RST linka_data[*]$tr_io$IOL.LSR    linka_phy.edge_sync.STOP
 phy_rst to ECLKSYNCB, CLKDIVF, IDDRX2F        linkb_phy.fabric_divider.RST linkb_data[*]$tr_io$IOL.LSR    linkb_phy.edge_sync.STOP
 phy_rst into the link domain reset            linka_rx.link_reset.*                                       linka_phy.edge_sync.STOP

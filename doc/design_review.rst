@@ -71,7 +71,7 @@ below.
        passed about once in 32 resyncs.
      - A core-domain valid bit per entry, set by the synchronised write
        pointer and cleared on read, on loss and at resync. A link rejoins
-       only after alignment and eight consecutive fresh frames
+       only after alignment and eight consecutive fresh reads
        (specification, sections 13.1 and 16).
      - stale_frames, link_loss
      - stale_frames (resync and loss parts) and link_loss pass on commit e9c38a7

@@ -169,7 +169,7 @@ Address     Access  Reset       Content
 0x000101    R       0           Frames with a CRC error
 0x000102    R       0           Type errors
 0x000103    R       0           Sector errors
-0x000104    R       0           Missing read slots
+0x000104    R       0           Missing read slots while running
 0x000105    R       255         Minimum arrival margin, core cycles
 0x000106    R       0           Link losses, clock or alignment
 0x000107    R       0           Joins
@@ -450,7 +450,7 @@ Write to ``tc_phase``                     Active from the next BC, no bit lost
 Link loss during a DAQ build              Record built from the history, with
                                           the lost slots missing and
                                           ``dec_miss`` set for that chain
-Resync during a rejoin                    Fresh-frame count restarts at zero
+Resync during a rejoin                    Fresh-read count restarts at zero
 Frame write first seen by the out domain  Idle frame sent, counted in 0x000506
 in its check cycle
 Flash command during a field update       Executed in arrival order. A change

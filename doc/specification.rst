@@ -963,7 +963,7 @@ The 8-bit slot number comes round every 256 slots (51.2 us), so an old
 entry can carry the number that a later read expects. A loss of 40 us with
 12 us of realignment, or dead lanes with the clock present, puts such
 entries under the reads of the same slot numbers one or more turns later.
-They are kept out by the cleared valid bits and by the eight fresh frames
+They are kept out by the cleared valid bits and by the eight fresh reads
 that the rejoin needs (section 16.3).
 
 16.3 Rejoin and join slot
