@@ -684,13 +684,18 @@ module link_rx #(
     // because it drives every column of the slot buffer. It is wrong only
     // in the resync cycle, whose read finds every entry cleared. A read there
     // (C = 0) is missing either way, but its rd_payload comes from another
-    // stale entry than (0 - K) mod 8.
-    wire [2:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[2:0] + 3'd1 : core_slot[2:0];
+    // stale entry than (0 - K) mod 8. The slot number that the read expects
+    // is registered the same way, so the fresh test of the live entry is
+    // taken at the read.
+    wire [7:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[7:0] + 8'd1 : core_slot[7:0];
 
     reg  [2:0] read_entry;
+    reg  [7:0] entry_number;
 
-    always @(posedge clk)
-        read_entry <= slot_ahead - cfg_k;
+    always @(posedge clk) begin
+        read_entry   <= slot_ahead[2:0] - cfg_k;
+        entry_number <= slot_ahead - {5'd0, cfg_k};
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -767,8 +772,7 @@ module link_rx #(
     reg [63:0] read_crc_terms;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
-    reg        live_clean;
-    reg [7:0]  live_number;
+    reg        live_fresh;
     reg [8:0]  join_slot;
 
     wire [7:0] playback_type = pb_payload[279:272];
@@ -803,8 +807,8 @@ module link_rx #(
         read_type_ok    <= pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
         read_sector_ok  <= pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
                                      : !read_word[288] || (read_word[259] == CHAIN[0]);
-        live_clean      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289];
-        live_number     <= read_word[287:280];
+        live_fresh      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289]
+                           && (read_word[287:280] == entry_number);
         read_crc_terms  <= {playback_crc[3] ^ crc_start_term ^ pb_payload[15:0], playback_crc[2],
                             playback_crc[1], playback_crc[0]};
         read_payload    <= pb_active ? pb_payload : read_word[287:0];
@@ -845,7 +849,6 @@ module link_rx #(
     reg [2:0] fresh_count;
     reg [2:0] guard_reads;
 
-    wire live_fresh = live_clean && (live_number == read_expected);
     wire read_joins = !joined && (fresh_count == 3'd7) && live_fresh;
 
     wire guarded   = read_joins || (guard_reads != 3'd0);
