@@ -684,18 +684,13 @@ module link_rx #(
     // because it drives every column of the slot buffer. It is wrong only
     // in the resync cycle, whose read finds every entry cleared. A read there
     // (C = 0) is missing either way, but its rd_payload comes from another
-    // stale entry than (0 - K) mod 8. The slot number that the read expects
-    // is registered the same way, so the fresh test of the live entry is
-    // taken at the read.
-    wire [7:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[7:0] + 8'd1 : core_slot[7:0];
+    // stale entry than (0 - K) mod 8.
+    wire [2:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[2:0] + 3'd1 : core_slot[2:0];
 
     reg  [2:0] read_entry;
-    reg  [7:0] entry_number;
 
-    always @(posedge clk) begin
-        read_entry   <= slot_ahead[2:0] - cfg_k;
-        entry_number <= slot_ahead - {5'd0, cfg_k};
-    end
+    always @(posedge clk)
+        read_entry <= slot_ahead - cfg_k;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -772,7 +767,8 @@ module link_rx #(
     reg [63:0] read_crc_terms;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
-    reg        live_fresh;
+    reg        live_clean;
+    reg [7:0]  live_number;
     reg [8:0]  join_slot;
 
     wire [7:0] playback_type = pb_payload[279:272];
@@ -807,8 +803,8 @@ module link_rx #(
         read_type_ok    <= pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
         read_sector_ok  <= pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
                                      : !read_word[288] || (read_word[259] == CHAIN[0]);
-        live_fresh      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289]
-                           && (read_word[287:280] == entry_number);
+        live_clean      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289];
+        live_number     <= read_word[287:280];
         read_crc_terms  <= {playback_crc[3] ^ crc_start_term ^ pb_payload[15:0], playback_crc[2],
                             playback_crc[1], playback_crc[0]};
         read_payload    <= pb_active ? pb_payload : read_word[287:0];
@@ -846,18 +842,30 @@ module link_rx #(
     // used only if its event window opened at or after J, so no event is
     // reported with part of its candidates. Playback counts as joined and
     // skips the window test.
+    //
+    // A live read that fits is fresh, so the use of the read at J needs
+    // only the count. The fresh test is registered and the count and the
+    // join follow with the strobe, a cycle after the judgement, to keep the
+    // slot number compare off the join registers.
+    reg       live_fresh;
+    reg [8:0] judged_slot;
     reg [2:0] fresh_count;
     reg [2:0] guard_reads;
 
-    wire read_joins = !joined && (fresh_count == 3'd7) && live_fresh;
+    always @(posedge clk) begin
+        live_fresh  <= live_clean && (live_number == read_expected);
+        judged_slot <= read_slot;
+    end
 
-    wire guarded   = read_joins || (guard_reads != 3'd0);
-    wire window_ok = !guarded || (read_joins ? read_window_new : read_window_old);
+    wire join_armed = !joined && (fresh_count == 3'd7);
 
-    wire join_now  = link_up && judge && read_joins;
+    wire guarded   = join_armed || (guard_reads != 3'd0);
+    wire window_ok = !guarded || (join_armed ? read_window_new : read_window_old);
+
+    wire join_now  = link_up && rd_strobe && join_armed && live_fresh;
     // The CRC test of a played-back entry is kept to the last gate
     wire entry_fits    = read_fits && read_written;
-    wire live_hit      = entry_fits && read_type_ok && (joined || read_joins);
+    wire live_hit      = entry_fits && read_type_ok && (joined || join_armed);
     wire live_use      = live_hit && read_sector_ok && (!read_candidate || window_ok);
     wire playback_fits = read_fits && read_type_ok && read_sector_ok;
     wire use_record    = read_playback ? playback_fits && playback_crc_ok : live_use;
@@ -875,13 +883,13 @@ module link_rx #(
         end else begin
             if (resync || joined)
                 fresh_count <= 3'd0;
-            else if (judge)
+            else if (rd_strobe)
                 fresh_count <= live_fresh ? fresh_count + 3'd1 : 3'd0;
             if (resync) begin
                 guard_reads <= 3'd0;
             end else if (join_now) begin
                 joined      <= 1'b1;
-                join_slot   <= read_slot;
+                join_slot   <= judged_slot;
                 guard_reads <= 3'd7;
             end else if (judge && guard_reads != 3'd0) begin
                 guard_reads <= guard_reads - 3'd1;

@@ -480,11 +480,12 @@ module tb_link_rx;
             if (rd_record !== rd_payload[271:16]) fail("rd_record differs from the record of rd_payload");
 
             // The live join is followed inside the receiver, because the
-            // joined output also covers playback
-            live_joined = dut.joined;
-            if (link_joined !== (live_joined || pb_active))
+            // joined output also covers playback. The receiver joins with
+            // the strobe of J.
+            live_joined = dut.joined || dut.join_now;
+            if (link_joined !== (dut.joined || pb_active))
                 fail($sformatf("link_joined %0b with the live link joined %0b and playback %0b",
-                               link_joined, live_joined, pb_active));
+                               link_joined, dut.joined, pb_active));
             if (live_joined && !was_joined) begin
                 int stale;
                 join_slot  = read_slot;
