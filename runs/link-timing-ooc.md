@@ -171,3 +171,53 @@ buffer entry moved one cycle later inside the read (rd_payload loads in
 cycle C + 1 and is held from C + 2, as before). In the resync cycle with
 C = 0 the payload shown is that of a stale entry: the slot is reported
 missing either way, but the spy memory captures that payload.
+
+## 7. Fresh reads counted in the core
+
+The rejoin count moved from the link domain into the core, where every
+read is judged fresh or not and the link joins at the eighth fresh read in
+a row. The receiver was timed with
+`OOC_CLOCKS="data=sclk" flow/ooc_unit.sh link_rx 160 SEED` before the
+change (1bb0a8e), on the first version (43d8d57), on a second try
+(f7cb361) and on the result (206f32e). The routed Fmax in MHz is listed
+below. The sclk target is 133 MHz and the core target 160 MHz.
+
+| Receiver | sclk, seed 1 | sclk, seed 2 | sclk, seed 3 | core, seed 1 | core, seed 2 | core, seed 3 |
+|---|---|---|---|---|---|---|
+| 1bb0a8e | 147.5 | 155.6 | 130.1 | 127.0 | 177.2 | 179.2 |
+| 43d8d57 | 133.7 | 151.9 | not run | 151.9 | 150.8 | not run |
+| f7cb361 | 135.8 | 136.9 | 134.8 | 162.9 | 147.2 | 150.7 |
+| 206f32e | 146.9 | 146.9 | 143.1 | 153.7 | 165.0 | 156.7 |
+
+In 43d8d57 the slot number compare of the judgement cycle decided both
+the use of the read at J and the join registers, so seed 2 ran seven LUTs
+from the expected number into their enables.
+
+    posedge clk -> posedge clk: 6.63 ns
+        clk-to  0.40  unit.read_expected_TRELLIS_FF_Q_4
+        ...
+        logic   0.18  unit.join_now_LUT4_Z
+        route   0.94  unit.join_now
+
+f7cb361 compared at the read instead, against an expected number
+registered a cycle ahead. That put the compare behind the slot buffer
+read (seed 3, 6.64 ns from `read_entry` through the RAM to the fresh
+flop).
+
+206f32e registers the compare from the judgement cycle. A live read that
+fits is fresh, so the use of the read at J needs only the count, and the
+count, `joined`, J and the read guard are updated with the strobe from
+flops. No worst core path of the three seeds runs through the join. Seeds
+1 and 3 end at `rd_missing` from the playback CRC syndrome, and seed 2 at
+the register decode.
+
+    posedge clk -> posedge clk: 6.51 ns
+        clk-to  0.40  unit.read_crc_terms_TRELLIS_FF_Q_46
+        ...
+        setup   0.00  unit.rd_missing_TRELLIS_FF_Q
+
+Seed 1 of 206f32e has 4,570 LUT4, 3,077 FF, 230 CCU2C and 75 DPR16X4,
+against 4,575, 3,079, 234 and 75 for 1bb0a8e. The core clock misses
+160 MHz on seeds 1 and 3 (153.7 and 156.7 MHz), as 1bb0a8e did on seed 1
+(127.0 MHz, the `judging` fan-out to `rd_payload`). The whole design was
+not placed and routed for this change.
