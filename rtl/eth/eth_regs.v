@@ -296,8 +296,8 @@ module eth_regs (
 
         case (offset_q[3:0])
             4'h0:    read_high <= 32'h0000_0000;
-            4'h1:    read_high <= 32'h001F_FFFF;
-            4'h2:    read_high <= 32'h0020_0000;
+            4'h1:    read_high <= 32'h002F_FFFF;
+            4'h2:    read_high <= 32'h0030_0000;
             4'h3:    read_high <= 32'h007F_0000;
             4'h4:    read_high <= 32'h0000_0100;
             default: read_high <= 32'd0;

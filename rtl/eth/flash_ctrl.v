@@ -29,7 +29,7 @@ module flash_ctrl (
     // -----------------------------------------------------------------------
     // Flash map
     // -----------------------------------------------------------------------
-    localparam [23:0] FIELD_END   = 24'h1FFFFF;
+    localparam [23:0] FIELD_END   = 24'h2FFFFF;
     localparam [23:0] MARK_PAGE   = 24'h000100;
     localparam [31:0] MARK_MIN    = 32'h0000_0200;
     localparam [31:0] MARK_MAX    = {8'd0, FIELD_END} + 32'd1;

@@ -277,7 +277,7 @@ module flash_ctrl (
                 end
                 8'h11: begin
                     repeat (10) @(posedge clk);
-                    flash_status = (flash_addr >= 24'h200000) ? 8'h04 : 8'h00;
+                    flash_status = (flash_addr >= 24'h300000) ? 8'h04 : 8'h00;
                     if (flash_status == 8'h00) chip_busy = 2000;
                 end
                 8'h14: begin

@@ -663,7 +663,7 @@ module tb_eth_port;
             if (reply_byte(reply_seen - 1, 12 + index) != (index[7:0] ^ 8'h3C))
                 differ = differ + 1;
         check(differ == 0, "flash read-back of the programmed page");
-        request_header(8'h12, 16'd256, 32'h0020_0000);
+        request_header(8'h12, 16'd256, 32'h0030_0000);
         transact(12 + 256, 8'h04, 16'd0, 0);
 
         // Mark good over the first 768 bytes, which hold the page above and

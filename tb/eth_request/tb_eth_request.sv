@@ -678,9 +678,9 @@ module tb_eth_request;
         write_register(24'h000709, 32'h10, 8'h05);
         read_register(24'h000708, 8'h00, value);
         check(value[4] == 1'b1, "status shows the flash operation");
-        transact(8'h11, 16'd0, 32'h0020_0000, 12, 8'h05, 16'd0, 0);
+        transact(8'h11, 16'd0, 32'h0030_0000, 12, 8'h05, 16'd0, 0);
         wait (dut.flash_busy === 1'b0);
-        transact(8'h11, 16'd0, 32'h0020_0000, 12, 8'h04, 16'd0, 0);
+        transact(8'h11, 16'd0, 32'h0030_0000, 12, 8'h04, 16'd0, 0);
         #20000;
         transact(8'h14, 16'd264, 32'h0, 276, 8'h07, 16'd0, 0);
 

@@ -10,7 +10,7 @@ import random
 import zlib
 
 FLASH_SIZE = 0x800000
-GOLDEN_BASE = 0x200000
+GOLDEN_BASE = 0x300000
 JUMP_BASE = 0x7F0000
 MARK_PAGE = 0x100
 PAGE = 256
@@ -18,7 +18,7 @@ PAGE = 256
 # Jump command as ecpmulti writes it in the last 256 bytes of the flash
 JUMP = bytes([0xFF] * 16 + [0xFF, 0xFF, 0xBD, 0xB3, 0xFF, 0xFF, 0xFF, 0xFF,
                             0x22, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00,
-                            0x7E, 0x00, 0x00, 0x00, 0x03, 0x20, 0x00, 0x00])
+                            0x7E, 0x00, 0x00, 0x00, 0x03, 0x30, 0x00, 0x00])
 
 
 def random_bytes(generator, count):
@@ -49,8 +49,8 @@ def main():
     blocks = {
         0x000000: random_bytes(generator, 0x3000),
         GOLDEN_BASE: random_bytes(generator, 0x2000),
-        0x3FFF00: random_bytes(generator, PAGE),
-        0x5A5A00: random_bytes(generator, PAGE),
+        0x5FFF00: random_bytes(generator, PAGE),
+        0x6A5A00: random_bytes(generator, PAGE),
         FLASH_SIZE - PAGE: JUMP + bytes([0xFF] * (PAGE - len(JUMP))),
     }
     write_sparse(arguments.out / "image.hex", blocks)

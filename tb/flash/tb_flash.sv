@@ -19,7 +19,7 @@ module tb_flash;
     localparam [7:0] ST_VERIFY  = 8'h07;
 
     localparam integer FLASH_SIZE  = 8388608;
-    localparam integer GOLDEN_BASE = 24'h200000;
+    localparam integer GOLDEN_BASE = 24'h300000;
     localparam integer MARK_PAGE   = 24'h000100;
 
     reg clk = 1'b0;
@@ -316,7 +316,7 @@ module tb_flash;
 
         // Reads anywhere
         read_compare(24'h7FFF00, 11'd256, "read of the jump");
-        read_compare(24'h1FFE00, 11'd1024, "read across the golden base");
+        read_compare(24'h2FFE00, 11'd1024, "read across the golden base");
         read_compare(24'h000000, 11'd1, "read of one byte");
 
         // Malformed requests
@@ -332,14 +332,14 @@ module tb_flash;
         request(8'h02,      24'h000000, 11'd1,    ST_BAD, "bus opcode");
 
         // Guard
-        request(OP_ERASE,   24'h200000, 11'd0,   ST_REFUSED, "erase of the golden base");
-        request(OP_ERASE,   24'h3F0000, 11'd0,   ST_REFUSED, "erase of the last golden sector");
-        request(OP_ERASE,   24'h400000, 11'd0,   ST_REFUSED, "erase in the unused space");
+        request(OP_ERASE,   24'h300000, 11'd0,   ST_REFUSED, "erase of the golden base");
+        request(OP_ERASE,   24'h5F0000, 11'd0,   ST_REFUSED, "erase of the last golden sector");
+        request(OP_ERASE,   24'h600000, 11'd0,   ST_REFUSED, "erase in the unused space");
         request(OP_ERASE,   24'h7F0000, 11'd0,   ST_REFUSED, "erase of the jump sector");
         request(OP_ERASE,   24'h800000, 11'd0,   ST_REFUSED, "erase aliasing sector 0");
         request(OP_ERASE,   24'hFF0000, 11'd0,   ST_REFUSED, "erase aliasing the jump sector");
-        request(OP_PROGRAM, 24'h200000, 11'd256, ST_REFUSED, "program of the golden base");
-        request(OP_PROGRAM, 24'h3FFF00, 11'd256, ST_REFUSED, "program of the last golden page");
+        request(OP_PROGRAM, 24'h300000, 11'd256, ST_REFUSED, "program of the golden base");
+        request(OP_PROGRAM, 24'h5FFF00, 11'd256, ST_REFUSED, "program of the last golden page");
         request(OP_PROGRAM, 24'h7FFF00, 11'd256, ST_REFUSED, "program of the jump");
         request(OP_PROGRAM, 24'h000100, 11'd256, ST_REFUSED, "program of the mark page");
         request(OP_PROGRAM, 24'h800100, 11'd256, ST_REFUSED, "program aliasing the mark page");
@@ -351,7 +351,7 @@ module tb_flash;
         request(OP_PROGRAM, 24'h020000, 11'd256, ST_BUSY, "program while the chip erases");
         request(OP_ERASE,   24'h020000, 11'd0,   ST_BUSY, "erase while the chip erases");
         request(OP_MARK,    24'h000100, 11'd264, ST_BUSY, "mark good while the chip erases");
-        request(OP_ERASE,   24'h200000, 11'd0,   ST_REFUSED, "golden erase while the chip erases");
+        request(OP_ERASE,   24'h300000, 11'd0,   ST_REFUSED, "golden erase while the chip erases");
         wait_idle;
         check(flash_reg[0] == 1'b0, "status register shows the end of the erase");
         read_compare(24'h010000, 11'd1024, "read of the erased sector");
@@ -373,9 +373,9 @@ module tb_flash;
         check(wrong == 0, "page holds the request data");
         for (offset = 0; offset < 256; offset = offset + 1)
             request_data[offset] = 8'h0F;
-        request(OP_PROGRAM, 24'h1FFF00, 11'd256, ST_OK, "program of the last field page");
+        request(OP_PROGRAM, 24'h2FFF00, 11'd256, ST_OK, "program of the last field page");
         wait_idle;
-        check(chip.memory[24'h1FFF00] === 8'h0F && chip.memory[24'h1FFFFF] === 8'h0F,
+        check(chip.memory[24'h2FFF00] === 8'h0F && chip.memory[24'h2FFFFF] === 8'h0F,
               "last field page programmed");
 
         // Reset while the chip erases
@@ -389,7 +389,7 @@ module tb_flash;
 
         // A runaway host erasing from the field base to the end of flash
         for (sector = 0; sector < 128; sector = sector + 1) begin
-            if (sector < 32) begin
+            if (sector < 48) begin
                 request(OP_ERASE, sector * 65536, 11'd0, ST_OK, "erase sweep inside the field region");
                 wait_idle;
             end else
@@ -454,7 +454,7 @@ module tb_flash;
         check(mark_page_erased(1'b0), "mark page erased after a wrong CRC");
         check(flash_reg[9:8] == 2'b10, "mark failure flagged after a wrong CRC");
         mark_good(mark_crc, 32'h0000_0100, ST_BAD, "mark good of 256 bytes only");
-        mark_good(mark_crc, 32'h0020_0001, ST_BAD, "mark good beyond the field region");
+        mark_good(mark_crc, 32'h0030_0001, ST_BAD, "mark good beyond the field region");
         chip.protect = 1'b1;
         mark_good(mark_crc, length, ST_VERIFY, "mark good with the program lost");
         chip.protect = 1'b0;
