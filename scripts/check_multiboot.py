@@ -16,10 +16,10 @@ FLASH_SIZE  = 0x800000
 SECTOR      = 0x10000
 PAGE        = 0x100
 FIELD_BASE  = 0x000000
-FIELD_END   = 0x1FFFFF
+FIELD_END   = 0x2FFFFF
 MARK_PAGE   = 0x000100
-GOLDEN_BASE = 0x200000
-GOLDEN_END  = 0x3FFFFF
+GOLDEN_BASE = 0x300000
+GOLDEN_END  = 0x5FFFFF
 JUMP_BASE   = 0x7F0000
 JUMP_PAGE   = FLASH_SIZE - PAGE
 
@@ -30,6 +30,8 @@ PREAMBLE       = b"\xFF\xFF\xBD\xB3"
 IDCODE_85F     = 0x41113043
 FRAMES_85F     = 13294
 FRAME_BYTES    = 142
+DP16KD_85F     = 208
+EBR_BYTES      = 2318
 SPI_READ       = 0x03
 
 RESET_CRC      = 0x3B
@@ -228,6 +230,10 @@ def check(arguments):
            "%d frames, %d block RAM writes" % (field["frames"], field["ebr_blocks"]))
     result("Field image in its region", field["end"] - 1 <= FIELD_END,
            "ends at 0x%06X" % (field["end"] - 1))
+    # Each used DP16KD adds one block RAM write to the bitstream
+    full = field["end"] - FIELD_BASE + (DP16KD_85F - field["ebr_blocks"]) * EBR_BYTES
+    result("Field region holds every DP16KD written", full - 1 <= FIELD_END,
+           "%d bytes with %d block RAM writes" % (full, DP16KD_85F))
     stray = erased(data, field["end"], GOLDEN_BASE - 1)
     result("Field region erased above the image", stray is None,
            "clean" if stray is None else "data at 0x%06X" % stray)
@@ -237,11 +243,12 @@ def check(arguments):
     try:
         golden = parse_bitstream(data, GOLDEN_BASE + PAGE, GOLDEN_END + 1, "golden image")
     except LayoutError as error:
-        result("Golden bitstream at 0x200100", False, str(error))
+        result("Golden bitstream at 0x%06X" % (GOLDEN_BASE + PAGE), False, str(error))
     if golden:
         result("Golden padding erased", erased(data, GOLDEN_BASE, GOLDEN_BASE + PAGE - 1) is None,
-               "0x200000 to 0x2000FF")
-        result("Golden bitstream at 0x200100", True, "preamble at 0x%06X" % golden["preamble"])
+               "0x%06X to 0x%06X" % (GOLDEN_BASE, GOLDEN_BASE + PAGE - 1))
+        result("Golden bitstream at 0x%06X" % (GOLDEN_BASE + PAGE), True,
+               "preamble at 0x%06X" % golden["preamble"])
         result("Golden frames", golden["frames"] == FRAMES_85F,
                "%d frames, %d block RAM writes" % (golden["frames"], golden["ebr_blocks"]))
         result("Golden image in its region", golden["end"] - 1 <= GOLDEN_END,
