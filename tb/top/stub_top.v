@@ -252,8 +252,8 @@ module ltf_top #(
         eth_regs[2]  = 32'hC0A8010A;
         eth_regs[3]  = 32'h00004C54;
         eth_regs[7]  = 32'h00004C44;
-        eth_regs[17] = 32'h001FFFFF;
-        eth_regs[18] = 32'h00200000;
+        eth_regs[17] = 32'h002FFFFF;
+        eth_regs[18] = 32'h00300000;
         eth_regs[19] = 32'h007F0000;
         eth_regs[20] = 32'h00000100;
         for (i = 0; i < 8388608; i = i + 1)
@@ -452,7 +452,7 @@ module ltf_top #(
 
     // Only mark good may program the mark page, but an erase may clear it
     function reg guard_passes(input [31:0] first, input [31:0] last, input reg page_program);
-        guard_passes = no_guard || (last <= 32'h1FFFFF && !(page_program && first <= 32'h1FF && last >= 32'h100));
+        guard_passes = no_guard || (last <= 32'h2FFFFF && !(page_program && first <= 32'h1FF && last >= 32'h100));
     endfunction
 
     // One request, answered to its source
@@ -573,9 +573,11 @@ module ltf_top #(
                 end
                 8'h14: begin
                     crc = 32'hFFFFFFFF;
-                    for (i = 0; i < rx32(data + 4); i = i + 1)
+                    for (i = 0; i < rx32(data + 4) && i < 32'h300000; i = i + 1)
                         crc = crc32_step(crc, flash_mem[i]);
-                    if (~crc != rx32(data)) begin
+                    if (rx32(data + 4) < 32'h200 || rx32(data + 4) > 32'h300000) begin
+                        status = 6;
+                    end else if (~crc != rx32(data)) begin
                         status = 7;
                         mark_failed = 1'b1;
                     end else begin

@@ -2963,7 +2963,8 @@ module tb_top;
     // =======================================================================
     // Flash guard and field update
     // =======================================================================
-    localparam [31:0] GOLDEN_BASE = 32'h200000;
+    localparam [31:0] GOLDEN_BASE = 32'h300000;
+    localparam [31:0] GOLDEN_SIZE = 32'h300000;
     localparam [31:0] JUMP_BASE   = 32'h7F0000;
     localparam integer IMAGE_BYTES = 4096;
 
@@ -2987,7 +2988,7 @@ module tb_top;
         begin
             ok = 1'b0;
 `ifdef FLASH_MEMORY
-            for (i = GOLDEN_BASE; i < GOLDEN_BASE + 32'h200000; i = i + 1)
+            for (i = GOLDEN_BASE; i < GOLDEN_BASE + GOLDEN_SIZE; i = i + 1)
                 `FLASH_MEMORY[i] = golden_byte(i);
             for (i = JUMP_BASE; i < JUMP_BASE + 32'h10000; i = i + 1)
                 `FLASH_MEMORY[i] = (i >= JUMP_BASE + 32'hFF00) ? golden_byte(i) : 8'hFF;
@@ -3001,7 +3002,7 @@ module tb_top;
         begin
             count = 0;
 `ifdef FLASH_MEMORY
-            for (i = GOLDEN_BASE; i < GOLDEN_BASE + 32'h200000; i = i + 1)
+            for (i = GOLDEN_BASE; i < GOLDEN_BASE + GOLDEN_SIZE; i = i + 1)
                 if (`FLASH_MEMORY[i] !== golden_byte(i)) count = count + 1;
             for (i = JUMP_BASE + 32'hFF00; i < JUMP_BASE + 32'h10000; i = i + 1)
                 if (`FLASH_MEMORY[i] !== golden_byte(i)) count = count + 1;
@@ -3082,16 +3083,16 @@ module tb_top;
             // Refused: golden region, jump sector, mark page, beyond the field region
             flash_expect(4, 8'h11, GOLDEN_BASE, "erase of the golden base");
             flash_expect(4, 8'h12, GOLDEN_BASE, "program of the golden base");
-            flash_expect(4, 8'h12, 32'h3FFF00, "program of the last golden page");
+            flash_expect(4, 8'h12, GOLDEN_BASE + GOLDEN_SIZE - 32'h100, "program of the last golden page");
             flash_expect(4, 8'h11, JUMP_BASE, "erase of the jump sector");
             flash_expect(4, 8'h12, 32'h7FFF00, "program of the jump page");
             flash_expect(4, 8'h12, 32'h000100, "program of the mark page");
             refused = 0;
-            for (i = 32'h200000; i < 32'h800000; i = i + 32'h10000) begin
+            for (i = GOLDEN_BASE; i < 32'h800000; i = i + 32'h10000) begin
                 host.flash_erase(i, status);
                 if (status == 4) refused = refused + 1;
             end
-            check(refused == 96, $sformatf("%0d of 96 erases from the golden base to the end refused", refused));
+            check(refused == 80, $sformatf("%0d of 80 erases from the golden base to the end refused", refused));
             check(protected_changes() == 0, $sformatf("%0d bytes of the golden region and jump page changed",
                                                       protected_changes()));
 
