@@ -128,11 +128,10 @@ module flash_ctrl (
         endcase
 
     // A misaligned erase or program is answered "bad request" first, so the
-    // sector or page number alone tells whether its last byte lies beyond
-    // the field region. This holds because the region ends on a sector.
+    // sector number alone tells whether its last byte lies beyond the field
+    // region. This holds because the region ends on a sector.
     wire changes_flash   = (request_op == OP_ERASE) || (request_op == OP_PROGRAM);
-    wire beyond_field    = (request_op == OP_ERASE) ? (request_addr[23:16] > FIELD_END[23:16])
-                                                    : (request_addr[23:8]  > FIELD_END[23:8]);
+    wire beyond_field    = request_addr[23:16] > FIELD_END[23:16];
     wire request_refused = changes_flash &&
                            (beyond_field ||
                             ((request_op == OP_PROGRAM) && (request_addr == MARK_PAGE)));

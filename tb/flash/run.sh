@@ -82,7 +82,7 @@ result "tb_flash fails on +fault" $?
 # name @@ text @@ replacement (\n is a line break)
 faults=(
     "field_end@@FIELD_END   = 24'h2FFFFF;@@FIELD_END   = 24'h3FFFFF;"
-    "guard_edge@@(request_addr[23:8]  > FIELD_END[23:8])@@(request_addr[23:8]  >= FIELD_END[23:8])"
+    "guard_edge@@request_addr[23:16] > FIELD_END[23:16]@@request_addr[23:16] >= FIELD_END[23:16]"
     "mark_guard@@((request_op == OP_PROGRAM) && (request_addr == MARK_PAGE))@@1'b0"
     "crc_check@@if (!crc_good) begin@@if (1'b0) begin"
     "verify_skip@@flash_status <= mismatch ? ST_VERIFY : ST_OK;@@flash_status <= ST_OK;"
