@@ -322,8 +322,8 @@ Address     Access  Reset       Content
                                 good failed, [10] operation running
                                 (specification, section 22.3)
 0x000710    R       0x000000    Field region base, bytes
-0x000711    R       0x1FFFFF    Field region end, bytes
-0x000712    R       0x200000    Golden region base, bytes
+0x000711    R       0x2FFFFF    Field region end, bytes
+0x000712    R       0x300000    Golden region base, bytes
 0x000713    R       0x7F0000    Jump sector base, bytes
 0x000714    R       0x000100    Mark page, bytes
 ==========  ======  ==========  ==============================================

@@ -1800,7 +1800,7 @@ Code    Name                  Cause
                               progress
 0x06    Bad request           Wrong magic, opcode, count, alignment or
                               datagram length, or a mark-good image length
-                              outside 0x200 to 0x200000
+                              outside 0x200 to 0x300000
 0x07    Flash verify failed   CRC or read-back mismatch in mark good
 ======  ====================  ===============================================
 
@@ -1840,20 +1840,30 @@ is every record while the DAQ host IPv4 address is zero.
 
 The flash holds a field image, a golden image and a jump sector in the
 layout written by ecpmulti. An uncompressed LFE5U-85F bitstream written by
-ecppack is 1,927,725 bytes (13,294 frames of 1,136 bits and commands), and
-ecpmulti puts 256 bytes of padding in front of each image. The map for a
-64 Mbit flash (assumed size) is listed below. It is taken from the
-multiboot image that the flow builds, and the layout check compares the two.
+ecppack holds 1,927,725 bytes of frames and commands (13,294 frames of
+1,136 bits), followed by the contents of every DP16KD that the design uses.
+A bitstream of the present design, which uses 123 DP16KD, is 2,212,839
+bytes, so each written block RAM adds 2,318 bytes, and with all 208 DP16KD
+of the device written a bitstream is 1,927,725 + 208 x 2,318 = 2,409,869
+bytes. With the 256 bytes of padding that ecpmulti puts in front of each
+image, such an image needs 2,410,125 bytes and leaves 735,603 bytes (23 %)
+of a 3 MiB region free. The regions are sized for the uncompressed
+bitstream, because ecpmulti expands a compressed input when it writes the
+image.
+
+The map for a 64 Mbit flash (assumed size) is listed below. It is taken
+from the multiboot image that the flow builds, and the layout check
+compares the two.
 
 =====================  ====================  ===============================
 Region                 Bytes                 Content
 =====================  ====================  ===============================
-Field region           0x000000 to 0x1FFFFF  Field image, 32 sectors
+Field region           0x000000 to 0x2FFFFF  Field image, 48 sectors
 Mark page              0x000100 to 0x0001FF  First bitstream page of the
                                              field image
-Golden region          0x200000 to 0x3FFFFF  Golden image
-Unused                 0x400000 to 0x7EFFFF  Refused
-Jump sector            0x7F0000 to 0x7FFFFF  Jump to 0x200000 in its last
+Golden region          0x300000 to 0x5FFFFF  Golden image
+Unused                 0x600000 to 0x7EFFFF  Refused
+Jump sector            0x7F0000 to 0x7FFFFF  Jump to 0x300000 in its last
                                              256 bytes
 =====================  ====================  ===============================
 
@@ -1882,14 +1892,14 @@ An update erases the field region, which also erases the mark page,
 programs every page except the mark page and then sends mark good. Mark
 good takes the CRC-32 (IEEE 802.3) and the length of the field image from
 its first 8 data bytes, both big-endian. A length outside 0x200 to
-0x200000 is answered with "bad request" and nothing is read. Otherwise mark
+0x300000 is answered with "bad request" and nothing is read. Otherwise mark
 good reads the flash from byte 0 for the given length, with the mark page
 still erased, and compares the CRC-32 of the bytes as read with the given
 value. Only when they match does it program the mark page from its other
 256 data bytes and read the page back. A mismatch in either step is
-answered with "flash verify failed". Mark good takes about 0.5 s at the SPI
-clock of 31.25 MHz, and other requests are answered with "busy" until it
-ends.
+answered with "flash verify failed". Mark good of the whole field region
+takes about 0.8 s at the SPI clock of 31.25 MHz, and other requests are
+answered with "busy" until it ends.
 
 Every operation first reads the chip status register until WIP is clear.
 Erase and program are answered when their command has been sent, and the

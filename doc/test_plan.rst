@@ -139,7 +139,7 @@ known issues list every test that fails or is not written.
    * - flash_guard
      - A 64 Mbit SPI flash model holding a multiboot image. Erases and
        programs at the golden base, in the jump sector, of the mark page
-       and from the field base to the end of flash. An update interrupted by
+       and from the golden base to the end of flash. An update interrupted by
        an eth_rx reset, mark good with a wrong CRC, then a good update
      - Every refused command gets its status, the golden region and jump
        sector are unchanged, the mark page stays erased after the failed
@@ -266,9 +266,9 @@ criteria.
      - Needs
    * - Multiboot layout check (script)
      - In the built multiboot image the field bitstream starts at 0x100 with
-       its preamble in the mark page and ends below 0x200000, the golden
+       its preamble in the mark page and ends below 0x300000, the golden
        bitstream lies in its region, the last 256 bytes hold a jump to
-       0x200000, and the registers of specification, section 22.1 match.
+       0x300000, and the registers of specification, section 22.1 match.
        It fails on a missing or unparsable image and is shown to fail on a
        corrupted one
      - The bitstream of the committed seed (``make full``)

@@ -117,7 +117,7 @@ commits change documents and run records only.
 | Hold | met on every clock of every seed checked (four of the netlist of 359e461, three each of d06d512, d2e1302 and 9d702af) with common clock path pessimism removed; JTCK fails by up to 128 ps without that credit | `runs/hold-check.md`, `make hold` |
 | Clock crossings | checked by signal against the bounds of the clock and reset plan; on commit 9d702af one unlisted endpoint on every seed (a synthesis name) and one row over its bound on seed 1; on d2e1302 seeds 1 and 2 pass (known issue 3) | `runs/crossing-check.md`, `make crossings` |
 | Units out of context | residual unit, selector, link receiver, output transmitter, slot timer, registers, decision unit, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx at or above a third over their clocks on seeds 1 to 3; spy memories, Ethernet eth_rx, DAQ builder core clock and the whole fit chain below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/link-timing-ooc.md` |
-| Multiboot image and layout check | with stand-in bitstreams (`flow/multiboot.sh` at commit 1bb0a8e), built with two ecpmulti runs, the layout check passes and fails on a wrong layout. With the real bitstream of seed 1 on the RTL of 1bb0a8e, ecpmulti refuses the image, because the bitstream does not fit the field region (known issue 21) | `runs/multiboot-layout.md`, section 6 |
+| Multiboot image and layout check | built with two ecpmulti runs from the real bitstream of seed 1 on the RTL of 1bb0a8e (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the present map; the layout check passes and refuses a golden image at 0x400000. The field image takes 2,213,095 of its 3,145,728 bytes, and one with all 208 DP16KD written would take 2,410,125 | `runs/multiboot-layout.md`, section 7 |
 | Unit testbenches | fit, link, core, flash, spy, eth_frame, eth_request, daq, arbiter, primitives and DP16KD model pass | `make unit-test`, CI |
 | Top-level tests | every test of the test plan exists and runs; 33 of 34 pass in one run on commit e9c38a7, and `eth_no_ref`, the 34th, passes on 6d85fe7; `resync_tie` passes at four output PLL phases on e3bb918 | `tb/top/README.rst`, sections 13 to 18 |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
@@ -272,14 +272,3 @@ Each entry says what is missing, failing or unchecked, and why.
 20. **Unit sizes against the estimates.** The spy memories take about 3,100
     LUT4 against an estimate of 1,800, the DAQ builder about 3,200 against
     2,500. The estimates are not targets.
-21. **Bitstream larger than the field region.** ecppack writes the
-    contents of each of the 123 DP16KD into the bitstream (2,318 bytes
-    each), so the uncompressed bitstream of seed 1 on the RTL of 1bb0a8e
-    is 2,212,839 bytes. With the 256 bytes of padding that ecpmulti puts in
-    front, it needs 2,213,095 bytes against the 2,097,152 of the field
-    region (specification, section 22.1). ecpmulti refuses the image
-    ("Addresses must be ordered and smaller than flash size"), so `make
-    full` fails at its multiboot step. `ecppack --compress` gives 1,551,645
-    bytes, which would fit, but the flash map, the layout check and the
-    specification assume an uncompressed bitstream, and the map and the
-    packing are unchanged.

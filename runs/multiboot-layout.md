@@ -111,3 +111,99 @@ ecpmulti output, and it fails with "bitstream runs past 0x200000". The same
 configuration packed with `ecppack --compress` is 1,551,645 bytes and would
 fit, but the map, the check and the specification assume an uncompressed
 bitstream, and no compressed image was built or checked.
+
+## 7. Regions of 3 MiB
+
+The map now gives each image region 3 MiB. The field region is 0x000000
+to 0x2FFFFF (48 sectors), the golden region 0x300000 to 0x5FFFFF, the
+unused space 0x600000 to 0x7EFFFF, and the jump sector at 0x7F0000 still
+jumps to the golden base, now 0x300000. The mark page and the 64 Mbit
+flash are unchanged. `FIELD_END` of `flash_ctrl.v`, registers 0x000711 and
+0x000712, the mark-good length limit (0x200 to 0x300000), the layout check
+and the flow's ecpmulti addresses follow the map.
+
+The size of a block RAM write was measured on the bitstream of seed 1 on
+commit 1bb0a8e, which holds 123 of them. The figures are listed below.
+
+| Quantity | Bytes |
+|---|---|
+| Bitstream without block RAM contents (13,294 frames and commands) | 1,927,725 |
+| Bitstream of seed 1 on 1bb0a8e, 123 DP16KD written | 2,212,839 |
+| Per DP16KD written, (2,212,839 - 1,927,725) / 123 | 2,318 |
+| All 208 DP16KD written, 1,927,725 + 208 x 2,318 | 2,409,869 |
+| The same with the 256 bytes of ecpmulti padding | 2,410,125 |
+| Region | 3,145,728 |
+| Margin with all 208 DP16KD written | 735,603 (23 %) |
+
+The second ecpmulti run needs a third input, whose copy is thrown away. It
+must start above the golden image and end below the jump sector. At
+0x400000 ecpmulti refused it ("Addresses must be ordered and smaller than
+flash size"), because the golden image then reaches 0x51C4E6. At 0x600000
+it overlapped the jump sector, and ecpmulti wrote an output of
+4,303,355,706 bytes without an error, which was deleted. The flow uses
+0x580000, which holds a bitstream with all 208 DP16KD written below
+0x7F0000. The layout check gained a line that adds the missing block RAM
+writes to the field image and compares the sum with the region.
+
+`flow/multiboot.sh build/real-1bb0a8e-seed1.bit` now builds the image and
+passes, in 8 s. Some lines of its report are shown below.
+
+```
+-rw-r--r-- 1 root root 5358823 Dec 22 17:08 images.bin
+-rw-r--r-- 1 root root 8388410 Dec 22 17:08 jump.bin
+PASS  Field frames                             13294 frames, 123 block RAM writes
+PASS  Field image in its region                ends at 0x21C4E2
+PASS  Field region holds every DP16KD written  2410121 bytes with 208 block RAM writes
+PASS  Golden bitstream at 0x300100             preamble at 0x30011D
+PASS  Golden image in its region               ends at 0x51C4E2
+PASS  Jump in the last 256 bytes               SPI command 0x03 at 0x300000
+PASS  Controller field end                     0x2FFFFF in the RTL
+PASS  Register 0x000711                        0x2FFFFF in the register table
+PASS  Field image size                         2212835 bytes placed, 2212839 bytes packed
+mark good: length 2213095 bytes (0x21C4E7), CRC-32 0xBDF9B5C8
+multiboot layout: pass
+FAIL  Golden bitstream at 0x300100             golden image: no bitstream header (FF 00) at 0x300100
+multiboot: a golden image at 0x400000 is refused
+```
+
+The check counts 4 bytes fewer than the file, because it stops at the
+end of the DONE command. The before-and-after figures are listed below.
+
+| Item | 2 MiB regions | 3 MiB regions |
+|---|---|---|
+| ecpmulti with the real bitstream | refused | image written |
+| Field image with padding / region | 2,213,095 / 2,097,152 | 2,213,095 / 3,145,728 |
+| Layout check | not reached | pass, wrong base refused |
+| Mark good of a whole field region at 31.25 MHz | 0.54 s | 0.81 s |
+
+By hand, the check also failed on a controller copy with `FIELD_END` at
+0x1FFFFF ("Controller field end: 0x1FFFFF in the RTL"), on a register table
+with 0x200000 for 0x000712, and on an image that holds the field image
+alone ("no bitstream header (FF 00) at 0x300100").
+
+With the guard limit at 0x2FFFFF the page guard of `flash_ctrl.v` became
+a 16-bit magnitude comparison, and the controller alone (`tb/flash/ooc.sh`)
+reached 155.9 MHz on seed 1 against its 166 MHz target (168.4 and 198.8
+on seeds 2 and 3). The guard now compares the sector number for both erase
+and program. A misaligned request is refused first and the region ends on
+a sector, so the result is the same. The figures are listed below.
+
+| Guard | LUT4 | CCU2C | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| Limit 0x1FFFFF, page and sector compare | 483 | 22 | 185.9 MHz | 185.1 MHz | 177.8 MHz |
+| Limit 0x2FFFFF, page and sector compare | 478 | 34 | 155.9 MHz | 168.4 MHz | 198.8 MHz |
+| Limit 0x2FFFFF, sector compare | 488 | 38 | 183.5 MHz | 180.8 MHz | 200.8 MHz |
+
+On the present RTL `tb/flash/run.sh` passes (3,517 checks in Icarus and in
+Verilator, the `+fault` run and the seven planted faults caught, 1 min 46 s),
+`tb/eth_request/run.sh` passes (78 PASS lines, 0 FAIL), `scripts/lint.sh` is
+clean, and the top-level `flash_guard` test on the real DUT with the smoke
+vectors ends with 41 passed and 0 failed, 80 erases from 0x300000 to the
+end of flash refused.
+
+The bitstream was packed from the RTL of 1bb0a8e, which still holds the
+2 MiB guard and register values. The check compares the map with the
+present sources, not with the configuration in the bitstream. No
+bitstream of the present RTL was packed, and no image was built with all
+208 DP16KD written, so that row of the table is an extrapolation. The
+boot of the device from the image is not simulated.
