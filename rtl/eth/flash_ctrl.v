@@ -29,7 +29,7 @@ module flash_ctrl (
     // -----------------------------------------------------------------------
     // Flash map
     // -----------------------------------------------------------------------
-    localparam [23:0] FIELD_END   = 24'h1FFFFF;
+    localparam [23:0] FIELD_END   = 24'h2FFFFF;
     localparam [23:0] MARK_PAGE   = 24'h000100;
     localparam [31:0] MARK_MIN    = 32'h0000_0200;
     localparam [31:0] MARK_MAX    = {8'd0, FIELD_END} + 32'd1;
@@ -128,11 +128,10 @@ module flash_ctrl (
         endcase
 
     // A misaligned erase or program is answered "bad request" first, so the
-    // sector or page number alone tells whether its last byte lies beyond
-    // the field region. This holds because the region ends on a sector.
+    // sector number alone tells whether its last byte lies beyond the field
+    // region. This holds because the region ends on a sector.
     wire changes_flash   = (request_op == OP_ERASE) || (request_op == OP_PROGRAM);
-    wire beyond_field    = (request_op == OP_ERASE) ? (request_addr[23:16] > FIELD_END[23:16])
-                                                    : (request_addr[23:8]  > FIELD_END[23:8]);
+    wire beyond_field    = request_addr[23:16] > FIELD_END[23:16];
     wire request_refused = changes_flash &&
                            (beyond_field ||
                             ((request_op == OP_PROGRAM) && (request_addr == MARK_PAGE)));
