@@ -116,6 +116,36 @@ known issues list every test that fails or is not written.
        errors sent, and the decision frame of the event with the CRC error
        carries ``dec_miss_a`` beside its own chain A track
      - As smoke, DAQ builder for the record flags
+   * - join_fresh
+     - Ten microseconds before the first resync with slot numbers that do
+       not fit the core's grid, the first resync, then a 2 us stop of link
+       A's clock after which every frame is numbered n + 8, and its own
+       numbers again
+     - No join on reads that are not fresh. J = K + 7 after the first
+       resync with every earlier read slot missing, no join, join count or
+       J change on frames numbered n + 8, and J eight fresh reads after
+       the numbers are right
+     - As smoke
+   * - sync_damage
+     - The smoke case with one lane's sync word XOR 0x5A in every tenth
+       frame of each link, payload and CRC intact
+     - Those read slots are missing with ``trk_miss`` and ``dec_miss`` as
+       derived, every other frame equals the model, the missing counters
+       rise by the missing slots and both links stay joined
+     - As smoke
+   * - error_order
+     - Six frames a link with a wrong slot number in the right entry,
+       type 7 on link A and a chain A sector on link B, then the same with
+       the right numbers
+     - Only the missing counters rise for the wrong numbers. With the right
+       numbers 0x000102 and 0x000203 rise by six
+     - As smoke
+   * - missing_idle
+     - Power-up with run at 0 and no resync, then a run that is stopped by
+       clearing run
+     - 0x000104 and 0x000204 stay at 0 while the core is not running and
+       count the missing read slots while it runs
+     - Link receivers, core registers
    * - tc_phase
      - ``tc_phase`` 0, 1 and 2 with the trigger-control bits moved across
        the BC, repeated core resets and core PLL locks

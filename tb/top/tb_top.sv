@@ -940,6 +940,7 @@ module tb_top;
                     sender_frame[200] = ~sender_frame[200];
             end else
                 sender_frame = idle_input_frame(mod_floor(frame, 256));
+            sender_frame = altered_frame(link, n, sender_frame);
         end
     endfunction
 
@@ -3968,6 +3969,8 @@ module tb_top;
         end
     endtask
 
+`include "link_tests.svh"
+
     // =======================================================================
     // Ethernet domain resets
     // =======================================================================
@@ -4972,6 +4975,18 @@ module tb_top;
         end else if (test_name == "cover_eth") begin
             cover_eth();
             check_host_counters();
+
+        end else if (test_name == "join_fresh") begin
+            join_fresh_test();
+
+        end else if (test_name == "sync_damage") begin
+            sync_damage_test();
+
+        end else if (test_name == "error_order") begin
+            error_order_test();
+
+        end else if (test_name == "missing_idle") begin
+            missing_idle_test();
 
         end else begin
             abort_run($sformatf("test %s is not built", test_name));
