@@ -1574,12 +1574,19 @@ module tb_top;
         end
     endtask
 
+    // Set by every resync and cleared by a core reset. A link joins only on
+    // reads whose slot numbers fit the core's grid, so the join wait sends
+    // a resync on the senders' grid while this is clear.
+    reg grid_synced = 1'b0;
+
     task automatic wait_joined;
         /*verilator no_inline_task*/
         reg [31:0] status_a, status_b;
         reg ok_a, ok_b;
         real deadline;
         begin
+            if (!grid_synced)
+                grid_resync();
             phase = "link join";
             deadline = $realtime + join_us * 1000.0;
             status_a = 0;
@@ -1731,6 +1738,7 @@ module tb_top;
     task automatic send_resync(input integer slot0_bc);
         /*verilator no_inline_task*/
         begin
+            grid_synced = 1'b1;
             cmd_frame = command_frame(CODE_RESYNC);
             cmd_bc = slot0_bc - 23;
             wait_until(ref_time(slot0_bc - 15));
@@ -2586,6 +2594,7 @@ module tb_top;
             arm_first_access(DOMAIN_CORE, ADDR_ID);
             t_sent = $realtime;
             eth_write(24'h000709, 32'd1, status);
+            grid_synced = 1'b0;
             t_set = host.last_reply_time;
             check(status == 0, $sformatf("core reset set: %0s", access_text(status)));
             eth_read(ADDR_ID, value, status);
