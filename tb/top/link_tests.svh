@@ -31,6 +31,10 @@
         end
     end
 
+    function automatic reg is_damaged(input integer link, input integer n);
+        is_damaged = n >= damage_first[link] && n <= damage_last[link] && (n - damage_first[link]) % 10 == 0;
+    endfunction
+
     function automatic [319:0] altered_frame(input integer link, input integer n, input [319:0] frame);
         reg [287:0] payload;
         integer     lane;
@@ -46,15 +50,11 @@
                 payload[15:0] = crc16(payload[287:16]);
                 altered_frame = frame_lanes(payload, frame_sync(frame));
             end
-            if (n >= damage_first[link] && n <= damage_last[link] && (n - damage_first[link]) % 10 == 0) begin
+            if (is_damaged(link, n)) begin
                 lane = ((n - damage_first[link]) / 10) % 4;
                 altered_frame[319 - 80*lane -: 8] = altered_frame[319 - 80*lane -: 8] ^ 8'h5A;
             end
         end
-    endfunction
-
-    function automatic reg is_damaged(input integer link, input integer n);
-        is_damaged = n >= damage_first[link] && n <= damage_last[link] && (n - damage_first[link]) % 10 == 0;
     endfunction
 
     // Removed read slots of a chain whose candidate has a later duplicate
