@@ -105,8 +105,8 @@ three commits of section 2.
 
 ## 5. Not run
 
-No other test of the dispatch was run with this testbench, on any of the
-commits. Icarus compiled the testbench with the real design but ran no
+Apart from smoke, `reset_core`, `relock_idle` and `link_loss`, no other
+test of the dispatch was run with this testbench. Icarus compiled the testbench with the real design but ran no
 test. `sync_damage` compares no
 DAQ record, because the record derivation of the testbench README,
 section 3, follows chain A only. No test damages four sync words in a row,
