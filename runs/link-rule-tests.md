@@ -101,13 +101,28 @@ FAIL  6894221.000 ns  links not joined within 200.0 us (status A 00000003, B 000
 The join wait now sends a resync on the senders' grid while none has been
 sent since power-up or the last core reset. With that change smoke passed
 on 445ad3d (178, 0), as did `reset_core` (264, 0), and smoke passed on all
-three commits of section 2.
+three commits of section 2. Eleven more tests that wait for the join were
+then run on f7cb361 with the cases named below, and all passed.
+
+| Test | Case | Passed, failed |
+|---|---|---|
+| stale_frames | smoke | 1,901, 0 |
+| relock_mid_event | event_window | 445, 0 |
+| ci | smoke | 472, 0 |
+| tc_phase | smoke | 688, 0 |
+| resync_offsets | smoke | 1,516, 0 |
+| counter_clear | smoke | 204, 0 |
+| reset_link_a | smoke | 532, 0 |
+| reset_link_b | smoke | 534, 0 |
+| dec_miss | dec_miss | 190, 0 |
+| event_window | event_window | 215, 0 |
+| latency | latency | 1,129, 0 |
 
 ## 5. Not run
 
-Apart from smoke, `reset_core`, `relock_idle` and `link_loss`, no other
-test of the dispatch was run with this testbench. Icarus compiled the testbench with the real design but ran no
-test. `sync_damage` compares no
-DAQ record, because the record derivation of the testbench README,
-section 3, follows chain A only. No test damages four sync words in a row,
+The tests of the dispatch not named in this record were not run with this
+testbench, and none of the older tests ran on 911b8c0 or 1bb0a8e except
+smoke. Icarus compiled the testbench with the real design but ran no
+test. `sync_damage` compares no DAQ record, because the record derivation
+of the testbench README, section 3, follows chain A only. No test damages four sync words in a row,
 which the specification, section 16.1, turns into a loss of alignment.
