@@ -940,6 +940,7 @@ module tb_top;
                     sender_frame[200] = ~sender_frame[200];
             end else
                 sender_frame = idle_input_frame(mod_floor(frame, 256));
+            sender_frame = altered_frame(link, n, sender_frame);
         end
     endfunction
 
@@ -1573,12 +1574,19 @@ module tb_top;
         end
     endtask
 
+    // Set by every resync and cleared by a core reset. A link joins only on
+    // reads whose slot numbers fit the core's grid, so the join wait sends
+    // a resync on the senders' grid while this is clear.
+    reg grid_synced = 1'b0;
+
     task automatic wait_joined;
         /*verilator no_inline_task*/
         reg [31:0] status_a, status_b;
         reg ok_a, ok_b;
         real deadline;
         begin
+            if (!grid_synced)
+                grid_resync();
             phase = "link join";
             deadline = $realtime + join_us * 1000.0;
             status_a = 0;
@@ -1730,6 +1738,7 @@ module tb_top;
     task automatic send_resync(input integer slot0_bc);
         /*verilator no_inline_task*/
         begin
+            grid_synced = 1'b1;
             cmd_frame = command_frame(CODE_RESYNC);
             cmd_bc = slot0_bc - 23;
             wait_until(ref_time(slot0_bc - 15));
@@ -2585,6 +2594,7 @@ module tb_top;
             arm_first_access(DOMAIN_CORE, ADDR_ID);
             t_sent = $realtime;
             eth_write(24'h000709, 32'd1, status);
+            grid_synced = 1'b0;
             t_set = host.last_reply_time;
             check(status == 0, $sformatf("core reset set: %0s", access_text(status)));
             eth_read(ADDR_ID, value, status);
@@ -3969,6 +3979,8 @@ module tb_top;
         end
     endtask
 
+`include "link_tests.svh"
+
     // =======================================================================
     // Ethernet domain resets
     // =======================================================================
@@ -4973,6 +4985,18 @@ module tb_top;
         end else if (test_name == "cover_eth") begin
             cover_eth();
             check_host_counters();
+
+        end else if (test_name == "join_fresh") begin
+            join_fresh_test();
+
+        end else if (test_name == "sync_damage") begin
+            sync_damage_test();
+
+        end else if (test_name == "error_order") begin
+            error_order_test();
+
+        end else if (test_name == "missing_idle") begin
+            missing_idle_test();
 
         end else begin
             abort_run($sformatf("test %s is not built", test_name));
