@@ -101,8 +101,8 @@ FAIL  6894221.000 ns  links not joined within 200.0 us (status A 00000003, B 000
 The join wait now sends a resync on the senders' grid while none has been
 sent since power-up or the last core reset. With that change smoke passed
 on 445ad3d (178, 0), as did `reset_core` (264, 0), and smoke passed on all
-three commits of section 2. Eleven more tests that wait for the join were
-then run on f7cb361 with the cases named below, and all passed.
+three commits of section 2. Nineteen more tests that wait for the join
+were then run on f7cb361 with the cases named below, and all passed.
 
 | Test | Case | Passed, failed |
 |---|---|---|
@@ -117,6 +117,14 @@ then run on f7cb361 with the cases named below, and all passed.
 | dec_miss | dec_miss | 190, 0 |
 | event_window | event_window | 215, 0 |
 | latency | latency | 1,129, 0 |
+| reset_core | smoke | 264, 0 |
+| reset_out | smoke | 293, 0 |
+| spy | smoke | 526, 0 |
+| playback | smoke | 351, 0 |
+| daq_burst | daq_burst | 209, 0 |
+| cover_core | smoke | 360, 0 |
+| eth_no_ref | smoke | 198, 0 |
+| clkdivf_phase | smoke | 514, 0 and 514, 0 |
 
 ## 5. Not run
 
