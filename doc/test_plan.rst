@@ -221,6 +221,33 @@ known issues list every test that fails or is not written.
      - Smoke case, then a write of 1 to 0x000003
      - Every counter of regions 0x000100 to 0x000600 reads zero
      - Ethernet port, every counter
+   * - run_start
+     - Run set ten slots after a resync made with run clear, no further
+       resync, then a second resync
+     - Every frame of the first grid is an idle frame and running reads 0.
+       After the second resync every frame equals the model and running
+       reads 1
+     - As smoke, Ethernet port
+   * - settings_mid_run
+     - Five-layer candidates in every slot of both links with the cuts off.
+       Forty writes of the dof-4 score, alternating the offset between 0
+       and 3000, each in another core cycle of its slot
+     - Every track equals the model under one offset, the one in force
+       from the next slot boundary, and both chains change at the same read
+       slot
+     - As smoke, test backdoor
+   * - dup_count
+     - One candidate sent in three consecutive slots of link A with
+       ``dup_shared`` 1, a counter clear, the case again and a core reset
+     - Frames equal the model, 0x000407 reads 2 after each case and 0 after
+       the clear and after the reset
+     - As smoke, Ethernet port
+   * - range_writes
+     - Writes outside the range of C, K, W, ``tc_phase`` and ``dup_shared``,
+       then the smoke case
+     - Every write is answered and changes nothing, and the case equals the
+       model
+     - As smoke, Ethernet port
    * - cuts
      - Two cases. Each limit equal to a track's value and one below it,
        the largest values and the all-ones maximum with ``mult`` 2 and 3,
@@ -316,4 +343,6 @@ criteria.
 
 No named test covers the cases of the interface document, section 9,
 other than those of the reset tests, the coefficient read and write while
-run is 1 (``cuts``) and the spy read during a capture (``spy``).
+run is 1 (``cuts``), the score write in mid-run (``settings_mid_run``) and
+the spy read during a capture (``spy``). Cut and ``dup_shared`` writes in
+mid-run are not tested.

@@ -4,6 +4,7 @@
 
 import argparse
 
+from .control_cases import CASES as CONTROL_CASES
 from .system import REG_ACC_DELAY, REG_CUT, REG_DEC_DELAY, REG_W, REG_WIN_OFF, cut_words
 from .formats import TYPE_CANDIDATE, input_payload
 from .tracks import record_of
@@ -302,7 +303,7 @@ def daq_rate(seed, slots=None):
 
 
 CASES = {"daq_burst": daq_burst, "cuts": cuts, "cuts_zero": cuts_zero, "dec_miss": dec_miss,
-         "daq_rate": daq_rate}
+         "daq_rate": daq_rate, **CONTROL_CASES}
 
 
 def main(argv=None):

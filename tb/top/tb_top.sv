@@ -4973,6 +4973,26 @@ module tb_top;
             cover_eth();
             check_host_counters();
 
+        end else if (test_name == "run_start") begin
+            configure();
+            wait_joined();
+            run_start_test();
+
+        end else if (test_name == "settings_mid_run") begin
+            configure();
+            wait_joined();
+            settings_mid_run();
+
+        end else if (test_name == "dup_count") begin
+            configure();
+            wait_joined();
+            dup_count();
+
+        end else if (test_name == "range_writes") begin
+            configure();
+            wait_joined();
+            range_writes();
+
         end else begin
             abort_run($sformatf("test %s is not built", test_name));
         end
@@ -5247,6 +5267,8 @@ module tb_top;
             check(status == 0, $sformatf("flash read after the erase: %0s", access_text(status)));
         end
     endtask
+
+`include "control_tests.svh"
 
 endmodule
 

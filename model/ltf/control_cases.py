@@ -1,0 +1,108 @@
+# =============================================================================
+# control_cases.py  Vector cases for the control register tests
+# =============================================================================
+
+from .fit import RESET_SCORE, score, select
+from .system import REG_CUT, REG_DUP_SHARED, REG_SCORE, score_word
+from .vectors import Case, _lines, _require
+
+SETTINGS_SLOTS = 430
+SCORE_OFFSETS = (0, 3000)
+
+
+class SettingsCase(Case):
+    """A case with a second expectation under the other dof-4 score."""
+
+    def write(self, directory):
+        super().write(directory)
+        other = self.other
+        _lines(directory, "expected_alt.txt",
+               (f"{n} " + " ".join(f"{word:020x}" for word in other.lane_words(n))
+                for n in range(len(other.frames))))
+
+
+def _mixed(track, low, high):
+    """Some split of the lanes between the two scores selects a third lane."""
+    lanes = track["lanes"]
+    chosen = {select(lanes, low)[0], select(lanes, high)[0]}
+    present = [lane for lane in range(7) if lanes[lane] is not None]
+    for split in range(1, 7):
+        for first, second in ((low, high), (high, low)):
+            def lane_score(lane):
+                regs = first if lane < split else second
+                return score(lanes[lane]["chi2"], regs.get(lanes[lane]["dof"], RESET_SCORE)), lane
+            if min(present, key=lane_score) not in chosen:
+                return True
+    return False
+
+
+def settings_mid_run(seed, slots=None):
+    """Five-layer candidates in every slot, cuts off, dof-4 offset 0."""
+    slots = slots or SETTINGS_SLOTS
+    case = SettingsCase("settings_mid_run", seed, slots, sectors=(3, 12, 17, 30))
+    sectors = ((3, 12), (17, 30))
+    board = case.board
+    board.write(REG_SCORE[4], score_word(a=6, offset=SCORE_OFFSETS[0]))
+    for address in range(REG_CUT, REG_CUT + 32):
+        board.write(address, 0)
+
+    for n in range(slots - 4):
+        for chain in (0, 1):
+            kind = ("five", "five_stray")[(n + chain) % 2]
+            case.put(chain, n, case.candidate(kind, case.event_tag(n), sectors[chain][n % 2]), note=kind)
+    low = case.run()
+
+    # Both expectations differ only in their track words
+    board.write(REG_SCORE[4], score_word(a=6, offset=SCORE_OFFSETS[1]), log=False)
+    high = board.run(case.frames[0], case.frames[1])
+    board.write(REG_SCORE[4], score_word(a=6, offset=SCORE_OFFSETS[0]), log=False)
+    case.result = low
+    case.other = high
+    board.result = low
+
+    tracks = list(zip(low.candidates(), high.candidates()))
+    _require(len(tracks) == 2 * (slots - 4), "a candidate in every slot")
+    _require(all(a["track"]["lanes"].count(None) == 1 for a, _ in tracks), "five-layer candidates only")
+    _require(not any(a["duplicate"] or b["duplicate"] or a["late"] for a, b in tracks), "tracks free of duplicates")
+    _require(all(frame["decisions"] == [0] * 8 for frame in low.frames), "decision bits all zero")
+    moved = sum(1 for a, b in tracks if a["track"]["pattern"] != b["track"]["pattern"])
+    _require(moved > len(tracks) // 2, "a pattern change in most tracks")
+    regs = board.score_regs()
+    low_regs = dict(regs)
+    high_regs = dict(regs)
+    low_regs[4] = (6, 0, 0, SCORE_OFFSETS[0])
+    high_regs[4] = (6, 0, 0, SCORE_OFFSETS[1])
+    mixed = sum(1 for a, _ in tracks if _mixed(a["track"], low_regs, high_regs))
+    _require(mixed > len(tracks) // 4, "tracks that a mixed score would move to a third pattern")
+    return case
+
+
+DUPLICATE_SLOTS = (20, 21, 22)
+
+
+def dup_count(seed, slots=None):
+    """One candidate sent three times on link A, dup_shared 1."""
+    case = Case("dup_count", seed, 64, sectors=(3, 12, 17, 30))
+    sectors = ((3, 12), (17, 30))
+    case.board.write(REG_DUP_SHARED, 1)
+    case.timing = case.board.timing()
+    rotation = ["six", "five", "six_stray", "four", "six", "five_stray"]
+
+    for n in range(2, 48):
+        for chain in (0, 1):
+            kind = rotation[(n + 3 * chain) % len(rotation)]
+            case.put(chain, n, case.candidate(kind, case.event_tag(n, lag=3), sectors[chain][n % 2]), note=kind)
+
+    copy = case.candidate("six", case.event_tag(DUPLICATE_SLOTS[0], lag=2), sectors[0][0])
+    for n in DUPLICATE_SLOTS:
+        case.put(0, n, copy, note="same candidate")
+
+    result = case.run()
+    duplicates = [c for c in result.candidates() if c["duplicate"]]
+    _require(len(duplicates) == 2, "exactly two duplicates")
+    _require(all(c["chain"] == 0 and c["read_slot"] - case.timing["K"] in DUPLICATE_SLOTS[1:]
+                 for c in duplicates), "duplicates only in the second and third copy")
+    return case
+
+
+CASES = {"settings_mid_run": settings_mid_run, "dup_count": dup_count}

@@ -1,0 +1,355 @@
+// ===========================================================================
+// control_tests.svh  Run start, mid-run settings and register range tests
+// ===========================================================================
+
+    localparam [23:0]  ADDR_STATUS     = 24'h000004;
+    localparam [23:0]  ADDR_CLEAR      = 24'h000003;
+    localparam [23:0]  ADDR_SCORE_DOF4 = 24'h000400;
+    localparam [23:0]  ADDR_DUPLICATES = 24'h000407;
+
+    // =======================================================================
+    // Run start
+    // =======================================================================
+    function automatic [287:0] idle_output_payload(input integer n);
+        reg [287:0] payload;
+        begin
+            payload = 288'd0;
+            payload[287:280] = n[7:0];
+            payload[279:272] = 8'h40;
+            payload[15:0] = crc16(payload[287:16]);
+            idle_output_payload = payload;
+        end
+    endfunction
+
+    // Run set ten slots after a resync made with run clear. Every frame of
+    // that grid must stay idle, and data frames start at the next resync.
+    task automatic run_start_test;
+        /*verilator no_inline_task*/
+        reg [31:0] value;
+        reg        ok;
+        integer    n, sent_frame, run_frame, bad;
+        reg [287:0] want;
+        begin
+            reg_write(ADDR_CONTROL, 32'd0, ok);
+            start_case(0, -1, -1);
+
+            // No accepts on this grid, because no record is defined for an
+            // event decided while the core is not running
+            accept_next = accept_count;
+
+            wait_on_time(case_t0 + SLOT_NS * 10, "run write");
+            phase = "run set";
+            sent_frame = real_floor(($realtime - case_t0) / SLOT_NS);
+            reg_write(ADDR_CONTROL, 32'd1, ok);
+            run_frame = real_floor(($realtime - case_t0) / SLOT_NS) + 1;
+            reg_read(ADDR_CONTROL, value, ok);
+            check(ok && value[0], $sformatf("control reads %08h after run was set", value));
+            reg_read(ADDR_STATUS, value, ok);
+            check(ok && !value[0], $sformatf("status reads %08h after run was set with no resync, running must be 0",
+                                             value));
+            check(run_frame + 20 <= check_last,
+                  $sformatf("run set before frame %0d, too late for 20 checked frames after it", run_frame));
+            $display("INFO  run written between output frames %0d and %0d of a grid started with run clear",
+                     sent_frame, run_frame);
+
+            // Every frame idle up to the end of the grid
+            wait_until(case_t0 + OUT_FIRST_NS + SLOT_NS * (check_last + 1) + 4.0 * BIT_NS);
+            phase = "evaluation";
+            bad = 0;
+            for (n = meta_first; n <= check_last; n = n + 1) begin
+                want = idle_output_payload(n);
+                if (!rx_seen[n]) begin
+                    note_fail($sformatf("output frame %0d of the grid started with run clear not received", n));
+                end else if (rx_frame[n] !== frame_lanes(want, OUTPUT_SYNC)) begin
+                    note_fail($sformatf("output frame %0d is not an idle frame, %0s the write of run", n,
+                                        n < sent_frame ? "before" : (n < run_frame ? "during" : "after")));
+                    if (bad < detail_limit)
+                        report_mismatch(n, rx_frame[n], frame_lanes(want, OUTPUT_SYNC));
+                    bad = bad + 1;
+                end else begin
+                    note_pass();
+                end
+            end
+            $display("INFO  %0d of %0d frames not idle on the grid started with run clear", bad,
+                     check_last - meta_first + 1);
+            reg_read(ADDR_STATUS, value, ok);
+            check(ok && !value[0], $sformatf("status reads %08h at the end of the grid, running must be 0", value));
+            case_armed = 1'b0;
+            iteration_count = 1;
+
+            // Data frames from frame 0 of the next grid
+            wait_joined();
+            run_case(1, 3, -1);
+            reg_read(ADDR_STATUS, value, ok);
+            check(ok && value[0], $sformatf("status reads %08h after the resync, running must be 1", value));
+        end
+    endtask
+
+    // =======================================================================
+    // Score writes in mid-run
+    // =======================================================================
+    // The dof-4 offset alternates between 0 and 3000 (a = 6). The model's
+    // frames under offset 3000 come from expected_alt.txt.
+    localparam integer SCORE_WRITES  = 40;
+    localparam integer SCORE_FIRST   = 20;
+    localparam integer SCORE_SPACING = 10;
+    localparam [31:0]  SCORE_LOW     = 32'h00000006;
+    localparam [31:0]  SCORE_HIGH    = 32'h0BB80006;
+    localparam real    SLOT_GUARD_NS = 2.5;
+
+    reg [319:0] alt_frame [0:MAX_FRAMES-1];
+    integer     switch_first [0:SCORE_WRITES-1];
+    integer     switch_last  [0:SCORE_WRITES-1];
+
+    task automatic load_alt_frames;
+        /*verilator no_inline_task*/
+        integer fd, index, rows;
+        string  line;
+        reg [79:0] w0, w1, w2, w3;
+        begin
+            rows = 0;
+            fd = open_vector("expected_alt.txt");
+            if (fd == 0)
+                abort_run("expected_alt.txt is needed by this test");
+            while (!$feof(fd)) begin
+                line = "";
+                if ($fgets(line, fd) != 0 && !blank_line(line)) begin
+                    if ($sscanf(line, "%d %h %h %h %h", index, w0, w1, w2, w3) != 5 || index != rows ||
+                        rows >= MAX_FRAMES)
+                        abort_run($sformatf("expected_alt.txt: unparsed or out-of-order line %0d", rows));
+                    alt_frame[rows] = {w0, w1, w2, w3};
+                    rows = rows + 1;
+                end
+            end
+            $fclose(fd);
+            if (rows <= meta_last)
+                abort_run($sformatf("expected_alt.txt ends at frame %0d, before last_checked_frame %0d",
+                                    rows - 1, meta_last));
+        end
+    endtask
+
+    // A write made in core slot s is in force from slot s + 1. The selector
+    // of read slot r runs in slot r + 2, so read slot s - 1 is the first
+    // one scored with it. The slot of the write is bounded by the request
+    // and the answer of the backdoor.
+    task automatic score_writes;
+        /*verilator no_inline_task*/
+        integer    i, status;
+        reg [31:0] value;
+        real       t, t_request;
+        begin
+            for (i = 0; i < SCORE_WRITES; i = i + 1) begin
+                t = case_t0 + SLOT_NS * (SCORE_FIRST + SCORE_SPACING * i) + CORE_NS * ((7 * i) % 24 + 0.5);
+                wait_on_time(t, $sformatf("score write %0d", i));
+                t_request = $realtime;
+                value = (i % 2 == 0) ? SCORE_HIGH : SCORE_LOW;
+                bus_access(1'b1, ROUTE_CORE, ADDR_SCORE_DOF4, value, status);
+                check(status == 0, $sformatf("backdoor write %0d of the dof-4 score: %0s", i,
+                                             status == 1 ? "bus error" : "no answer"));
+                switch_first[i] = real_floor((t_request - case_t0 - SLOT_GUARD_NS) / SLOT_NS) - 1;
+                switch_last[i]  = real_floor(($realtime - case_t0 + SLOT_GUARD_NS) / SLOT_NS) - 1;
+            end
+        end
+    endtask
+
+    function automatic string offset_text(input reg high);
+        offset_text = high ? "offset 3000" : "offset 0";
+    endfunction
+
+    task automatic check_score_frames;
+        /*verilator no_inline_task*/
+        integer     n, r, chain, i, sure, maybe, details;
+        integer     tracks_low, tracks_high, tracks_same, tracks_neither;
+        reg [287:0] got, low, high;
+        reg [95:0]  word, low_word, high_word;
+        reg         is_low, is_high, ambiguous, want_high, seen_high [0:1], informative [0:1];
+        begin
+            phase = "evaluation";
+            details = 0;
+            tracks_low = 0;  tracks_high = 0;  tracks_same = 0;  tracks_neither = 0;
+            for (n = meta_first; n <= check_last; n = n + 1) begin
+                if (!rx_seen[n]) begin
+                    note_fail($sformatf("output frame %0d not received", n));
+                end else begin
+                    got  = frame_payload(rx_frame[n]);
+                    low  = frame_payload(expected_frame[n]);
+                    high = frame_payload(alt_frame[n]);
+                    check(rx_crc[n] && frame_sync(rx_frame[n]) == OUTPUT_SYNC && got[287:208] === low[287:208],
+                          $sformatf("output frame %0d: CRC, sync, slot, status or decisions differ from the model", n));
+
+                    // Writes whose switch slot is known, or possibly reached
+                    r = n - 4;
+                    sure = 0;
+                    maybe = 0;
+                    for (i = 0; i < SCORE_WRITES; i = i + 1) begin
+                        if (switch_last[i] <= r)  sure = sure + 1;
+                        if (switch_first[i] <= r) maybe = maybe + 1;
+                    end
+                    ambiguous = (sure != maybe);
+                    want_high = (sure % 2 == 1);
+
+                    for (chain = 0; chain < 2; chain = chain + 1) begin
+                        word      = (chain == 0) ? got[207:112]  : got[111:16];
+                        low_word  = (chain == 0) ? low[207:112]  : low[111:16];
+                        high_word = (chain == 0) ? high[207:112] : high[111:16];
+                        is_low  = (word === low_word);
+                        is_high = (word === high_word);
+                        informative[chain] = 1'b0;
+                        seen_high[chain] = is_high;
+                        if (!is_low && !is_high) begin
+                            tracks_neither = tracks_neither + 1;
+                            note_fail($sformatf("read slot %0d chain %s: pattern %0d, offset 0 selects %0d and offset 3000 selects %0d",
+                                                r, chain == 0 ? "A" : "B", word[92:88], low_word[92:88],
+                                                high_word[92:88]));
+                            if (details < detail_limit)
+                                report_mismatch(n, rx_frame[n], expected_frame[n]);
+                            details = details + 1;
+                        end else if (is_low && is_high) begin
+                            tracks_same = tracks_same + 1;
+                        end else begin
+                            informative[chain] = 1'b1;
+                            if (is_high) tracks_high = tracks_high + 1;
+                            else         tracks_low  = tracks_low + 1;
+                            if (!ambiguous)
+                                check(is_high == want_high,
+                                      $sformatf("read slot %0d chain %s: scored with %0s while %0s is in force",
+                                                r, chain == 0 ? "A" : "B", offset_text(is_high),
+                                                offset_text(want_high)));
+                        end
+                    end
+                    if (ambiguous && informative[0] && informative[1])
+                        check(seen_high[0] == seen_high[1],
+                              $sformatf("read slot %0d: chain A scored with %0s and chain B with %0s",
+                                        r, offset_text(seen_high[0]), offset_text(seen_high[1])));
+                end
+            end
+            $display("INFO  tracks scored with offset 0: %0d, with offset 3000: %0d, equal under both: %0d, under neither: %0d",
+                     tracks_low, tracks_high, tracks_same, tracks_neither);
+            check(tracks_low >= 100 && tracks_high >= 100,
+                  $sformatf("only %0d and %0d tracks tell the two offsets apart", tracks_low, tracks_high));
+        end
+    endtask
+
+    task automatic settings_mid_run;
+        /*verilator no_inline_task*/
+        reg [31:0] value;
+        reg        ok;
+        begin
+            load_alt_frames();
+            start_case(0, -1, -1);
+            score_writes();
+            wait_until(case_t0 + OUT_FIRST_NS + SLOT_NS * (check_last + 1) + 4.0 * BIT_NS);
+            check_score_frames();
+            case_armed = 1'b0;
+            iteration_count = 1;
+            reg_read(ADDR_SCORE_DOF4, value, ok);
+            check(ok && value == SCORE_LOW, $sformatf("dof-4 score reads %08h after the last write", value));
+        end
+    endtask
+
+    // =======================================================================
+    // Duplicate counter
+    // =======================================================================
+    // A present read slot whose candidate left no track word is a duplicate
+    function automatic integer model_duplicates;
+        integer     n, chain, found;
+        reg [287:0] model, sent;
+        reg         missing, valid;
+        begin
+            found = 0;
+            for (n = 4; n <= meta_last; n = n + 1) begin
+                model = frame_payload(expected_frame[n]);
+                for (chain = 0; chain < 2; chain = chain + 1) begin
+                    sent    = sent_payload(chain, n - 4 - meta_k);
+                    missing = (chain == 0) ? model[277] : model[276];
+                    valid   = (chain == 0) ? model[207] : model[111];
+                    if (!missing && !valid && sent[279:272] == 8'h01)
+                        found = found + 1;
+                end
+            end
+            model_duplicates = found;
+        end
+    endfunction
+
+    task automatic read_duplicates(input integer want, input string when);
+        /*verilator no_inline_task*/
+        reg [31:0] value;
+        reg        ok;
+        begin
+            reg_read(ADDR_DUPLICATES, value, ok);
+            check(ok && value == want, $sformatf("duplicate counter reads %0d %0s, expected %0d", value, when, want));
+        end
+    endtask
+
+    task automatic dup_count;
+        /*verilator no_inline_task*/
+        integer want;
+        real    t_set, t_clear;
+        reg     ok;
+        begin
+            want = model_duplicates();
+            check(want > 0, "the case has no duplicate track");
+            $display("INFO  %0d duplicate tracks in the model's frames", want);
+            read_duplicates(0, "before the first case");
+
+            run_case(0, -1, -1);
+            read_duplicates(want, "after the case");
+            reg_write(ADDR_CLEAR, 32'd1, ok);
+            read_duplicates(0, "after the counter clear");
+
+            wait_joined();
+            run_case(1, 3, -1);
+            read_duplicates(want, "after the case run again");
+            pulse_reset(0, 2000.0, t_set, t_clear);
+            #(2000.0);
+            read_duplicates(0, "after a core reset");
+        end
+    endtask
+
+    // =======================================================================
+    // Out-of-range writes
+    // =======================================================================
+    // Each write is acknowledged and leaves the register as it was
+    localparam integer RANGE_WRITES = 10;
+
+    reg [23:0] range_addr  [0:RANGE_WRITES-1];
+    reg [31:0] range_value [0:RANGE_WRITES-1];
+    reg [31:0] range_kept  [0:RANGE_WRITES-1];
+
+    task automatic range_writes;
+        /*verilator no_inline_task*/
+        integer    i;
+        reg [31:0] value;
+        reg        ok;
+        begin
+            range_addr[0]  = 24'h000301;  range_value[0]  = 20;
+            range_addr[1]  = 24'h000301;  range_value[1]  = 18;
+            range_addr[2]  = 24'h000301;  range_value[2]  = 23;
+            range_addr[3]  = 24'h000301;  range_value[3]  = 31;
+            range_addr[4]  = 24'h000300;  range_value[4]  = 0;
+            range_addr[5]  = 24'h000303;  range_value[5]  = 0;
+            range_addr[6]  = 24'h000303;  range_value[6]  = 9;
+            range_addr[7]  = 24'h000303;  range_value[7]  = 15;
+            range_addr[8]  = 24'h000309;  range_value[8]  = 3;
+            range_addr[9]  = 24'h000403;  range_value[9]  = 7;
+
+            phase = "range writes";
+            for (i = 0; i < RANGE_WRITES; i = i + 1) begin
+                reg_read(range_addr[i], range_kept[i], ok);
+                reg_write(range_addr[i], range_value[i], ok);
+                reg_read(range_addr[i], value, ok);
+                check(ok && value == range_kept[i],
+                      $sformatf("register %06h reads %0d after a write of %0d, expected %0d", range_addr[i],
+                                value, range_value[i], range_kept[i]));
+            end
+
+            // The datapath with the registers as they were
+            run_case(0, -1, -1);
+            for (i = 0; i < RANGE_WRITES; i = i + 1) begin
+                reg_read(range_addr[i], value, ok);
+                check(ok && value == range_kept[i],
+                      $sformatf("register %06h reads %0d after the case, expected %0d", range_addr[i], value,
+                                range_kept[i]));
+            end
+        end
+    endtask
