@@ -33,8 +33,8 @@
             reg_write(ADDR_CONTROL, 32'd0, ok);
             start_case(0, -1, -1);
 
-            // No accepts on this grid, because no record is defined for an
-            // event decided while the core is not running
+            // No accepts on this grid, so no record is asked of a core that
+            // is not running
             accept_next = accept_count;
 
             wait_on_time(case_t0 + SLOT_NS * 10, "run write");
@@ -309,7 +309,8 @@
     // =======================================================================
     // Out-of-range writes
     // =======================================================================
-    // Each write is acknowledged and leaves the register as it was
+    // Each write is acknowledged and leaves the register as it read before
+    // the first write
     localparam integer RANGE_WRITES = 10;
 
     reg [23:0] range_addr  [0:RANGE_WRITES-1];
@@ -322,20 +323,21 @@
         reg [31:0] value;
         reg        ok;
         begin
-            range_addr[0]  = 24'h000301;  range_value[0]  = 20;
-            range_addr[1]  = 24'h000301;  range_value[1]  = 18;
-            range_addr[2]  = 24'h000301;  range_value[2]  = 23;
-            range_addr[3]  = 24'h000301;  range_value[3]  = 31;
-            range_addr[4]  = 24'h000300;  range_value[4]  = 0;
-            range_addr[5]  = 24'h000303;  range_value[5]  = 0;
-            range_addr[6]  = 24'h000303;  range_value[6]  = 9;
-            range_addr[7]  = 24'h000303;  range_value[7]  = 15;
-            range_addr[8]  = 24'h000309;  range_value[8]  = 3;
-            range_addr[9]  = 24'h000403;  range_value[9]  = 7;
+            range_addr[0] = 24'h000301;  range_value[0] = 18;
+            range_addr[1] = 24'h000301;  range_value[1] = 23;
+            range_addr[2] = 24'h000301;  range_value[2] = 31;
+            range_addr[3] = 24'h000301;  range_value[3] = 20;
+            range_addr[4] = 24'h000300;  range_value[4] = 0;
+            range_addr[5] = 24'h000303;  range_value[5] = 0;
+            range_addr[6] = 24'h000303;  range_value[6] = 9;
+            range_addr[7] = 24'h000303;  range_value[7] = 15;
+            range_addr[8] = 24'h000309;  range_value[8] = 3;
+            range_addr[9] = 24'h000403;  range_value[9] = 7;
 
             phase = "range writes";
-            for (i = 0; i < RANGE_WRITES; i = i + 1) begin
+            for (i = 0; i < RANGE_WRITES; i = i + 1)
                 reg_read(range_addr[i], range_kept[i], ok);
+            for (i = 0; i < RANGE_WRITES; i = i + 1) begin
                 reg_write(range_addr[i], range_value[i], ok);
                 reg_read(range_addr[i], value, ok);
                 check(ok && value == range_kept[i],
