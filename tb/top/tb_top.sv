@@ -4920,6 +4920,26 @@ module tb_top;
             run_case(0, -1, -1);
             coefficient_while_running();
 
+        end else if (test_name == "run_start") begin
+            configure();
+            wait_joined();
+            run_start_test();
+
+        end else if (test_name == "settings_mid_run") begin
+            configure();
+            wait_joined();
+            settings_mid_run();
+
+        end else if (test_name == "dup_count") begin
+            configure();
+            wait_joined();
+            dup_count();
+
+        end else if (test_name == "range_writes") begin
+            configure();
+            wait_joined();
+            range_writes();
+
         end else if (test_name == "spy") begin
             configure();
             wait_joined();
@@ -4972,26 +4992,6 @@ module tb_top;
         end else if (test_name == "cover_eth") begin
             cover_eth();
             check_host_counters();
-
-        end else if (test_name == "run_start") begin
-            configure();
-            wait_joined();
-            run_start_test();
-
-        end else if (test_name == "settings_mid_run") begin
-            configure();
-            wait_joined();
-            settings_mid_run();
-
-        end else if (test_name == "dup_count") begin
-            configure();
-            wait_joined();
-            dup_count();
-
-        end else if (test_name == "range_writes") begin
-            configure();
-            wait_joined();
-            range_writes();
 
         end else begin
             abort_run($sformatf("test %s is not built", test_name));
