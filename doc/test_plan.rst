@@ -266,6 +266,14 @@ known issues list every test that fails or is not written.
        from the next slot boundary, and both chains change at the same read
        slot
      - As smoke, test backdoor
+   * - cuts_mid_run
+     - Link A sends every candidate twice, link B one in every slot, W 1.
+       Forty writes each of cut 7 ``invpt_max`` and ``dup_shared``
+       (6 and 2), each at a pseudo-random core cycle of its slot
+     - The decision bits equal the model under one limit, the one in force
+       from the next slot boundary, and every chain A track the model under
+       one ``dup_shared`` value, likewise
+     - As smoke, test backdoor
    * - dup_count
      - One candidate sent in three consecutive slots of link A with
        ``dup_shared`` 1, a counter clear, the case again and a core reset
@@ -376,6 +384,6 @@ criteria.
 
 No named test covers the cases of the interface document, section 9,
 other than those of the reset tests, the coefficient read and write while
-run is 1 (``cuts``), the score write in mid-run (``settings_mid_run``) and
-the spy read during a capture (``spy``). Cut and ``dup_shared`` writes in
-mid-run are not tested.
+run is 1 (``cuts``), the score, cut and ``dup_shared`` writes in mid-run
+(``settings_mid_run`` and ``cuts_mid_run``) and the spy read during a
+capture (``spy``).

@@ -3,7 +3,8 @@
 # =============================================================================
 
 from .fit import RESET_SCORE, score, select
-from .system import REG_CUT, REG_DUP_SHARED, REG_SCORE, score_word
+from .system import (REG_CUT, REG_DEC_DELAY, REG_DUP_SHARED, REG_SCORE, REG_W, REG_WIN_OFF,
+                     cut_words, score_word)
 from .vectors import Case, _lines, _require
 
 SETTINGS_SLOTS = 430
@@ -105,4 +106,95 @@ def dup_count(seed, slots=None):
     return case
 
 
-CASES = {"settings_mid_run": settings_mid_run, "dup_count": dup_count}
+# -----------------------------------------------------------------------------
+# Cut and dup_shared writes in mid-run
+# -----------------------------------------------------------------------------
+
+CUTS_SLOTS = 290
+CUT_MOVED = 7
+DUP_VALUES = (6, 2)
+
+
+class CutsCase(Case):
+    """A case with expectations under the other cut 7 and dup_shared."""
+
+    def write(self, directory):
+        super().write(directory)
+        _lines(directory, "alternate.txt",
+               (f"{address:06x} {first:08x} {second:08x}" for address, first, second in self.alternates))
+        for name, other in (("expected_alt.txt", self.cut_other), ("expected_dup.txt", self.dup_other)):
+            _lines(directory, name,
+                   (f"{n} " + " ".join(f"{word:020x}" for word in other.lane_words(n))
+                    for n in range(len(other.frames))))
+
+
+def _cut_seven(invpt_max):
+    return dict(invpt_max=invpt_max, tanl_max=4095, z0_max=4095, chi2_max=4095, mult=1)
+
+
+def cuts_mid_run(seed, slots=None):
+    """Pairs of equal candidates on link A, singles on link B, W 1."""
+    slots = slots or CUTS_SLOTS
+    timing = {REG_W: 1, REG_WIN_OFF: 4, REG_DEC_DELAY: 8}
+    case = CutsCase("cuts_mid_run", seed, slots, sectors=(3, 12, 17, 30), timing=timing)
+    sectors = ((3, 12), (17, 30))
+    board = case.board
+    base = REG_CUT + 4 * CUT_MOVED
+    lag = case.timing["win_off"] - case.timing["K"]
+
+    # An even slot shares its tag between the chains. The copy in the odd
+    # slot on link A is late when kept, so it never counts in a decision.
+    kinds = ("six", "five", "six_stray", "five_stray")
+    for n in range(2, slots - 4):
+        tag = case.event_tag(n, lag=lag)
+        case.put(1, n, case.candidate(kinds[n % 4], tag, sectors[1][n % 2]), note=kinds[n % 4])
+        if n % 2 == 0:
+            original = case.candidate(kinds[n // 2 % 4], tag, sectors[0][n // 2 % 2])
+            case.put(0, n, original, note=kinds[n // 2 % 4])
+        else:
+            case.put(0, n, original, note="copy of the previous slot")
+
+    # Limits at the 20th and 80th percentile of the counted tracks
+    board.write(REG_DUP_SHARED, DUP_VALUES[0])
+    for offset, word in enumerate(cut_words(**_cut_seven(8191))):
+        board.write(base + offset, word)
+    probe = case.run()
+    counted = sorted(abs(c["track"]["invpt"]) for c in probe.candidates()
+                     if not c["track"]["default"] and not c["duplicate"] and not c["late"])
+    limits = (counted[len(counted) // 5], counted[4 * len(counted) // 5])
+    case.alternates = ((base, limits[0], limits[1]), (REG_DUP_SHARED, DUP_VALUES[0], DUP_VALUES[1]))
+
+    board.write(base, limits[0])
+    case.timing = board.timing()
+    low = case.run()
+    board.write(base, limits[1], log=False)
+    case.cut_other = board.run(case.frames[0], case.frames[1])
+    board.write(base, limits[0], log=False)
+    board.write(REG_DUP_SHARED, DUP_VALUES[1], log=False)
+    case.dup_other = board.run(case.frames[0], case.frames[1])
+    board.write(REG_DUP_SHARED, DUP_VALUES[0], log=False)
+    case.result = low
+    board.result = low
+
+    # Each setting moves only its own fields
+    frames = list(zip(low.frames, case.cut_other.frames, case.dup_other.frames))
+    _require(all(a["tracks"] == c["tracks"] and a["status"] == c["status"] for a, c, _ in frames),
+             "track words independent of cut 7")
+    _require(all(a["decisions"] == d["decisions"] and a["status"] == d["status"] for a, _, d in frames),
+             "decision bits independent of dup_shared")
+    _require(all(a["tracks"][1] == d["tracks"][1] for a, _, d in frames), "chain B free of duplicates")
+    others = 0x7F
+    _require(all([byte & others for byte in a["decisions"]] == [byte & others for byte in c["decisions"]]
+                 for a, c, _ in frames), "cuts 0 to 6 independent of cut 7")
+
+    moved_cut = sum(1 for a, c, _ in frames if a["decisions"] != c["decisions"])
+    moved_dup = sum(1 for a, _, d in frames if a["tracks"][0] != d["tracks"][0])
+    removed = [sum(1 for c in result.candidates() if c["duplicate"]) for result in (low, case.dup_other)]
+    case.moved = (moved_cut, moved_dup)
+    _require(moved_cut > len(frames) * 2 // 5, "a cut 7 bit that differs in most frames")
+    _require(moved_dup > len(frames) // 6, "copies judged apart by the two dup_shared values")
+    _require(0 < removed[0] < removed[1], "duplicates removed under both values, more under the lower")
+    return case
+
+
+CASES = {"settings_mid_run": settings_mid_run, "dup_count": dup_count, "cuts_mid_run": cuts_mid_run}

@@ -101,31 +101,40 @@
     integer     switch_first [0:SCORE_WRITES-1];
     integer     switch_last  [0:SCORE_WRITES-1];
 
-    task automatic load_alt_frames;
+    reg [319:0] dup_frame [0:MAX_FRAMES-1];
+
+    // The model's frames under another setting, into alt_frame or dup_frame
+    task automatic load_other_frames(input string name, input reg to_dup);
         /*verilator no_inline_task*/
         integer fd, index, rows;
         string  line;
         reg [79:0] w0, w1, w2, w3;
         begin
             rows = 0;
-            fd = open_vector("expected_alt.txt");
+            fd = open_vector(name);
             if (fd == 0)
-                abort_run("expected_alt.txt is needed by this test");
+                abort_run($sformatf("%0s is needed by this test", name));
             while (!$feof(fd)) begin
                 line = "";
                 if ($fgets(line, fd) != 0 && !blank_line(line)) begin
                     if ($sscanf(line, "%d %h %h %h %h", index, w0, w1, w2, w3) != 5 || index != rows ||
                         rows >= MAX_FRAMES)
-                        abort_run($sformatf("expected_alt.txt: unparsed or out-of-order line %0d", rows));
-                    alt_frame[rows] = {w0, w1, w2, w3};
+                        abort_run($sformatf("%0s: unparsed or out-of-order line %0d", name, rows));
+                    if (to_dup) dup_frame[rows] = {w0, w1, w2, w3};
+                    else        alt_frame[rows] = {w0, w1, w2, w3};
                     rows = rows + 1;
                 end
             end
             $fclose(fd);
             if (rows <= meta_last)
-                abort_run($sformatf("expected_alt.txt ends at frame %0d, before last_checked_frame %0d",
-                                    rows - 1, meta_last));
+                abort_run($sformatf("%0s ends at frame %0d, before last_checked_frame %0d", name, rows - 1,
+                                    meta_last));
         end
+    endtask
+
+    task automatic load_alt_frames;
+        /*verilator no_inline_task*/
+        load_other_frames("expected_alt.txt", 1'b0);
     endtask
 
     // A write made in core slot s is in force from slot s + 1. The selector
@@ -244,6 +253,195 @@
             iteration_count = 1;
             reg_read(ADDR_SCORE_DOF4, value, ok);
             check(ok && value == SCORE_LOW, $sformatf("dof-4 score reads %08h after the last write", value));
+        end
+    endtask
+
+    // =======================================================================
+    // Cut and dup_shared writes in mid-run
+    // =======================================================================
+    // Cut 7 invpt_max and dup_shared each alternate between the values of
+    // alternate.txt, a write every six slots. The model's frames under the
+    // second cut value are in expected_alt.txt and under the second
+    // dup_shared value in expected_dup.txt.
+    localparam integer MID_WRITES  = 40;
+    localparam integer MID_FIRST   = 20;
+    localparam integer MID_SPACING = 6;
+    localparam integer DUP_LAG     = 3;
+
+    reg [23:0] mid_addr  [0:1];
+    reg [31:0] mid_value [0:1][0:1];
+    integer    mid_first [0:1][0:MID_WRITES-1];
+    integer    mid_last  [0:1][0:MID_WRITES-1];
+
+    task automatic load_alternates;
+        /*verilator no_inline_task*/
+        integer fd, kind, fields;
+        string  line;
+        reg [23:0] address;
+        reg [31:0] first, second;
+        begin
+            kind = 0;
+            fd = open_vector("alternate.txt");
+            if (fd == 0)
+                abort_run("alternate.txt is needed by this test");
+            while (!$feof(fd)) begin
+                line = "";
+                if ($fgets(line, fd) != 0 && !blank_line(line)) begin
+                    fields = $sscanf(line, "%h %h %h", address, first, second);
+                    if (fields != 3 || kind > 1)
+                        abort_run($sformatf("alternate.txt: unparsed line %0d", kind));
+                    mid_addr[kind]     = address;
+                    mid_value[kind][0] = first;
+                    mid_value[kind][1] = second;
+                    kind = kind + 1;
+                end
+            end
+            $fclose(fd);
+            if (kind != 2)
+                abort_run("alternate.txt must hold the cut line and the dup_shared line");
+        end
+    endtask
+
+    // A cut written in core slot s is in force from slot s + 1, which
+    // builds frame s + 2. dup_shared from slot s + 1 first judges read slot
+    // s - 1, whose track leaves in frame s + 3. The write slot is bounded by
+    // the request and the answer of the backdoor.
+    task automatic mid_run_write(input integer kind, input integer i, input integer slot, input integer cycle);
+        /*verilator no_inline_task*/
+        integer    status, lead;
+        real       t_request;
+        begin
+            wait_on_time(case_t0 + SLOT_NS * slot + CORE_NS * (cycle + 0.5),
+                         $sformatf("%0s write %0d", kind == 0 ? "cut" : "dup_shared", i));
+            t_request = $realtime;
+            bus_access(1'b1, ROUTE_CORE, mid_addr[kind], mid_value[kind][(i + 1) % 2], status);
+            check(status == 0, $sformatf("backdoor write %0d of %06h: %0s", i, mid_addr[kind],
+                                         status == 1 ? "bus error" : "no answer"));
+            lead = (kind == 0) ? 2 : 3;
+            mid_first[kind][i] = real_floor((t_request - case_t0 - SLOT_GUARD_NS) / SLOT_NS) + lead;
+            mid_last[kind][i]  = real_floor(($realtime - case_t0 + SLOT_GUARD_NS) / SLOT_NS) + lead;
+        end
+    endtask
+
+    // Write cycles come from a fixed linear congruential sequence
+    task automatic mid_run_writes;
+        /*verilator no_inline_task*/
+        integer   i, kind;
+        reg [31:0] draw;
+        begin
+            draw = 32'h2545F491;
+            for (i = 0; i < MID_WRITES; i = i + 1)
+                for (kind = 0; kind < 2; kind = kind + 1) begin
+                    draw = draw * 32'd1664525 + 32'd1013904223;
+                    mid_run_write(kind, i, MID_FIRST + MID_SPACING * i + DUP_LAG * kind, draw[31:16] % 24);
+                end
+        end
+    endtask
+
+    // Frame n under the second value: 1 or 0 when known, 2 when the write
+    // that decides it could fall on either side of its slot boundary
+    function automatic integer second_value(input integer kind, input integer n);
+        integer i, sure, maybe;
+        begin
+            sure = 0;
+            maybe = 0;
+            for (i = 0; i < MID_WRITES; i = i + 1) begin
+                if (mid_last[kind][i] <= n)  sure = sure + 1;
+                if (mid_first[kind][i] <= n) maybe = maybe + 1;
+            end
+            second_value = (sure != maybe) ? 2 : sure % 2;
+        end
+    endfunction
+
+    task automatic check_mid_run_frames;
+        /*verilator no_inline_task*/
+        integer     n, kind, want, details;
+        integer     seen [0:1][0:1];
+        integer     same [0:1];
+        reg [287:0] got, first, cut_second, dup_second;
+        reg [95:0]  field_got, field_first, field_second;
+        reg         is_first, is_second;
+        string      name;
+        begin
+            phase = "evaluation";
+            details = 0;
+            for (kind = 0; kind < 2; kind = kind + 1) begin
+                seen[kind][0] = 0;
+                seen[kind][1] = 0;
+                same[kind] = 0;
+            end
+            for (n = meta_first; n <= check_last; n = n + 1) begin
+                if (!rx_seen[n]) begin
+                    note_fail($sformatf("output frame %0d not received", n));
+                end else begin
+                    got        = frame_payload(rx_frame[n]);
+                    first      = frame_payload(expected_frame[n]);
+                    cut_second = frame_payload(alt_frame[n]);
+                    dup_second = frame_payload(dup_frame[n]);
+                    check(rx_crc[n] && frame_sync(rx_frame[n]) == OUTPUT_SYNC && got[287:272] === first[287:272]
+                          && got[111:16] === first[111:16],
+                          $sformatf("output frame %0d: CRC, sync, slot, status or chain B track differ from the model",
+                                    n));
+
+                    // Decision bits, then the chain A track
+                    for (kind = 0; kind < 2; kind = kind + 1) begin
+                        name = (kind == 0) ? "decision bits" : "chain A track";
+                        field_got    = (kind == 0) ? {32'd0, got[271:208]}        : got[207:112];
+                        field_first  = (kind == 0) ? {32'd0, first[271:208]}      : first[207:112];
+                        field_second = (kind == 0) ? {32'd0, cut_second[271:208]} : dup_second[207:112];
+                        is_first  = (field_got === field_first);
+                        is_second = (field_got === field_second);
+                        want = second_value(kind, n);
+                        if (!is_first && !is_second) begin
+                            note_fail($sformatf("output frame %0d: %0s equal the model under neither %06h value",
+                                                n, name, mid_addr[kind]));
+                            if (details < detail_limit)
+                                report_mismatch(n, rx_frame[n], expected_frame[n]);
+                            details = details + 1;
+                        end else if (is_first && is_second) begin
+                            same[kind] = same[kind] + 1;
+                        end else begin
+                            seen[kind][is_second] = seen[kind][is_second] + 1;
+                            if (want != 2)
+                                check(is_second == want[0],
+                                      $sformatf("output frame %0d: %0s under %06h = %08h while %08h is in force",
+                                                n, name, mid_addr[kind], mid_value[kind][is_second],
+                                                mid_value[kind][want[0]]));
+                        end
+                    end
+                end
+            end
+            for (kind = 0; kind < 2; kind = kind + 1) begin
+                $display("INFO  %06h: frames under %08h %0d, under %08h %0d, equal under both %0d",
+                         mid_addr[kind], mid_value[kind][0], seen[kind][0], mid_value[kind][1], seen[kind][1],
+                         same[kind]);
+                check(seen[kind][0] >= 20 && seen[kind][1] >= 20,
+                      $sformatf("only %0d and %0d frames tell the two values of %06h apart", seen[kind][0],
+                                seen[kind][1], mid_addr[kind]));
+            end
+        end
+    endtask
+
+    task automatic cuts_mid_run;
+        /*verilator no_inline_task*/
+        reg [31:0] value;
+        reg        ok;
+        integer    kind;
+        begin
+            load_alternates();
+            load_other_frames("expected_alt.txt", 1'b0);
+            load_other_frames("expected_dup.txt", 1'b1);
+            start_case(0, -1, -1);
+            mid_run_writes();
+            wait_until(case_t0 + OUT_FIRST_NS + SLOT_NS * (check_last + 1) + 4.0 * BIT_NS);
+            check_mid_run_frames();
+            case_armed = 1'b0;
+            iteration_count = 1;
+            for (kind = 0; kind < 2; kind = kind + 1) begin
+                reg_read(mid_addr[kind], value, ok);
+                check(ok && value == mid_value[kind][0],
+                      $sformatf("%06h reads %08h after the last write", mid_addr[kind], value));
+            end
         end
     endtask
 

@@ -4943,6 +4943,11 @@ module tb_top;
             wait_joined();
             settings_mid_run();
 
+        end else if (test_name == "cuts_mid_run") begin
+            configure();
+            wait_joined();
+            cuts_mid_run();
+
         end else if (test_name == "dup_count") begin
             configure();
             wait_joined();
