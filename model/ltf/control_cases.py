@@ -183,15 +183,13 @@ def cuts_mid_run(seed, slots=None):
     _require(all(a["decisions"] == d["decisions"] and a["status"] == d["status"] for a, _, d in frames),
              "decision bits independent of dup_shared")
     _require(all(a["tracks"][1] == d["tracks"][1] for a, _, d in frames), "chain B free of duplicates")
-    others = 0x7F
-    _require(all([byte & others for byte in a["decisions"]] == [byte & others for byte in c["decisions"]]
+    _require(all([byte & 0x7F for byte in a["decisions"]] == [byte & 0x7F for byte in c["decisions"]]
                  for a, c, _ in frames), "cuts 0 to 6 independent of cut 7")
 
     moved_cut = sum(1 for a, c, _ in frames if a["decisions"] != c["decisions"])
     moved_dup = sum(1 for a, _, d in frames if a["tracks"][0] != d["tracks"][0])
     removed = [sum(1 for c in result.candidates() if c["duplicate"]) for result in (low, case.dup_other)]
-    case.moved = (moved_cut, moved_dup)
-    _require(moved_cut > len(frames) * 2 // 5, "a cut 7 bit that differs in most frames")
+    _require(moved_cut > len(frames) * 2 // 5, "a cut 7 bit that differs in two frames of five")
     _require(moved_dup > len(frames) // 6, "copies judged apart by the two dup_shared values")
     _require(0 < removed[0] < removed[1], "duplicates removed under both values, more under the lower")
     return case
