@@ -23,7 +23,7 @@ between the two `dup_shared` values.
 The test ran through `tb/top/run.sh cuts_mid_run CASE real` on two RTL
 states, each in its own checkout with the same testbench and model copied
 in. Commit 911b8c0 stores each selection write as soon as it is decoded.
-The branch holds them to the end of core cycle 23. Verilator 5.046 built
+Commit c3f5190 holds them to the end of core cycle 23. Verilator 5.046 built
 each tree with 3 jobs (32 and 34 s), and each run took about two minutes.
 The score test `settings_mid_run` of the same testbench was run beside it
 on both trees, with its own case (seed 1, 430 slots) and builds of 1 job.
@@ -32,7 +32,7 @@ on both trees, with its own case (seed 1, 430 slots) and builds of 1 job.
 
 The counts are passed and failed checks.
 
-| Test | 911b8c0 | Branch (main RTL) |
+| Test | 911b8c0 | c3f5190 |
 |---|---|---|
 | cuts_mid_run | 644, 23 | 634, 0 |
 | settings_mid_run | 1,171, 23 | 1,154, 0 |
@@ -49,16 +49,16 @@ FAIL  6817670.000 ns  output frame 141: decision bits under 00042c = 00000a5c wh
 644 passed, 23 failed
 ```
 
-On 911b8c0, `settings_mid_run` finds tracks scored under the new offset a
-read slot early or under the old one a read slot late, and three tracks
-that neither offset selects, whose lanes were scored under both.
+On 911b8c0, `settings_mid_run` finds tracks scored a read slot early under
+the offset of the next write, and three tracks that neither offset
+selects, whose lanes were scored under both.
 
 ```
 FAIL  6896870.000 ns  read slot 18 chain A: scored with offset 3000 while offset 0 is in force
 FAIL  6896870.000 ns  read slot 28 chain B: pattern 20, offset 0 selects 19 and offset 3000 selects 4
 ```
 
-On the branch every frame equals the model under one value of each
+On c3f5190 every frame equals the model under one value of each
 setting, the one that the boundary gives. The log reports the frames that
 tell the two values apart.
 
@@ -77,19 +77,20 @@ only when it reaches the cut table before that. Both failing cut writes
 were requested in cycles 0 and 1 of their slots. Two writes requested in
 cycle 3 whose frames tell the limits apart showed no early switch, and the
 two writes requested in cycle 2 fell on frames equal under both limits.
-About one cut write in eight can therefore fail on 911b8c0, which this run
-shows twice. The branch stores the write at the end of cycle 23 and answers
-it then, and its run shows no early or mixed frame.
+At most the writes requested in cycles 0 to 2, one in eight, can
+therefore fail on 911b8c0, and this run shows two of them. Commit c3f5190
+stores the write at the end of cycle 23 and answers it then, and its run
+shows no early or mixed frame.
 
 ## 4. Notes
 
 The first version of the test spaced the writes five slots apart with two
-slots between the cut and the `dup_shared` write. On the branch the
+slots between the cut and the `dup_shared` write. On c3f5190 the
 backdoor answer to a cut write requested late in a slot came back after
 the time of the next `dup_shared` write, and the run stopped with "was due
 at 6826014.167 ns". The writes are now six slots apart with three slots
 between them. Where a backdoor answer crosses a slot boundary the test
-accepts either value for the two frames concerned, so on the branch, whose
+accepts either value for the frames it may decide, so on c3f5190, whose
 answers come at the slot end, the exact switch frame is checked only where
 the request and the answer fall in one slot. Only cut 7 `invpt_max` and
 one seed were run. The other limit fields, `mult` and the other cuts were
