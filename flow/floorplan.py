@@ -17,6 +17,9 @@
 # solved outside its region is never placed. With FLOORPLAN=1 only the
 # multipliers and block RAMs are held in regions, and the logic follows
 # them. FLOORPLAN=2 holds every cell that is not in a carry chain as well.
+# FLOORPLAN=3, the default, puts the multipliers and block RAMs on the
+# sites of flow/hard_sites.txt, taken from a FLOORPLAN=1 run by
+# scripts/hard_sites.py, and holds only the cells missing from it.
 import os
 import re
 
@@ -142,8 +145,22 @@ counts = {}
 moved = 0
 free = 0
 HARD_TYPES = ("MULT18X18D", "DP16KD")
-logic_too = os.environ.get("FLOORPLAN", "1") == "2"
+mode = os.environ.get("FLOORPLAN", "3")
+logic_too = mode == "2"
 
+# With FLOORPLAN=3 the multipliers and block RAMs found in flow/hard_sites.txt
+# are put on their listed sites, and only the others are held in regions. The
+# annealing pass after the static placer can search forever for a site of a
+# cell held in a region, and it never moves a cell on a fixed site.
+fixed = {}
+if mode == "3":
+    table = os.path.join(os.path.dirname(os.path.abspath(__file__)), "hard_sites.txt")
+    for line in open(table):
+        if line.strip() and not line.startswith("#"):
+            name, site = line.split()
+            fixed[name] = site
+
+placed = 0
 for root, group in members.items():
     if not logic_too:
         group = [name for name in group if ctx.cells[name].type in HARD_TYPES]
@@ -161,9 +178,16 @@ for root, group in members.items():
     for name in group:
         if region_of(name) not in (None, chosen):
             moved += 1
+        if name in fixed:
+            ctx.cells[name].setAttr("BEL", fixed[name])
+            placed += 1
+            continue
         ctx.constrainCellToRegion(name, chosen)
         counts[chosen] = counts.get(chosen, 0) + 1
 
+if mode == "3":
+    print("floorplan: %d cells on the sites of flow/hard_sites.txt, %d held in regions"
+          % (placed, sum(counts.values())))
 for name in sorted(counts):
     print("floorplan: %6d cells in %s %s" % (counts[name], name, regions[name]))
 print("floorplan: %d cells follow their group into another region" % moved)

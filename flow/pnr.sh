@@ -37,8 +37,8 @@ if [ ! -f "$netlist" ] || [ ! -f "$lpf" ]; then
     echo "pnr: no netlist or no constraints file, run flow/synth.sh first" >&2
     exit 1
 fi
-stage_key "$out" "$netlist" "$lpf" "$0" "$root/flow/floorplan.py" "$root/scripts/check_hold.py" \
-    <(echo "floorplan ${FLOORPLAN:-1} placer ${PLACER:-static} router ${ROUTER:-router2} ${PNR_EXTRA:-}")
+stage_key "$out" "$netlist" "$lpf" "$0" "$root/flow/floorplan.py" "$root/flow/hard_sites.txt" "$root/scripts/check_hold.py" \
+    <(echo "floorplan ${FLOORPLAN:-3} placer ${PLACER:-static} router ${ROUTER:-router2} ${PNR_EXTRA:-}")
 if stage_fresh "$out"; then
     echo "pnr: seed $seed up to date ($out)"
     exit 0
@@ -53,7 +53,7 @@ echo "limit $limit" >> "$out/status.txt"
 start=$(date +%s)
 status=0
 floorplan=()
-[ "${FLOORPLAN:-1}" != 0 ] && floorplan=(--pre-place "$root/flow/floorplan.py")
+[ "${FLOORPLAN:-3}" != 0 ] && floorplan=(--pre-place "$root/flow/floorplan.py")
 timeout --kill-after=60 "$limit" nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" "${floorplan[@]}" \
     --placer ${PLACER:-static} --router ${ROUTER:-router2} --seed "$seed" ${PNR_EXTRA:-} \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" --textcfg "$out/ltf.config" --sdf "$out/routed.sdf" \
