@@ -517,7 +517,7 @@ osc in reset, MDIO answer, PHY request taken  ethernet.osc_in_reset ethernet.mdi
                                               ethernet.phy_request_seen
 MDIO read data (16 bits)                      ethernet.mdio_read_data*
 MDIO request and PHY reset request toggles    ethernet.mdio_request ethernet.phy_request
-MDIO command (27 bits)                        ethernet.mdio.frame_bits* ethernet.mdio.in_reset_*
+MDIO command (27 bits)                        ethernet.mdio.*
                                               eth_mdc_*
 eth_locked into the eth_tx reset              untimed
 JCE1, JSHIFT, JUPDATE, JTDI, JRSTN            jtag.*

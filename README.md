@@ -187,23 +187,28 @@ Each entry says what is missing, failing or unchecked, and why.
    output transmitter's and the flash controller's figures were taken before
    `flow/ooc_unit.sh` registered every port.
 6. **Top-level tests.** Every test of the test plan exists and runs. On
-   commit e9c38a7, 33 of 34 tests passed in one run (`tb/top/README.rst`,
-   section 18). `eth_no_ref` failed there on the frame that the output clock
-   cuts when it stops with the reference, and passes on commit 6d85fe7,
-   where the test lets that frame pass as the reset tests do. The later RTL
-   changes (a registered `dup_shared` copy in each duplicate filter and the
-   DAQ sender's host test) were followed by the unit testbenches, smoke,
-   latency, `daq_rate` and the CI case, not by the whole list. A full
-   coefficient set is not loaded in any test, so its load and read-back time
-   is extrapolated from the 5,120 words per engine of the smoke case. Not
-   built: a loss of link B, a loss at K = 3, an invalid-entry case in
-   `dec_miss`, a flash command during an update, and mixed CLKDIVF start
-   phases across the links and the output (one phase is set for all three
-   dividers). `reset_osc` has no access in the first cycle after the reset,
-   because the osc reset drops `eth_rst_n` at once. `reset_eth_rx` and
+   commit c3f5190 (RTL of 56d356a) all 42 tests of one regression passed
+   (`tb/top/README.rst`, section 18), and `cuts_mid_run`, added later,
+   passes on the same RTL. `cuts_mid_run` writes one cut limit (cut 7
+   `invpt_max`) and `dup_shared` in mid-run, not the other cut fields.
+   `sync_damage` checks the output frames but not the DAQ records, and no
+   test sends four damaged sync words in a row. A full coefficient set is
+   not loaded in any test, so its load and read-back time is extrapolated
+   from the 5,120 words per engine of the smoke case. Not built: a loss of
+   link B, a loss at K = 3, an invalid-entry case in `dec_miss`, a flash
+   command during an update, and mixed CLKDIVF start phases across the
+   links and the output (one phase is set for all three dividers).
+   `reset_osc` has no access in the first cycle after the reset, because
+   the osc reset drops `eth_rst_n` at once. `reset_eth_rx` and
    `reset_eth_tx` force the domain's reset input, because no pin resets one
    alone. The link resets land early in a slot, so no frame is buffered at
-   the reset.
+   the reset. Every test now sends a resync on the senders' grid before it
+   waits for the links to join, because a link joins only on fresh reads
+   (specification, section 16.3). The stand-in DUT of the testbench
+   (`tb/top/stub_top.v`) no longer builds, because the reset tests reach
+   into signals of the real design, and the start-up loop of
+   `derived_reset` lacks a begin and end, so `removed_b` starts unknown in
+   Icarus (Verilator runs are not affected).
 7. **Release checks not made on one commit.** The release checks did not all
    run on one commit: the regression and line coverage on e9c38a7, the
    netlist smoke test on 721c08e (the RTL of e9c38a7), place and route on
