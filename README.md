@@ -102,58 +102,66 @@ an old `build/` redoes only what changed.
 
 Every unit of the board is built and is in the netlist, and every
 top-level test of the test plan exists and runs. The present RTL is that
-of commit 9d702af, and each figure below names the commit it was made on;
-`runs/` holds the records. The core and Ethernet transmit clocks still
-miss their targets in the whole design (known issues 1 and 2), so no
-bitstream of this state is a release.
+of commit 56d356a, and every release check below ran on it: the
+regression, line coverage and netlist smoke test on commit c3f5190 and the
+release place and route on a fresh checkout of ff486d5, both of which
+carry that RTL. Each figure names the commit it was made on, and `runs/`
+holds the records. core_clk still misses 120 MHz on every seed (known
+issue 1), so no bitstream of this state is a release.
 
-A run of `.ci/run` on a clean clone of commit c576a4c (RTL of 9d702af)
-with an empty HOME ended with 28 passed, 0 failed and no listed miss in
-1,215 s, on a machine busy with place and route and netlist runs. Later
-commits change documents and run records only.
+A run of `.ci/run` on a clean clone of commit ff486d5 with an empty HOME
+ended with 29 passed, 0 failed and no listed miss in 537 s. Later commits
+change documents, run records and the crossing list of the clock plan.
 
 | Item | State | Evidence |
 |---|---|---|
-| Specification, interface, pin, clock and review documents | written, updated for the bus arbiter, the domain resets, the JTAG domain and the crossing list | `doc/` |
+| Specification, interface, pin, clock and review documents | written, updated for the running state, the held selection writes, the join on fresh reads, the register ranges, the 3 MiB flash map and the crossing list | `doc/` |
 | Pin and bank plan | frozen, proved by a trial placement; trigger-control pins captured in their I/O registers | `runs/pin-plan-placement.md`, `runs/tc-pins-iologic.md` |
 | Integer model | fit, selection, duplicates, decisions, frames and DAQ records; pytest suite passes | `model/`, `tests/model/` |
 | Resolution and correct drop | 1/pT 3.60e-4 /GeV, phi0 81.6 urad, tan lambda 1.55e-3, z0 694 um RMS; correct drop 94.1 % | `runs/model-resolution.md` (100,000 candidates, seed 1) |
-| Whole-design place and route | every finished seed routes with no overused wire and meets every clock but core_clk and eth_tx_clk. Commit 9d702af (the present RTL): core_clk 111.3, 95.9 and 100.7 MHz against 120, eth_tx 116.8, 119.2 and 102.6 MHz against 125 (seeds 1, 3 and 4; seed 2 stopped in placement). Commit 31468c0: eth_tx 130.4 MHz on seed 4. Commit 1bb0a8e, seed 1 alone with `make full SEEDS=1`: core_clk 108.5 and eth_tx 103.0 MHz, hold met on all 10 clocks, bitstream packed (2,212,839 bytes), release check FAIL | `runs/full-pnr.md`, sections 10 to 13 |
-| Utilisation | commit 9d702af: 40,103 LUT4, 4,965 CCU2C, 49,352 FF, 123 DP16KD, 80 MULT18X18D; packed 55,972 of 83,640 TRELLIS_COMB (66 %) | `runs/full-pnr.md`, section 12 |
-| Hold | met on every clock of every seed checked (four of the netlist of 359e461, three each of d06d512, d2e1302 and 9d702af) with common clock path pessimism removed; JTCK fails by up to 128 ps without that credit | `runs/hold-check.md`, `make hold` |
-| Clock crossings | checked by signal against the bounds of the clock and reset plan; on commit 9d702af one unlisted endpoint on every seed (a synthesis name) and one row over its bound on seed 1; on d2e1302 seeds 1 and 2 pass (known issue 3) | `runs/crossing-check.md`, `make crossings` |
-| Units out of context | residual unit, selector, link receiver, output transmitter, slot timer, registers, decision unit, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx at or above a third over their clocks on seeds 1 to 3; spy memories, Ethernet eth_rx, DAQ builder core clock and the whole fit chain below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/link-timing-ooc.md` |
-| Multiboot image and layout check | built with two ecpmulti runs from the real bitstream of seed 1 on the RTL of 1bb0a8e (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the present map; the layout check passes and refuses a golden image at 0x400000. The field image takes 2,213,095 of its 3,145,728 bytes, and one with all 208 DP16KD written would take 2,410,125 | `runs/multiboot-layout.md`, section 7 |
+| Whole-design place and route | `make full` on a fresh checkout of ff486d5 (RTL of 56d356a): all four seeds route and pack in 11 to 12 minutes each and meet every clock but core_clk, which reaches 91.4, 99.9, 104.0 and 100.5 MHz against 120 on seeds 1 to 4; eth_tx 125.6 to 131.5 MHz against 125; release verdict FAIL on core_clk. Best core_clk so far 111.3 MHz (commit 9d702af, seed 1) | `runs/full-pnr.md`, sections 14 and 15 |
+| Utilisation | commit 56d356a: 40,201 LUT4, 4,995 CCU2C, 49,410 FF, 123 DP16KD, 80 MULT18X18D; packed 56,142 of 83,640 TRELLIS_COMB (67 %) on seed 1 | `runs/full-pnr.md`, section 15 |
+| Hold | met on all 10 clocks of all four seeds of 56d356a with common clock path pessimism removed (worst 0.317 ns); JTCK fails by up to 132 ps without that credit | `runs/full-pnr.md`, section 15, `runs/hold-check.md` |
+| Clock crossings | checked by signal against the bounds of the clock and reset plan; on 56d356a seeds 2 and 3 pass all 986 cross-domain endpoints, and seeds 1 and 4 have the reset-control bits into the link B input cells at 8.01 and 7.78 ns against 7.7 ns (known issue 3) | `runs/crossing-check.md`, section 7, `make crossings` |
+| Units out of context | residual unit, selector, output transmitter, slot timer, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx and one fit engine (185.8 MHz, seed 1) at or above a third over their clocks; spy memories, Ethernet eth_rx, DAQ builder core clock, the whole fit chain, and on 56d356a the link receiver's and decision unit's core clock and the register block on some seeds below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/core-settings-ooc.md`, `runs/link-timing-ooc.md` |
+| Multiboot image and layout check | built by `make full` with two ecpmulti runs from the bitstream of seed 1 of 56d356a (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the flash map; the layout check passes and refuses a golden image at 0x400000. The field image takes 2,213,095 of its 3,145,728 bytes, and one with all 208 DP16KD written would take 2,410,125 | `runs/multiboot-layout.md`, section 7, `runs/full-pnr.md`, section 15 |
 | Unit testbenches | fit, link, core, flash, spy, eth_frame, eth_request, daq, arbiter, primitives and DP16KD model pass | `make unit-test`, CI |
-| Top-level tests | every test of the test plan exists and runs; 33 of 34 pass in one run on commit e9c38a7, and `eth_no_ref`, the 34th, passes on 6d85fe7; `resync_tie` passes at four output PLL phases on e3bb918 | `tb/top/README.rst`, sections 13 to 18 |
+| Top-level tests | every test of the test plan exists and runs; all 42 of one regression pass on commit c3f5190, `cuts_mid_run` passes on the same RTL, and `resync_tie` passes at four output PLL phases on c3f5190. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0 | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md` |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
-| Line coverage | 99.1 % of the RTL lines over 34 tests on commit e9c38a7 (95.9 % with the constant functions) against 90 % | `make coverage`, `tb/top/README.rst`, section 17 |
-| Smoke test on the synthesized netlist | passes on commit 721c08e, the RTL of e9c38a7 (178 passed, 0 failed; 70-minute build) | `make netlist` |
+| Line coverage | 99.1 % of the RTL lines over 42 tests on commit c3f5190 (95.9 % with the constant functions) against 90 % | `make coverage`, `tb/top/README.rst`, sections 17 and 18 |
+| Smoke test on the synthesized netlist | passes on commit c3f5190 (178 passed, 0 failed; 20-minute build) | `make netlist` |
 | Four-state run in Icarus | no unknown control output after reset (5 passed, 0 failed), and the planted unknown is caught | `scripts/four_state.sh`, CI |
 
 ## Known issues
 
 Each entry says what is missing, failing or unchecked, and why.
 
-1. **core_clk misses 120 MHz in the whole design.** On commit 9d702af it
-   reaches 111.3, 95.9 and 100.7 MHz on seeds 1, 3 and 4. Its worst paths
-   are link B's read strobe through the spy memories' capture decode (seed
-   1) and, on d2e1302, the trigger-control command bit from its I/O register
-   at the left edge to the slot timer in the middle of the die (5.59 ns of
-   route). Earlier attempts reached 99.5 MHz (commit 28e7d33), 95.8 MHz
-   (703c424), 97.2 MHz (d06d512, hand-over registers in the selector and
-   residual unit), 101.1 MHz (31468c0, units kept whole in synthesis) and
-   105.0 MHz (d2e1302, registered `dup_shared` copies). Each attempt removed
-   the worst path it was aimed at, and each left a route of 8 to 9 ns
-   between units spread across the die (`runs/full-pnr.md`, sections 7, 8
-   and 10 to 12). The target stays 120 MHz and is not met.
-2. **eth_tx misses 125 MHz on most seeds.** Commit 31468c0 met it on seed 4
-   (130.4 MHz) and reached 113.4 and 114.2 MHz on seeds 1 and 3. Commit
-   d2e1302 fell to 79.2 to 86.5 MHz, because the DAQ sender's host address
-   test put a 32-bit compare in front of the FIFO pop, and commit 9d702af
-   folds that test into a local register. On 9d702af it reaches 116.8, 119.2
-   and 102.6 MHz, limited by the reply queue's take logic with two routes of
-   about 3.8 ns (`runs/full-pnr.md`, sections 11 and 12).
+1. **core_clk misses 120 MHz in the whole design.** On commit 56d356a it
+   reaches 91.4, 99.9, 104.0 and 100.5 MHz on seeds 1 to 4. Two of its
+   worst paths start in logic that 56d356a added to the decision unit: the
+   armed-run flop driving the synchronous reset of the frame bits (seed 1,
+   5.8 ns of route) and the duplicate counter far from its slot tap (seed
+   2). A register copy of the armed-run state beside the frame bits and the
+   counter kept with its tap would remove them, and were not made, because
+   the change set was laid out once. The others are link B's read strobe
+   into the spy capture (seed 3) and the selector record into the duplicate
+   filter's stub compare (seed 4). Earlier attempts reached 99.5 MHz
+   (commit 28e7d33), 95.8 MHz (703c424), 97.2 MHz (d06d512, hand-over
+   registers in the selector and residual unit), 101.1 MHz (31468c0, units
+   kept whole in synthesis), 105.0 MHz (d2e1302, registered `dup_shared`
+   copies) and 111.3 MHz (9d702af, seed 1). Each attempt removed the worst
+   path it was aimed at, and each left a route of 8 to 9 ns between units
+   spread across the die (`runs/full-pnr.md`, sections 7, 8, 10 to 12 and
+   15). The target stays 120 MHz and is not met.
+2. **Fixed hard sites.** The multipliers and block RAMs are placed on the
+   sites of `flow/hard_sites.txt`, taken from seed 3 of a region-held run
+   of 56d356a, because the annealing pass after the static placer looped on
+   three of four seeds with the cells held in regions (`runs/full-pnr.md`,
+   section 14). A netlist whose multiplier or block RAM names change falls
+   back to regions for those cells, and the list must then be generated
+   again. eth_tx, which missed 125 MHz on most earlier seeds, meets it on
+   all four seeds of 56d356a (125.6 to 131.5 MHz), but seed 1 has only
+   0.6 MHz of margin.
 3. **Timing that no tool checks.** The hold check takes nextpnr's minimum
    delays as its only fast corner, and the SDF gives every primary clock
    network connection 0 ps, so skew on those networks is not seen. JTCK
@@ -161,14 +169,15 @@ Each entry says what is missing, failing or unchecked, and why.
    are not timed by nextpnr (the PLL lock outputs and the RAM-internal
    crossings of the slot buffer, DAQ FIFO, reply queue and reply buffer),
    and the trigger-control pad-to-register path inside the I/O cell has no
-   timing arc. On commit 9d702af the crossing check by signal reports on
-   every seed one capture of link A's status synchroniser whose launch
-   register synthesis named after other logic, so no pattern matches it, and
-   on seed 1 JRSTN into the JTAG bridge at 8.44 ns against 8.0 ns. Seed 3 of
-   d2e1302 has the core reset into `bc_toggle` at 4.13 ns against 3.5 ns.
-   Earlier netlists missed the slot marker toggle (1.45 and 1.57 ns against
-   1.4 ns), the eth_tx reset into the DAQ FIFO write side (7.93 against 7.7
-   ns) and JRSTN into the JTAG bridge (8.14 against 8.0 ns), each on one
+   timing arc. On commit 56d356a the crossing check by signal passes on
+   seeds 2 and 3 and finds the reset-control bits of 0x000709 into the
+   link B input cells at 8.01 and 7.78 ns against 7.7 ns on seeds 1 and 4.
+   The MDIO command row takes every capture inside the MDIO master, because
+   synthesis names those registers after other logic. Earlier netlists
+   missed JRSTN into the JTAG bridge (8.44 and 8.14 ns against 8.0 ns), the
+   core reset into `bc_toggle` (4.13 ns against 3.5 ns), the slot marker
+   toggle (1.45 and 1.57 ns against 1.4 ns) and the eth_tx reset into the
+   DAQ FIFO write side (7.93 against 7.7 ns), each on one
    seed (`runs/crossing-check.md`). The bounds are not eased. JTCK has no
    FREQUENCY constraint, so nextpnr times it at its 12 MHz default (it
    reaches more than 150 MHz against the 30 MHz TCK limit of the
@@ -182,7 +191,13 @@ Each entry says what is missing, failing or unchecked, and why.
    DAQ builder's core clock 157.9, 163.2 and 157.7 MHz against 160 MHz
    (`runs/eth-timing-ooc.md`). The whole fit chain reaches 129.5 MHz on seed
    1 of commit f11f687 and was not run on seeds 2 and 3
-   (`runs/fit-chain-ooc.md`, section 5).
+   (`runs/fit-chain-ooc.md`, section 5). On 56d356a the link receiver's
+   core clock reaches 153.7, 165.0 and 156.7 MHz (`runs/link-timing-ooc.md`,
+   section 7), the decision unit 171.4, 133.1 and 154.5 MHz and the register
+   block 155.5, 172.4 and 168.0 MHz (`runs/core-settings-ooc.md`) on seeds
+   1 to 3 against 160 MHz. The decision unit's worst path on seeds 2 and 3
+   starts at the wrapper's resync port, which the real design drives from
+   a slot tap beside the unit.
 5. **Out-of-context figures before the port wrapper.** The fit engine's, the
    output transmitter's and the flash controller's figures were taken before
    `flow/ooc_unit.sh` registered every port.
@@ -209,14 +224,11 @@ Each entry says what is missing, failing or unchecked, and why.
    into signals of the real design, and the start-up loop of
    `derived_reset` lacks a begin and end, so `removed_b` starts unknown in
    Icarus (Verilator runs are not affected).
-7. **Release checks not made on one commit.** The release checks did not all
-   run on one commit: the regression and line coverage on e9c38a7, the
-   netlist smoke test on 721c08e (the RTL of e9c38a7), place and route on
-   9d702af. The present RTL adds to e9c38a7 a registered `dup_shared` copy
-   and the DAQ sender's registered host test, which were followed by the
-   unit testbenches, smoke, latency, `daq_rate` and the CI case. No seed
-   meets every clock, so no bitstream is a release, and the release runs
-   from a clean checkout were not made.
+7. **Release checks.** Every release check ran on the RTL of 56d356a:
+   place and route from a fresh checkout of ff486d5 with an empty `build/`,
+   the regression, line coverage and netlist smoke test on c3f5190, and
+   `resync_tie` in Icarus on c3f5190. The release verdict fails on
+   core_clk alone, so no bitstream is a release.
 8. **C limited to 17 and zero margins in the core pipeline.** C accepts 0 to
    17, not 0 to 23: with the residual hand-over at the end of the slot no
    design can use 22 or 23, and no usable setting is lost (specification,
@@ -283,3 +295,15 @@ Each entry says what is missing, failing or unchecked, and why.
 20. **Unit sizes against the estimates.** The spy memories take about 3,100
     LUT4 against an estimate of 1,800, the DAQ builder about 3,200 against
     2,500. The estimates are not targets.
+21. **Link receiver rules.** A frame whose sync word is out of place and
+    whose CRC also fails is counted as a CRC error. The part of
+    `join_fresh` before the first resync needs the senders' slot numbers at
+    least three slots from the core's grid, and fails with a message when
+    they are closer (they were 10 apart in the runs).
+22. **Held selection writes in the tests.** A score, cut or `dup_shared`
+    write is answered at the end of its slot. Where that answer crosses a
+    slot boundary, `settings_mid_run` and `cuts_mid_run` accept either value
+    for the frames that the write could decide, so the switch is checked
+    less tightly there. On the RTL before the mend, `cuts_mid_run` caught 2
+    of its 40 cut writes (the others land too late in the slot to show),
+    and all 21 `dup_shared` failures (`runs/settings-tests.md`).

@@ -142,7 +142,31 @@ against 8.0 ns) on seed 1, and the slot marker toggle (1.57 ns against
 cross-domain endpoints within their bounds, and seed 3 fails one row: the
 core reset reaches `bc_toggle` in 4.13 ns against 3.5 ns.
 
-## 7. Checked and not checked
+## 7. Commit 56d356a
+
+`make crossings` ran on the four seeds of the release run of commit
+ff486d5 (RTL of 56d356a, `runs/full-pnr.md`, section 15). With the list
+of that commit every seed failed 29 or 30 endpoints. All but one were
+captures inside the MDIO master in the osc domain, whose registers
+synthesis named after `mdio_oe` instead of `frame_bits`, so no pattern of
+the MDIO command row matched them (2.7 to 4.8 ns against its 100 ns
+bound). The only eth_rx signal that the MDIO master takes is the held
+command, because its request toggle is synchronised outside it, so the
+row now takes every capture pin inside `ethernet.mdio`. With that list
+the four reports give the results below.
+
+| Seed | Endpoints | Result |
+|---|---|---|
+| 1 | 985 | one row over its bound: reset-control bits of 0x000709 into the link B I/O cells, 8.01 ns against 7.7 ns |
+| 2 | 986 | pass |
+| 3 | 986 | pass |
+| 4 | 986 | one row over its bound: the same row, 7.78 ns against 7.7 ns |
+
+The row covers the reset-control bits into the reset pins of the link
+input cells at the right edge of the die. Its bound is not eased, and the
+RTL was not changed.
+
+## 8. Checked and not checked
 
 A scratch copy of the 58e2a97 report with one JTAG request pin at 17.2 ns
 failed the JTAG request row. `scripts/check_crossings.py --self-test`
