@@ -1009,8 +1009,8 @@ Step                                             Time, us     Total, us
 ===============================================  ===========  ==========
 Return found (a failed probe, hold and probe)    2.67         2.67
 Alignment (five frame times)                     1.00         3.67
-Next frame boundary and eight fresh frames       1.80         5.47
-Read of the eighth frame (at most 42 cycles)     0.35         5.82
+Next frame boundary and eight frames             1.80         5.47
+Eighth fresh read (at most 42 cycles)            0.35         5.82
 Last window opened before J closes (W = 8)       1.20         7.02
 ===============================================  ===========  ==========
 

@@ -304,6 +304,7 @@ Each entry says what is missing, failing or unchecked, and why.
     write is answered at the end of its slot. Where that answer crosses a
     slot boundary, `settings_mid_run` and `cuts_mid_run` accept either value
     for the frames that the write could decide, so the switch is checked
-    less tightly there. On the RTL before the mend, `cuts_mid_run` caught 2
-    of its 40 cut writes (the others land too late in the slot to show),
-    and all 21 `dup_shared` failures (`runs/settings-tests.md`).
+    less tightly there. On the RTL before the mend, `cuts_mid_run` failed
+    21 checks after `dup_shared` writes but only 2 after cut writes,
+    because most cut writes land too late in the slot to show
+    (`runs/settings-tests.md`).
