@@ -18,7 +18,10 @@ Findings R14 to R20 come from the review of the register-bus arbiter
 (specification, section 12.1) and of the rule for ports on divided clocks
 (specification, section 20.1), made from the requirements and the
 specification alone. Their status also gives what the RTL was then found
-to do.
+to do. Findings R21 to R23 come from the review of the running state, the
+held selection writes, the join on fresh reads and the sync-word and
+error-order rules of the link receiver, made on the RTL of commit 56d356a
+with two unit simulations.
 Tests run in the top-level Verilator testbench ``tb_top`` with
 ``+test=NAME`` and are defined in the test plan. The findings are listed
 below.
@@ -320,6 +323,47 @@ below.
        only from a toggle flop clocked by the divided clock (specification,
        section 20.1, changed).
      - Text only
+     - specification changed
+   * - R21
+     - medium
+     - A run clear decoded in cycle 16 of slot s leaves ``run_armed`` low
+       from cycle 18, when the decision bits of frame s + 1 are formed
+       while the decision is still enabled, and the frame bits are loaded
+       in cycle 19 with the idle status and zero track words. Frame s + 1
+       then leaves as an idle frame that carries decision bits, which no
+       model frame does. A unit simulation of the decision unit showed
+       this for a clear in that one cycle of the 24.
+     - Take the frame type once per slot and use it for the status, the
+       track words and the decision bits, for example by gating the
+       decision bits with the data-frame flag, and state in the interface
+       document, section 4.3, which frame is the last data frame after a
+       clear.
+     - run_start (run set only), no test of a clear in that cycle
+     - design fix not made, the layout of 56d356a was kept
+   * - R22
+     - low
+     - A selection write whose request reaches the register unit in cycle
+       20 to 23 of a slot is stored at the end of the next slot and
+       answered 24 to 27 cycles after the request, beyond the 16 cycles
+       that section 12.1 gave every unit, and one slot later than "the
+       slot in which it arrives". The arbiter still takes the answer,
+       because its give-up comes after 64 cycles.
+     - Section 12.1 gives selection writes their own bound of 27 cycles,
+       and the interface document, section 4.6, gives the store slot by
+       the cycle in which the request arrives.
+     - settings_mid_run, cuts_mid_run (either value accepted where the
+       answer crosses a slot boundary)
+     - specification changed
+   * - R23
+     - low
+     - Before the join, a live read whose slot number fits and whose type
+       is bad counts in 0x000102, while a read of a good type with a
+       sector of the other chain counts nothing in 0x000103. Playback
+       counts sector errors without a join. Neither document stated this.
+     - The counter is that of the integer model, which counts sector
+       errors from J on, so the specification, section 24, and the
+       interface document, section 4.4, now say so.
+     - error_order, dec_miss
      - specification changed
 
 The review also worked the following parts through and found no fault in

@@ -177,7 +177,7 @@ Address     Access  Reset       Content
                                 [2] joined
 0x000101    R       0           Frames with a CRC error
 0x000102    R       0           Type errors
-0x000103    R       0           Sector errors
+0x000103    R       0           Sector errors, live reads from J on
 0x000104    R       0           Missing read slots while running
 0x000105    R       255         Minimum arrival margin, core cycles
 0x000106    R       0           Link losses, clock or alignment
@@ -213,9 +213,11 @@ Address     Access  Reset       Content
 4.6 Selection, duplicate removal and cuts
 -----------------------------------------
 
-The selection registers are listed below. A write is stored at the end of
-the core slot in which it arrives and is answered then, up to 24 core
-cycles later than a write to another register. In core slot s every stage
+The selection registers are listed below. A write whose request reaches
+the register unit in cycle 0 to 19 of core slot s is stored at the end of
+slot s, and one that reaches it in cycle 20 to 23 at the end of slot s + 1.
+It is answered when it is stored, at most 27 core cycles after its
+request. In core slot s every stage
 uses the values stored before s began: the selector and the duplicate
 filter on the candidates of read slot s - 2, and the decision unit on the
 track words of read slot s - 3 and the decision bits of frame s + 1.

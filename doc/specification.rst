@@ -447,8 +447,11 @@ A bus master raises its request for one core cycle with its write flag,
 word address and write data, and holds no second request until it has its
 answer. The unit that owns the region answers with one cycle of
 ``bus_ack``, and ``bus_rdata`` for a read, at most 16 cycles after the
-request reaches it. A unit whose logic is in reset answers at once with
-``bus_err`` and changes nothing.
+request reaches it. The exception is a write to a selection register
+(score, cut or ``dup_shared``), which is answered when it is stored at a
+slot end, at most 27 cycles after the request reaches the register unit
+(interface, section 4.6). A unit whose logic is in reset answers at once
+with ``bus_err`` and changes nothing.
 
 Three masters share the bus: the Ethernet port, the JTAG bridge and, in
 simulation, the test backdoor. An arbiter in front of the bus keeps one
@@ -464,7 +467,7 @@ answers within 64 cycles is given up by the arbiter without an answer. With
 ``bus_req`` in cycle i, an answer is taken up to cycle i + 64, and without
 one the next request is issued in cycle i + 65. The arbiter keeps no tag,
 so an answer later than that would be taken for the next request. No unit
-of the core answers that late, because each answers within 16 cycles of the
+of the core answers that late, because each answers within 27 cycles of the
 request reaching it. A request therefore waits behind at most two others of
 65 cycles each. It is issued within 130 cycles of being raised and is
 answered or given up by cycle 195. Every master ends a request that has had
@@ -1997,7 +2000,8 @@ Address     Reset       Meaning
                         joined is set from J to the next loss
 0x000101    0           Frames written with a CRC error
 0x000102    0           Reads with a type other than 0x00 and 0x01
-0x000103    0           Candidates with a sector of the other chain
+0x000103    0           Candidates with a sector of the other chain,
+                        counted from J on for live reads
 0x000104    0           Missing read slots while running, for any cause
 0x000105    255         Section 14.3, measured while joined
 0x000200    as link A   Link B registers, as 0x000100 to 0x000105

@@ -308,3 +308,9 @@ Each entry says what is missing, failing or unchecked, and why.
     21 checks after `dup_shared` writes but only 2 after cut writes,
     because most cut writes land too late in the slot to show
     (`runs/settings-tests.md`).
+23. **Run clear inside one cycle of the slot.** A run clear decoded in
+    cycle 16 of a slot sends the next frame as an idle frame that still
+    carries decision bits (design review R21, found in a unit simulation).
+    The fix, one frame-type sample per slot for the status, tracks and
+    decision bits, was not made, because the layout of 56d356a was kept,
+    and no top-level test clears run in that cycle.
