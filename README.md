@@ -109,9 +109,9 @@ carry that RTL. Each figure names the commit it was made on, and `runs/`
 holds the records. core_clk still misses 120 MHz on every seed (known
 issue 1), so no bitstream of this state is a release.
 
-A run of `.ci/run` on a clean clone of commit ff486d5 with an empty HOME
-ended with 29 passed, 0 failed and no listed miss in 537 s. Later commits
-change documents, run records and the crossing list of the clock plan.
+Runs of `.ci/run` on clean clones of commits ff486d5 and 050243b with an
+empty HOME each ended with 29 passed, 0 failed and no listed miss, in 537 s
+and 531 s. The commits after 050243b change this README only.
 
 | Item | State | Evidence |
 |---|---|---|
