@@ -131,18 +131,25 @@ module ltf_top #(
         .bus_rdata    (bus_rdata)
     );
 
+    // A unit in reset refuses with bus_err from its address decode, so each
+    // refusal is registered on its own before the OR, one cycle later than
+    // an ack. One request is open at a time, so no answers meet.
+    reg [8:0] unit_err;
+
     always @(posedge core_clk) begin
         bus_ack   <= regs_ack | timer_ack | linka_ack | linkb_ack | resa_ack | resb_ack | out_ack
                    | daq_ack | spy_ack;
-        bus_err   <= regs_err | timer_err | linka_err | linkb_err | resa_err | resb_err | out_err
-                   | daq_err | spy_err;
+        unit_err  <= {regs_err, timer_err, linka_err, linkb_err, resa_err, resb_err, out_err,
+                      daq_err, spy_err};
+        bus_err   <= |unit_err;
         bus_rdata <= regs_rdata | timer_rdata | linka_rdata | linkb_rdata | resa_rdata | resb_rdata
                    | out_rdata | daq_rdata | spy_rdata;
     end
 
     initial begin
-        bus_ack = 1'b0;
-        bus_err = 1'b0;
+        bus_ack  = 1'b0;
+        bus_err  = 1'b0;
+        unit_err = 9'd0;
     end
 
     // Local copies of the request, one per bus slave
@@ -225,7 +232,7 @@ module ltf_top #(
     wire [11:0] accept_bc;
     wire [2:0]  cfg_k;
     wire [4:0]  cfg_c;
-    wire [8:0]  cfg_dec_delay, cfg_win_off;
+    wire [8:0]  cfg_dec_delay, cfg_win_off, cfg_history_offset;
     wire [3:0]  cfg_window;
     wire [7:0]  cfg_acc_delay;
     wire        counter_clear;
@@ -251,6 +258,7 @@ module ltf_top #(
         .cfg_window       (cfg_window),
         .cfg_win_off      (cfg_win_off),
         .cfg_acc_delay    (cfg_acc_delay),
+        .cfg_history_offset (cfg_history_offset),
         .next_slot        (next_slot),
         .next_cycle       (next_cycle),
         .next_bc          (next_bc),
@@ -611,6 +619,7 @@ module ltf_top #(
         .cfg_dec_delay     (cfg_dec_delay),
         .cfg_window        (cfg_window),
         .cfg_win_off       (cfg_win_off),
+        .cfg_history_offset (cfg_history_offset),
         .cut_select        (cut_select),
         .cut_limits        (cut_limits),
         .cut_mult          (cut_mult),

@@ -110,10 +110,17 @@ module core_regs (
         else
             request <= bus_req;
 
+    // The cut table's bus read port has its own copy of the address, to
+    // keep it off the fan-out of the decode
+    reg [2:0] read_cut;
+    reg [1:0] read_field;
+
     always @(posedge clk) begin
         request_we   <= bus_we;
         request_addr <= bus_addr;
         request_data <= bus_wdata;
+        read_cut     <= {bus_addr[5], bus_addr[3:2]};
+        read_field   <= bus_addr[1:0];
     end
 
     // Row role of size n = 4 + addr[5:4] and row q = addr[3:0], q below 12
@@ -219,13 +226,18 @@ module core_regs (
     reg [31:0] held_data;
     wire       select_commit;
 
-    wire cut_write = select_commit && held_cut && !rst;
+    // The field of a held cut write is decoded when it is held, so the
+    // commit reaches each table's write enable through one gate. select_held
+    // is cleared by the reset, so no table is written in reset.
+    reg  [3:0] held_cut_field;
+
+    wire cut_write = select_commit && held_cut;
 
     always @(posedge clk) begin
-        if (cut_write && held_field == 2'd0) invpt_mem[held_cut_index] <= held_data[12:0];
-        if (cut_write && held_field == 2'd1) tanl_mem[held_cut_index]  <= held_data[11:0];
-        if (cut_write && held_field == 2'd2) z0_mem[held_cut_index]    <= held_data[11:0];
-        if (cut_write && held_field == 2'd3) chi2_mem[held_cut_index]  <= held_data[11:0];
+        if (select_commit && held_cut_field[0]) invpt_mem[held_cut_index] <= held_data[12:0];
+        if (select_commit && held_cut_field[1]) tanl_mem[held_cut_index]  <= held_data[11:0];
+        if (select_commit && held_cut_field[2]) z0_mem[held_cut_index]    <= held_data[11:0];
+        if (select_commit && held_cut_field[3]) chi2_mem[held_cut_index]  <= held_data[11:0];
     end
 
     assign cut_limits = {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
@@ -239,7 +251,6 @@ module core_regs (
     // The cut and row-role tables are read with the decode, from the
     // registered request, and the rest of the mux follows a cycle later.
     // Only one request is open at a time, so no write can fall between.
-    wire [2:0]  read_cut      = {offset[5], offset[3:2]};
     wire [12:0] bus_invpt_max = invpt_mem[read_cut] & {13{written[4*read_cut]}};
     wire [11:0] bus_tanl_max  = tanl_mem[read_cut]  & {12{written[4*read_cut+1]}};
     wire [11:0] bus_z0_max    = z0_mem[read_cut]    & {12{written[4*read_cut+2]}};
@@ -256,7 +267,7 @@ module core_regs (
     endfunction
 
     always @(posedge clk) begin
-        case (offset[1:0])
+        case (read_field)
             2'd0:    cut_value <= {19'd0, bus_invpt_max};
             2'd1:    cut_value <= {20'd0, bus_tanl_max};
             2'd2:    cut_value <= {20'd0, bus_z0_max};
@@ -293,12 +304,13 @@ module core_regs (
     // resync also ends a slot, and the wait limit serves a core whose slot
     // counter has not yet started.
     reg       slot_last;
+    reg       wait_done;
     reg [4:0] select_wait;
 
     always @(posedge clk)
         slot_last <= (core_cycle == 5'd22);
 
-    assign select_commit = select_held && (slot_last || resync || select_wait == 5'd24);
+    assign select_commit = select_held && (slot_last || resync || wait_done);
 
     wire select_write = decoded && (write_score4 || write_score6 || write_score8 || write_dup
                                     || write_cut);
@@ -307,12 +319,15 @@ module core_regs (
         if (rst) begin
             select_held <= 1'b0;
             select_wait <= 5'd0;
+            wait_done   <= 1'b0;
         end else if (select_write) begin
             select_held <= 1'b1;
             select_wait <= 5'd0;
+            wait_done   <= 1'b0;
         end else if (select_held) begin
             select_held <= !select_commit;
             select_wait <= select_wait + 5'd1;
+            wait_done   <= (select_wait == 5'd23);
         end
 
     always @(posedge clk)
@@ -322,6 +337,7 @@ module core_regs (
             held_score8    <= write_score8;
             held_dup       <= write_dup;
             held_cut       <= write_cut;
+            held_cut_field <= {4{write_cut}} & (4'b0001 << field);
             held_cut_index <= cut;
             held_field     <= field;
             held_data      <= decoded_data;

@@ -15,6 +15,7 @@ module decision_unit (
     input  wire [8:0]   cfg_dec_delay,
     input  wire [3:0]   cfg_window,
     input  wire [8:0]   cfg_win_off,
+    input  wire [8:0]   cfg_history_offset,
 
     output wire [2:0]   cut_select,
     input  wire [48:0]  cut_limits,
@@ -84,25 +85,17 @@ module decision_unit (
     wire removed_a = track_a_duplicate & ~track_a_missing & ~resync;
     wire removed_b = track_b_duplicate & ~track_b_missing & ~resync;
 
-    // The distance is tag + dec_delay - (core_slot + 1), and -(x + 1) is ~x,
-    // so it is summed from three operands in one carry-save step and one
-    // adder. The take cycle has no time for the three adders of the formula.
-    function [8:0] distance;
-        input [8:0] tag_slot;
-        input [8:0] delay;
-        input [8:0] slot;
-        reg   [8:0] sum;
-        reg   [7:0] carry;
-        begin
-            sum      = tag_slot ^ delay ^ ~slot;
-            carry    = (tag_slot[7:0] & delay[7:0]) | (tag_slot[7:0] & ~slot[7:0])
-                     | (delay[7:0] & ~slot[7:0]);
-            distance = sum + {carry, 1'b0};
-        end
-    endfunction
+    // The distance is tag + dec_delay - (core_slot + 1) in the take cycle.
+    // Its delay part is registered in every cycle from the slot before, so
+    // the take has one adder. core_slot changes only on the edge into cycle
+    // 0, and the take of a resync cycle is masked.
+    reg [8:0] late_base;
 
-    wire [8:0] distance_a = distance(track_a_tag[11:3], cfg_dec_delay, core_slot);
-    wire [8:0] distance_b = distance(track_b_tag[11:3], cfg_dec_delay, core_slot);
+    always @(posedge clk)
+        late_base <= cfg_dec_delay - core_slot - 9'd2;
+
+    wire [8:0] distance_a = track_a_tag[11:3] + late_base;
+    wire [8:0] distance_b = track_b_tag[11:3] + late_base;
     wire       too_late_a = (distance_a > 9'd31);
     wire       too_late_b = (distance_b > 9'd31);
 
@@ -182,9 +175,17 @@ module decision_unit (
         end
     end
 
-    // Late and duplicate tracks, chain A in cycle 1 and chain B in cycle 2
-    wire late_event = (core_cycle == CYCLE_COUNT_LATE && late_a)
-                   || (core_cycle == CYCLE_COUNT_LATE + 5'd1 && late_b);
+    // Late and duplicate tracks, chain A in cycle 1 and chain B in cycle 2.
+    // Each event is registered before its counter, so the cycle decode is
+    // not on the enable of the 33 counter flops.
+    reg late_event, duplicate_event;
+
+    always @(posedge clk) begin
+        late_event      <= (core_cycle == CYCLE_COUNT_LATE && late_a)
+                        || (core_cycle == CYCLE_COUNT_LATE + 5'd1 && late_b);
+        duplicate_event <= (core_cycle == CYCLE_COUNT_LATE && duplicate_a)
+                        || (core_cycle == CYCLE_COUNT_LATE + 5'd1 && duplicate_b);
+    end
 
     sat_counter late_counter (
         .clk       (clk),
@@ -193,9 +194,6 @@ module decision_unit (
         .increment (late_event),
         .count     (late_tracks)
     );
-
-    wire duplicate_event = (core_cycle == CYCLE_COUNT_LATE && duplicate_a)
-                        || (core_cycle == CYCLE_COUNT_LATE + 5'd1 && duplicate_b);
 
     sat_counter duplicate_counter (
         .clk       (clk),
@@ -367,18 +365,35 @@ module decision_unit (
         end
     endfunction
 
-    // Local copy of the run state. It is armed from slot -1 of the grid that
-    // starts the run, when frame 0 of that grid is built.
-    reg data_frames;
+    // Frame type, sampled once per slot in cycle 17 (soon_cycle 17 while a
+    // resync is pending) from the armed run state, for the decision bits of
+    // cycle 18 and the status and track words of cycle 19. A run clear
+    // therefore never splits one frame. Each of the eight frame groups and
+    // the decision bits has its own copy beside it.
+    localparam integer TYPE_COPIES = 9;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            data_frames <= 1'b0;
-        else
-            data_frames <= run_armed;
+    reg                    resync_pending;
+    reg  [4:0]             soon_cycle;
+    wire                   pending_following = resync_soon || (resync_pending && !resync);
+    reg                    type_sample;
+    wire [TYPE_COPIES-1:0] data_frames;
+
+    always @(posedge clk)
+        type_sample <= pending_following ? (soon_cycle == CYCLE_CLEAR_EVEN - 5'd1)
+                                         : (core_cycle == CYCLE_CLEAR_EVEN - 5'd1);
+
+    generate
+        for (copy = 0; copy < TYPE_COPIES; copy = copy + 1) begin : gen_type
+            fit_tap type_copy (
+                .clk (clk),
+                .d   (!rst && (type_sample ? run_armed : data_frames[copy])),
+                .q   (data_frames[copy])
+            );
+        end
+    endgenerate
 
     // An idle frame carries no decisions, tracks or flags
-    wire decide_enable = data_frames & ~sweep_active;
+    wire decide_enable = data_frames[8] & ~sweep_active;
 
     // Both are rewritten in every slot before the frame cycle reads them
     always @(posedge clk) begin
@@ -426,20 +441,19 @@ module decision_unit (
     wire       read_cycle    = (core_cycle >= 5'd1) && (core_cycle <= 5'd16);
 
     // Read address and age base, one cycle ahead. The first address of a
-    // slot is core_slot + win_off - dec_delay + 1, and window_offset holds
-    // the cfg part from the cycle before. The cfg values change only in the
+    // slot is core_slot + win_off - dec_delay + 1, and cfg_history_offset
+    // is the cfg part, set by the slot timer with the other cfg values, and
+    // window_offset its copy from the cycle before. They change only in the
     // resync cycle, whose core_slot is 0, so that cycle takes the cfg part
     // alone and at once.
     reg [8:0] history_raddr;
     reg [8:0] age_first;
     reg [8:0] window_offset;
 
-    wire [8:0] resync_offset = cfg_win_off - cfg_dec_delay + 9'd1;
-
     always @(posedge clk) begin
-        window_offset <= resync_offset;
+        window_offset <= cfg_history_offset;
         if (core_cycle == 5'd0)
-            history_raddr <= resync ? resync_offset : core_slot + window_offset;
+            history_raddr <= resync ? cfg_history_offset : core_slot + window_offset;
         else
             history_raddr <= history_raddr + 9'd1;
     end
@@ -498,19 +512,34 @@ module decision_unit (
     // frame races frame 0 into the output buffer. The output strobe is
     // re-armed earlier in that slot, and a re-arm clears the entries that
     // the out domain has seen written.
-    reg       resync_pending;
-    reg [4:0] soon_cycle;
-
     wire soon_frame = resync_pending && (soon_cycle == CYCLE_FRAME);
 
-    wire [7:0]  status      = data_frames ? {2'b00, missing_a, missing_b, window_missing, 2'b00}
-                                          : 8'h40;
-    wire [7:0]  status_zero = data_frames ? {2'b00, 2'b11, {2{cfg_window != 4'd0}}, 2'b00}
-                                          : {2'b01, 6'd0};
-    wire [95:0] sent_word_a = (sent_a & data_frames) ? {word_a[95:94], late_a, word_a[92:0]}
-                                                     : 96'd0;
-    wire [95:0] sent_word_b = (sent_b & data_frames) ? {word_b[95:94], late_b, word_b[92:0]}
-                                                     : 96'd0;
+    wire [95:0] sent_word_a = sent_a ? {word_a[95:94], late_a, word_a[92:0]} : 96'd0;
+    wire [95:0] sent_word_b = sent_b ? {word_b[95:94], late_b, word_b[92:0]} : 96'd0;
+
+    // One group of 34 frame bits, of frame 0 or of a frame built in its own
+    // slot, under the frame type of that group's copy
+    function [33:0] frame_group;
+        input integer group;
+        input         data_frame;
+        input         zero_frame;
+        reg   [7:0]   status;
+        reg   [271:0] bits;
+        begin
+            if (!data_frame)
+                status = 8'h40;
+            else if (zero_frame)
+                status = {2'b00, 2'b11, {2{cfg_window != 4'd0}}, 2'b00};
+            else
+                status = {2'b00, missing_a, missing_b, window_missing, 2'b00};
+            if (zero_frame)
+                bits = {8'd0, status, 256'd0};
+            else
+                bits = {frame_held[7:0], status, decisions,
+                        data_frame ? {sent_word_a, sent_word_b} : 192'd0};
+            frame_group = bits[34*group +: 34];
+        end
+    endfunction
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, word_a[93], word_b[93], decided_full[8:5], frame_held[8]};
@@ -535,13 +564,11 @@ module decision_unit (
 
     // Frame bits in eight groups of 34, each with its own registered copies
     // of soon_frame and of cycle 19 without resync_pending, so neither
-    // drives 272 loads. A copy of cycle 19 that a resync cuts off is masked
-    // by the resync itself. The bits are qualified by frame_we, so they
-    // carry no reset.
+    // drives 272 loads. Every reader takes the bits in the frame_we cycle
+    // only, so they carry no reset, and a load of cycle 19 that meets a
+    // resync or resync_soon is left unmasked: frame_we stays low for it, and
+    // frame 0 is loaded after it and read before the next one.
     wire [7:0]   due_load, soon_load;
-    wire         pending_following = resync_soon || (resync_pending && !resync);
-    wire [271:0] frame_zero  = {8'd0, status_zero, 256'd0};
-    wire [271:0] frame_data  = {frame_held[7:0], status, decisions, sent_word_a, sent_word_b};
 
     generate
         for (copy = 0; copy < 8; copy = copy + 1) begin : gen_frame
@@ -559,9 +586,8 @@ module decision_unit (
             );
 
             always @(posedge clk)
-                if (soon_load[copy] || (due_load[copy] && !resync_soon && !resync))
-                    frame_bits[34*copy +: 34] <= soon_load[copy] ? frame_zero[34*copy +: 34]
-                                                                 : frame_data[34*copy +: 34];
+                if (soon_load[copy] || due_load[copy])
+                    frame_bits[34*copy +: 34] <= frame_group(copy, data_frames[copy], soon_load[copy]);
         end
     endgenerate
 

@@ -120,14 +120,23 @@ module dup_filter #(
         entry_age     <= read_age;
     end
 
-    wire same_event = entry_kept && (entry[214:203] == tag) && (entry[202:198] == sector);
+    // The compares of cycles 2 to 8 take a local copy of the record, which
+    // the selector loads at the end of cycle 23 and holds for the slot, so
+    // the route from the selector carries no logic.
+    reg [208:0] compared;
+
+    always @(posedge clk)
+        compared <= {in_record[255:239], in_record[191:0]};
+
+    wire same_event = entry_kept && (entry[214:203] == compared[208:197])
+                   && (entry[202:198] == compared[196:192]);
 
     reg [5:0] same_now;
     integer layer;
     always @* begin
         for (layer = 0; layer < 6; layer = layer + 1)
             same_now[layer] = same_event && entry[192+layer]
-                           && (entry[32*layer +: 32] == in_record[32*layer +: 32]);
+                           && (entry[32*layer +: 32] == compared[32*layer +: 32]);
     end
 
     // -----------------------------------------------------------------------

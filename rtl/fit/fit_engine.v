@@ -101,18 +101,19 @@ module fit_engine (
   // ==========================================================================
 
   reg         request;
-  reg         request_refused;
-  reg         request_write;
+  reg         write_go;
+  reg         read_go;
   reg  [5:0]  request_ram;
   reg  [9:0]  request_address;
   reg  [17:0] request_word;
 
-  // Request capture
+  // Request capture. The RAM strobes are decoded from registered go
+  // flags, because the 80 strobes sit in the row units across the die.
   always @(posedge clk) begin
-    request <= coef_req && !engine_rst;
+    request  <= coef_req && !engine_rst;
+    write_go <= coef_req && !engine_rst && !run && coef_we;
+    read_go  <= coef_req && !engine_rst && !run && !coef_we;
     if (coef_req) begin
-      request_refused <= run;
-      request_write   <= coef_we;
       request_ram     <= coef_ram;
       request_address <= coef_addr;
       request_word    <= {^coef_wdata ^ parity_inject, coef_wdata};
@@ -131,12 +132,10 @@ module fit_engine (
   integer ram;
   always @(posedge clk) begin
     for (ram = 0; ram < 40; ram = ram + 1) begin
-      port_write[ram] <= !engine_rst && request && !request_refused && request_write &&
-                         request_ram == ram[5:0];
-      port_read[ram]  <= !engine_rst && request && !request_refused && !request_write &&
-                         request_ram == ram[5:0];
+      port_write[ram] <= !engine_rst && write_go && request_ram == ram[5:0];
+      port_read[ram]  <= !engine_rst && read_go && request_ram == ram[5:0];
     end
-    port_busy    <= !engine_rst && request && !request_refused && !request_write;
+    port_busy    <= !engine_rst && read_go;
     port_address <= request_address;
     port_word    <= request_word;
 

@@ -159,11 +159,19 @@ module fit_row_unit #(
 
   wire [1:0]  next_beat = (beat == last_beat) ? 2'd0 : beat + 2'd1;
 
-  always @(posedge clk) begin
-    if (rst) begin
+  // Only issuing carries the reset. configure is low in reset, and the
+  // other registers are read only while issuing, so the unit reset is kept
+  // off their enables.
+  always @(posedge clk)
+    if (rst)
       issuing <= 1'b0;
-    end else if (configure) begin
-      issuing     <= active;
+    else if (configure)
+      issuing <= active;
+    else if (issuing)
+      issuing <= beats_left != 5'd0;
+
+  always @(posedge clk) begin
+    if (configure) begin
       beats_left  <= OPTION_TABLE[5 * option +: 5];
       beat        <= 2'd0;
       last_beat   <= OPTION_TABLE[20 + 2 * option +: 2];
@@ -173,7 +181,6 @@ module fit_row_unit #(
       role_list   <= option_roles[36 * option +: 36];
       select      <= SELECT_TABLE[60 * {option, 2'd0} +: 60];
     end else if (issuing) begin
-      issuing       <= beats_left != 5'd0;
       beats_left    <= beats_left - 5'd1;
       beat          <= next_beat;
       address[5:0]  <= address[5:0] + 6'd1;

@@ -26,6 +26,7 @@ module slot_timer (
     output reg  [3:0]  cfg_window,
     output reg  [8:0]  cfg_win_off,
     output reg  [7:0]  cfg_acc_delay,
+    output reg  [8:0]  cfg_history_offset,
 
     output wire [8:0]  next_slot,
     output wire [4:0]  next_cycle,
@@ -342,6 +343,7 @@ module slot_timer (
             cfg_window    <= 4'd3;
             cfg_win_off   <= 9'd4;
             cfg_acc_delay <= 8'd200;
+            cfg_history_offset <= 9'd4 - 9'd10 + 9'd1;
         end else if (resync_next) begin
             cfg_k         <= pending_k;
             cfg_c         <= pending_c;
@@ -349,6 +351,7 @@ module slot_timer (
             cfg_window    <= pending_window;
             cfg_win_off   <= pending_win_off;
             cfg_acc_delay <= pending_acc_delay;
+            cfg_history_offset <= pending_win_off - pending_dec_delay + 9'd1;
         end
 
 endmodule

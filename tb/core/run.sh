@@ -111,7 +111,7 @@ mutants=(
     "history_clear|dup_filter|(resync) begin\n            hist_kept      <= 8'd0;|(resync) begin\n            hist_kept      <= hist_kept;|resync"
     "counter_sweep|decision_unit|(resync) begin\n            sweep_active <= 1'b1;|(resync) begin\n            sweep_active <= 1'b0;|resync"
     "invpt_cut|decision_unit|(abs_invpt_a <= limits[12:0])|(abs_invpt_a < limits[12:0])|cuts"
-    "idle_frame|decision_unit|: 8'h40;|: 8'h00;|idle"
+    "idle_frame|decision_unit|status = 8'h40;|status = 8'h00;|idle"
     "seed_sign|residual_unit|seed_multiple(seed_in[7:6], single, negated_double, negated)|seed_multiple(seed_in[7:6], single, double, triple)|select"
     "entry_chain|dup_filter|CHAIN_B = (CHAIN != 0)|CHAIN_B = (CHAIN == 0)|select"
     "entry_lanes|dup_filter|daq_lanes[16*(6-lane) +: 16]|daq_lanes[16*lane +: 16]|select"

@@ -348,6 +348,7 @@ module tb_core;
         .resync(resync), .resync_soon(resync_soon), .run_armed(run_armed),
         .cfg_dec_delay(cfg_dec_delay),
         .cfg_window(cfg_window), .cfg_win_off(cfg_win_off),
+        .cfg_history_offset(cfg_win_off - cfg_dec_delay + 9'd1),
         .cut_select(cut_select), .cut_limits(cut_limits), .cut_mult(cut_mult),
         .track_a_word(track_word[0]), .track_a_tag(track_tag[0]),
         .track_a_duplicate(track_duplicate[0]), .track_a_missing(track_missing[0]),
