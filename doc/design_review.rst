@@ -334,12 +334,13 @@ below.
        model frame does. A unit simulation of the decision unit showed
        this for a clear in that one cycle of the 24.
      - Take the frame type once per slot and use it for the status, the
-       track words and the decision bits, for example by gating the
-       decision bits with the data-frame flag, and state in the interface
-       document, section 4.3, which frame is the last data frame after a
-       clear.
-     - run_start (run set only), no test of a clear in that cycle
-     - design fix not made, the layout of 56d356a was kept
+       track words and the decision bits. The decision unit now samples the
+       armed run state once, in cycle 17 of the slot that builds the frame,
+       into a copy beside each frame group and one for the decision bits,
+       and the interface document, section 4.3, states which frame is the
+       last data frame after a clear.
+     - run_clear
+     - fixed
    * - R22
      - low
      - A selection write whose request reaches the register unit in cycle

@@ -154,7 +154,11 @@ Address     Access  Reset       Content
 ==========  ======  ==========  ==============================================
 
 Running (bit 0) is set at slot 0 of the first resync after run is set and
-clears with run (specification, section 24). Because frame 0 of a grid is
+clears with run (specification, section 24). The type of each output frame
+is taken once, in cycle 17 of the slot that builds it, so a frame is
+wholly a data frame or wholly idle. A clear of run that the register unit
+takes in cycle 0 to 15 of slot s makes frame s + 1 the first idle frame,
+and a clear taken in cycle 16 to 23 makes it frame s + 2. Because frame 0 of a grid is
 built in slot -1, run must already be set when slot -1 begins, one slot
 before slot 0. A write of run later than that waits for the following
 resync. Data frames, their decision bits and track words, and the

@@ -192,8 +192,10 @@ module residual_unit #(
     reg        answer_err;
     reg [31:0] answer_data;
 
+    // No request reaches the bus while a read is pending, so the answer
+    // needs no request decode
     wire request   = bus_req && bus_hit;
-    wire answering = !request && read_now;
+    wire answering = read_now;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

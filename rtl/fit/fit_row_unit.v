@@ -97,8 +97,14 @@ module fit_row_unit #(
   // Role list of each option
   // ==========================================================================
 
-  // Role of local row ql for option o at [36 o + 3 ql +: 3]
+  // Role of local row ql for option o at [36 o + 3 ql +: 3]. The table
+  // comes from the register block across the die and changes only while
+  // run is clear, so each unit loads from its own registered copy.
   wire [143:0] option_roles;
+  reg  [143:0] option_roles_held;
+
+  always @(posedge clk)
+    option_roles_held <= option_roles;
 
   genvar option_index, row_index;
   generate
@@ -154,7 +160,6 @@ module fit_row_unit #(
   reg  [3:0]  local_row;
   reg  [1:0]  option_held;
   reg  [9:0]  address;
-  reg  [35:0] role_list;
   reg  [59:0] select;
 
   wire [1:0]  next_beat = (beat == last_beat) ? 2'd0 : beat + 2'd1;
@@ -178,17 +183,14 @@ module fit_row_unit #(
       local_row   <= 4'd0;
       option_held <= option;
       address     <= {sector, OPTION_TABLE[28 + 6 * option +: 6]};
-      role_list   <= option_roles[36 * option +: 36];
       select      <= SELECT_TABLE[60 * {option, 2'd0} +: 60];
     end else if (issuing) begin
       beats_left    <= beats_left - 5'd1;
       beat          <= next_beat;
       address[5:0]  <= address[5:0] + 6'd1;
       select        <= SELECT_TABLE[60 * {option_held, next_beat} +: 60];
-      if (beat == last_beat) begin
+      if (beat == last_beat)
         local_row <= local_row + 4'd1;
-        role_list <= {3'd0, role_list[35:3]};
-      end
     end
   end
 
@@ -201,7 +203,11 @@ module fit_row_unit #(
   // cycles behind the beat's address.
   localparam integer TOKEN_STAGES = 9;
 
-  wire [10:0] issue_token = {local_row, role_list[2:0], local_row == 4'd0,
+  // The role is picked from the held table by option and row, all local
+  // registers, so no load of the configure cycle depends on the decode
+  wire [2:0]  issue_role  = (local_row < 4'd12) ? option_roles_held[36 * option_held + 3 * local_row +: 3]
+                                                : 3'd0;
+  wire [10:0] issue_token = {local_row, issue_role, local_row == 4'd0,
                              beat == last_beat, beat == 2'd0, issuing};
 
   reg  [10:0] token [1:TOKEN_STAGES];
