@@ -195,4 +195,46 @@ def cuts_mid_run(seed, slots=None):
     return case
 
 
-CASES = {"settings_mid_run": settings_mid_run, "dup_count": dup_count, "cuts_mid_run": cuts_mid_run}
+# -----------------------------------------------------------------------------
+# Run cleared in mid-run
+# -----------------------------------------------------------------------------
+
+CLEAR_SLOTS = 32
+CLEAR_WRITE_SLOT = 20
+WIDEST_CUT = dict(invpt_max=8191, tanl_max=4095, z0_max=4095, chi2_max=4095, mult=1)
+
+
+def run_clear(seed, slots=None):
+    """A candidate on both links in every slot, all eight cuts at their widest."""
+    slots = slots or CLEAR_SLOTS
+    case = Case("run_clear", seed, slots, sectors=(3, 12, 17, 30))
+    sectors = ((3, 12), (17, 30))
+    for j in range(8):
+        for offset, word in enumerate(cut_words(**WIDEST_CUT)):
+            case.board.write(REG_CUT + 4 * j + offset, word)
+    case.timing = case.board.timing()
+
+    # Chain A takes the first slot of each event window and chain B the
+    # second, so every event slot has two tracks
+    kinds = ("six", "five", "six_stray", "four", "five_stray")
+    low = case.timing["win_off"] - case.timing["K"]
+    for n in range(slots):
+        for chain in (0, 1):
+            kind = kinds[(n + 2 * chain) % len(kinds)]
+            tag = case.event_tag(n, lag=low + chain)
+            case.put(chain, n, case.candidate(kind, tag, sectors[chain][n % 2]), note=kind)
+    result = case.run()
+
+    # Frames around the clear carry decision bits and both tracks
+    frames = result.frames
+    _require(len(frames) > CLEAR_WRITE_SLOT + 8, "frames past the clear")
+    around = frames[CLEAR_WRITE_SLOT - 4:CLEAR_WRITE_SLOT + 4]
+    _require(all(any(frame["decisions"]) for frame in around), "decision bits in every frame around the clear")
+    _require(all(frame["tracks"][0] and frame["tracks"][1] for frame in around),
+             "both track words in every frame around the clear")
+    _require(all(frame["status"] == 0 for frame in around), "no missing flag around the clear")
+    return case
+
+
+CASES = {"settings_mid_run": settings_mid_run, "dup_count": dup_count, "cuts_mid_run": cuts_mid_run,
+         "run_clear": run_clear}

@@ -446,6 +446,179 @@
     endtask
 
     // =======================================================================
+    // Run cleared in mid-run
+    // =======================================================================
+    // Run is cleared through the backdoor at 48 points spread evenly over
+    // core slot CLEAR_SLOT, a quarter step off the core edges, and at one
+    // more point a whole slot after the first. Each point has its own grid,
+    // started by a resync with run set.
+    localparam integer CLEAR_POINTS = 48;
+    localparam integer CLEAR_SLOT   = 20;
+
+    integer clear_low   [0:CLEAR_POINTS];
+    integer clear_high  [0:CLEAR_POINTS];
+    integer clear_data  [0:CLEAR_POINTS];
+    real    clear_request [0:CLEAR_POINTS];
+    real    clear_answer  [0:CLEAR_POINTS];
+
+    function automatic real clear_position(input integer point);
+        clear_position = SLOT_NS * (point + 0.25) / CLEAR_POINTS;
+    endfunction
+
+    // What makes a frame neither the model's data frame nor an idle frame
+    function automatic string clear_fault(input integer n, input [319:0] frame, input [287:0] model);
+        reg [287:0] got;
+        string      text;
+        begin
+            got = frame_payload(frame);
+            if (frame_sync(frame) !== OUTPUT_SYNC || crc16(got[287:16]) !== got[15:0])
+                text = "sync word or CRC wrong";
+            else if (got[279:278] == 2'b01) begin
+                text = $sformatf("idle status %02h", got[279:272]);
+                if (got[271:208] != 64'd0)
+                    text = {text, $sformatf(" with decision bits %016h", got[271:208])};
+                if (got[207:16] != 192'd0)
+                    text = {text, " with track words"};
+                else
+                    text = {text, ", both track words zero"};
+                if (got[287:280] != n[7:0] || got[277:272] != 6'd0)
+                    text = {text, $sformatf(", slot %02h", got[287:280])};
+            end else if (got[279:278] == 2'b00) begin
+                text = "data frame unlike the model in";
+                if (got[287:280] !== model[287:280]) text = {text, " slot"};
+                if (got[279:272] !== model[279:272]) text = {text, " status"};
+                if (got[271:208] !== model[271:208]) text = {text, " decisions"};
+                if (got[207:112] !== model[207:112]) text = {text, " track A"};
+                if (got[111:16]  !== model[111:16])  text = {text, " track B"};
+            end else
+                text = $sformatf("reserved frame type in status %02h", got[279:272]);
+            clear_fault = text;
+        end
+    endfunction
+
+    // Frames are data frames up to k and idle from k + 1 to check_last
+    task automatic check_clear_frames(input integer point, output integer last_data);
+        /*verilator no_inline_task*/
+        integer     n, first_idle, details;
+        reg [319:0] idle;
+        reg [287:0] got;
+        reg         is_data, is_idle;
+        string      where;
+        begin
+            phase = "evaluation";
+            where = $sformatf("run clear %0.3f ns into slot %0d", clear_position(point), CLEAR_SLOT);
+            last_data = meta_first - 1;
+            first_idle = -1;
+            details = 0;
+            for (n = meta_first; n <= check_last; n = n + 1) begin
+                idle = frame_lanes(idle_output_payload(n), OUTPUT_SYNC);
+                is_data = rx_seen[n] && rx_frame[n] === expected_frame[n];
+                is_idle = rx_seen[n] && rx_frame[n] === idle;
+                if (!rx_seen[n]) begin
+                    note_fail($sformatf("%0s: output frame %0d not received", where, n));
+                end else if (!is_data && !is_idle) begin
+                    note_fail($sformatf("%0s: output frame %0d is neither the model's data frame nor an idle frame, %0s",
+                                        where, n, clear_fault(n, rx_frame[n], frame_payload(expected_frame[n]))));
+                    got = frame_payload(rx_frame[n]);
+                    if (details < detail_limit)
+                        report_mismatch(n, rx_frame[n], got[279:278] == 2'b01 ? idle : expected_frame[n]);
+                    details = details + 1;
+                end else if (is_data && first_idle >= 0) begin
+                    note_fail($sformatf("%0s: output frame %0d is a data frame after idle frame %0d", where, n,
+                                        first_idle));
+                end else begin
+                    note_pass();
+                end
+                if (first_idle < 0 && !is_data)
+                    first_idle = n;
+                if (first_idle < 0)
+                    last_data = n;
+            end
+        end
+    endtask
+
+    task automatic run_clear_point(input integer point);
+        /*verilator no_inline_task*/
+        integer    status;
+        reg [31:0] value;
+        reg        ok;
+        real       t;
+        begin
+            // Run set while the grid of the previous point is idle
+            reg_write(ADDR_CONTROL, 32'd1, ok);
+            wait_joined();
+            start_case(point, point == 0 ? -1 : 0, -1);
+
+            t = case_t0 + SLOT_NS * CLEAR_SLOT + clear_position(point);
+            wait_on_time(t, $sformatf("run clear %0d", point));
+            phase = "run clear";
+            clear_request[point] = $realtime - case_t0;
+            value = 32'd0;
+            bus_access(1'b1, ROUTE_CORE, ADDR_CONTROL, value, status);
+            check(status == 0, $sformatf("backdoor write of run clear %0d: %0s", point,
+                                         status == 1 ? "bus error" : "no answer"));
+            clear_answer[point] = $realtime - case_t0;
+
+            // Frame N is built in slot N - 1, so a clear in force from slot s
+            // leaves frames up to s as data frames and frame s + 2 idle. The
+            // clear lands between the request and the answer, and the running
+            // flop may follow the answer by one core cycle.
+            clear_low[point] = real_floor((clear_request[point] - SLOT_GUARD_NS) / SLOT_NS);
+            clear_high[point] = real_floor((clear_answer[point] + CORE_NS) / SLOT_NS) + 1;
+
+            wait_until(case_t0 + OUT_FIRST_NS + SLOT_NS * (check_last + 1) + 4.0 * BIT_NS);
+            check_clear_frames(point, clear_data[point]);
+            case_armed = 1'b0;
+            iteration_count = point + 1;
+
+            check(clear_data[point] >= clear_low[point] && clear_data[point] <= clear_high[point],
+                  $sformatf("run clear %0.3f ns into slot %0d (request %0.3f ns, answer %0.3f ns): last data frame %0d, expected %0d to %0d",
+                            clear_position(point), CLEAR_SLOT, clear_request[point], clear_answer[point],
+                            clear_data[point], clear_low[point], clear_high[point]));
+            $display("INFO  run clear %2d at %7.3f ns into slot %0d, request %0.3f ns, answer %0.3f ns: last data frame %0d",
+                     point, clear_position(point), CLEAR_SLOT, clear_request[point], clear_answer[point],
+                     clear_data[point]);
+
+            reg_read(ADDR_STATUS, value, ok);
+            check(ok && !value[0], $sformatf("status reads %08h after run clear %0d, running must be 0", value, point));
+        end
+    endtask
+
+    // The last data frame over the write position must be non-decreasing
+    // and step once, by one frame, between a point and the same point a
+    // slot later
+    task automatic run_clear_test;
+        /*verilator no_inline_task*/
+        integer point, steps, step_point;
+        begin
+            accept_next = accept_count;
+            for (point = 0; point <= CLEAR_POINTS; point = point + 1)
+                run_clear_point(point);
+
+            phase = "run clear steps";
+            steps = 0;
+            step_point = -1;
+            for (point = 1; point <= CLEAR_POINTS; point = point + 1) begin
+                check(clear_data[point] >= clear_data[point - 1],
+                      $sformatf("last data frame %0d for a clear %0.3f ns into slot %0d, %0d for a clear at %0.3f ns",
+                                clear_data[point], clear_position(point), CLEAR_SLOT, clear_data[point - 1],
+                                clear_position(point - 1)));
+                if (clear_data[point] != clear_data[point - 1]) begin
+                    steps = steps + 1;
+                    step_point = point;
+                end
+            end
+            check(steps == 1 && clear_data[CLEAR_POINTS] == clear_data[0] + 1,
+                  $sformatf("last data frame changes %0d times over one slot of write positions, from %0d to %0d",
+                            steps, clear_data[0], clear_data[CLEAR_POINTS]));
+            if (step_point > 0)
+                $display("INFO  last data frame steps from %0d to %0d between clears %0.3f and %0.3f ns into slot %0d",
+                         clear_data[step_point - 1], clear_data[step_point], clear_position(step_point - 1),
+                         clear_position(step_point), CLEAR_SLOT);
+        end
+    endtask
+
+    // =======================================================================
     // Duplicate counter
     // =======================================================================
     // A present read slot whose candidate left no track word is a duplicate

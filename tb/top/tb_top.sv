@@ -4938,6 +4938,11 @@ module tb_top;
             wait_joined();
             run_start_test();
 
+        end else if (test_name == "run_clear") begin
+            configure();
+            wait_joined();
+            run_clear_test();
+
         end else if (test_name == "settings_mid_run") begin
             configure();
             wait_joined();
