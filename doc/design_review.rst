@@ -338,7 +338,7 @@ below.
        decision bits with the data-frame flag, and state in the interface
        document, section 4.3, which frame is the last data frame after a
        clear.
-     - run_start (run set only), no test of a clear in that cycle
+     - run_clear, which fails on b858cf7 at 2 of 49 write positions
      - design fix not made, the layout of 56d356a was kept
    * - R22
      - low

@@ -258,6 +258,18 @@ known issues list every test that fails or is not written.
        After the second resync every frame equals the model and running
        reads 1
      - As smoke, Ethernet port
+   * - run_clear
+     - A candidate on both links in every slot, all eight cuts at their
+       widest limits with ``mult`` 1. Run cleared through the backdoor at
+       48 points spread evenly over core slot 20, and at one point a slot
+       later, each on its own grid after a resync with run set
+     - Every frame from frame 0 equals the model's data frame or the idle
+       frame of its number, data frames up to a frame k and idle frames
+       after it. With s1 the slot of the backdoor request and s2 the slot
+       one core cycle after its answer, k lies in s1 to s2 + 1. k never falls
+       as the write moves later and steps by one exactly once over one slot
+       of write positions. Running reads 0 after each clear
+     - As smoke, test backdoor
    * - settings_mid_run
      - Five-layer candidates in every slot of both links with the cuts off.
        Forty writes of the dof-4 score, alternating the offset between 0

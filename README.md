@@ -126,7 +126,7 @@ and 531 s. The commits after 050243b change this README only.
 | Units out of context | residual unit, selector, output transmitter, slot timer, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx and one fit engine (185.8 MHz, seed 1) at or above a third over their clocks; spy memories, Ethernet eth_rx, DAQ builder core clock, the whole fit chain, and on 56d356a the link receiver's and decision unit's core clock and the register block on some seeds below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/core-settings-ooc.md`, `runs/link-timing-ooc.md` |
 | Multiboot image and layout check | built by `make full` with two ecpmulti runs from the bitstream of seed 1 of 56d356a (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the flash map; the layout check passes and refuses a golden image at 0x400000. The field image takes 2,213,095 of its 3,145,728 bytes, and one with all 208 DP16KD written would take 2,410,125 | `runs/multiboot-layout.md`, section 7, `runs/full-pnr.md`, section 15 |
 | Unit testbenches | fit, link, core, flash, spy, eth_frame, eth_request, daq, arbiter, primitives and DP16KD model pass | `make unit-test`, CI |
-| Top-level tests | every test of the test plan exists and runs; all 42 of one regression pass on commit c3f5190, `cuts_mid_run` passes on the same RTL, and `resync_tie` passes at four output PLL phases on c3f5190. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0 | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md` |
+| Top-level tests | every test of the test plan exists and runs; all 42 of one regression pass on commit c3f5190, `cuts_mid_run` passes on the same RTL, and `resync_tie` passes at four output PLL phases on c3f5190. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0. `run_clear` fails on b858cf7 at 2 of 49 write positions (known issue 23) | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md`, `runs/run-clear-test.md` |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
 | Line coverage | 99.1 % of the RTL lines over 42 tests on commit c3f5190 (95.9 % with the constant functions) against 90 % | `make coverage`, `tb/top/README.rst`, sections 17 and 18 |
 | Smoke test on the synthesized netlist | passes on commit c3f5190 (178 passed, 0 failed; 20-minute build) | `make netlist` |
@@ -312,5 +312,7 @@ Each entry says what is missing, failing or unchecked, and why.
     cycle 16 of a slot sends the next frame as an idle frame that still
     carries decision bits (design review R21, found in a unit simulation).
     The fix, one frame-type sample per slot for the status, tracks and
-    decision bits, was not made, because the layout of 56d356a was kept,
-    and no top-level test clears run in that cycle.
+    decision bits, was not made, because the layout of 56d356a was kept.
+    The top-level test `run_clear` fails on commit b858cf7 at 2 of its 49
+    write positions, where frame 21 leaves with status 0x40, the model's
+    decision bits and both track words zero (`runs/run-clear-test.md`).
