@@ -18,8 +18,11 @@ widest limits with `mult` 1, so that frames 7 to 37 of the model carry
 decision bits. The timing registers keep their reset values.
 
 The test ran through `tb/top/run.sh run_clear CASE real` with Verilator
-5.046 and 4 build jobs on commit b858cf7, whose RTL is that of 56d356a.
-The build took 29 s and the simulation about 2.6 minutes, of which the
+5.046 and 4 build jobs on two RTL states, each in its own checkout with
+the same testbench and model. Commit b858cf7 carries the RTL of 56d356a.
+Commit 69fbafc samples the frame type once per slot, in cycle 17, and
+uses that sample for the status, the track words and the decision bits.
+Each build took 29 s and each simulation 157 to 165 s, of which the
 coefficient load over Ethernet takes the first 6.7 ms of the 8.6 ms of
 simulated time.
 
@@ -30,6 +33,7 @@ The counts are passed and failed checks.
 | RTL | Checks | Points failing | Last data frame k |
 |---|---|---|---|
 | b858cf7 | 2,117 passed, 2 failed | 2 of 49 | 20 for points 0 to 24, 21 for points 25 to 48 |
+| 69fbafc | 2,119 passed, 0 failed | none | 20 for points 0 to 22, 21 for points 23 to 48 |
 
 On b858cf7 the two points whose requests lie 96.875 and 101.042 ns into
 slot 20 send frame 21 as an idle frame that carries the decision bits of
@@ -51,6 +55,17 @@ INFO  last data frame steps from 20 to 21 between clears 101.042 and 105.208 ns 
 The step of k lies between requests 101.042 and 105.208 ns into the slot
 (core cycles 12.1 and 12.6). Each request is answered 53 to 57 ns later.
 
+On 69fbafc every frame of every point is the model's data frame or the
+idle frame of its number. The two points that failed on b858cf7 now end
+with frame 21 as a whole data frame, and k steps one core cycle (two
+write positions) earlier.
+
+```
+INFO  run clear 23 at  96.875 ns into slot 20, request 4096.875 ns, answer 4154.167 ns: last data frame 21
+INFO  last data frame steps from 20 to 21 between clears 92.708 and 96.875 ns into slot 20
+2119 passed, 0 failed
+```
+
 ## 3. Cause
 
 The decision unit forms the decision bits of the next frame in cycle 18
@@ -58,7 +73,9 @@ from the local run copy and loads the frame bits one cycle later with the
 status and track words from the same copy. A clear requested 96.9 to
 101.0 ns into the slot lowers that copy between the two samples, so the
 frame takes the decision bits of a data frame and the status of an idle
-frame (design review R21).
+frame (design review R21). Commit 69fbafc takes one sample of the armed
+run state per slot and feeds the decision enable and every frame group
+from it, so a clear lands wholly before or wholly after the sample.
 
 ## 4. Checks of the test
 
