@@ -339,8 +339,8 @@ below.
        into a copy beside each frame group and one for the decision bits,
        and the interface document, section 4.3, states which frame is the
        last data frame after a clear.
-     - run_clear
-     - fixed
+     - run_clear, which fails on b858cf7 at 2 of 49 write positions
+     - fixed, run_clear passes
    * - R22
      - low
      - A selection write whose request reaches the register unit in cycle
