@@ -77,15 +77,34 @@ module slot_timer (
     // and resync_soon marks the 8th, exactly one slot earlier.
     // resync_armed and soon_armed hold bcs_to_resync == 1 and == 9, so the
     // grid decode starts from flops.
+    //
+    // The command is decoded from the pin register in the cycle of its
+    // parity bit and registered once, because the pin is at the die edge.
+    // The countdown takes it a cycle later with the BC boundary of that
+    // first cycle, and the armed flags of that cycle, which the command
+    // overrides, are masked, so every count is the same as without the
+    // register.
     reg [4:0] bcs_to_resync;
     reg       resync_armed;
     reg       soon_armed;
     reg [4:0] bcs_following;
+    reg       command_taken;
+    reg       command_first;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            command_taken <= 1'b0;
+            command_first <= 1'b0;
+        end else begin
+            command_taken <= resync_command;
+            command_first <= bc_next_first;
+        end
 
     always @* begin
         bcs_following = bcs_to_resync;
-        if (resync_command)
-            bcs_following = bc_next_first ? 5'd15 : 5'd16;
+        if (command_taken)
+            bcs_following = command_first ? (bc_next_first ? 5'd14 : 5'd15)
+                                          : (bc_next_first ? 5'd15 : 5'd16);
         else if (bc_next_first && bcs_to_resync != 5'd0)
             bcs_following = bcs_to_resync - 5'd1;
     end
@@ -101,8 +120,8 @@ module slot_timer (
             soon_armed    <= (bcs_following == 5'd9);
         end
 
-    wire resync_next = bc_next_first && resync_armed;
-    wire soon_next   = bc_next_first && soon_armed;
+    wire resync_next = bc_next_first && resync_armed && !command_taken;
+    wire soon_next   = bc_next_first && soon_armed && !command_taken;
 
     // -----------------------------------------------------------------------
     // Slot counters
@@ -119,7 +138,7 @@ module slot_timer (
     // grid starts on a BC start, either at a resync or as soon as the phase
     // is found, and bc_next_first is never set before phase_locked.
     reg  slot_next;
-    wire grid_start = bc_next_first && (resync_armed || !running);
+    wire grid_start = bc_next_first && (resync_armed && !command_taken || !running);
     wire grid_zero  = rst || grid_start;
     wire advance    = running && slot_next;
 
