@@ -98,13 +98,14 @@ module fit_row_unit #(
   // ==========================================================================
 
   // Role of local row ql for option o at [36 o + 3 ql +: 3]. The table
-  // comes from the register block across the die and changes only while
-  // run is clear, so each unit loads from its own registered copy.
+  // comes from the register block across the die, so each unit takes it
+  // with the hit map and picks the role of each row from its copy.
   wire [143:0] option_roles;
   reg  [143:0] option_roles_held;
 
   always @(posedge clk)
-    option_roles_held <= option_roles;
+    if (start_next)
+      option_roles_held <= option_roles;
 
   genvar option_index, row_index;
   generate
