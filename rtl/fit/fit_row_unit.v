@@ -128,27 +128,29 @@ module fit_row_unit #(
   // Beat issue
   // ==========================================================================
 
-  // The unit's own copies of the start pulse and the hit map, and its own
-  // pattern decode, so that no candidate control net leaves the unit
+  // The unit's own copy of the start pulse and its own pattern decode, so
+  // that no candidate control net leaves the unit. The hit map is decoded
+  // before it is registered, which keeps the decode off the loads of the
+  // configure cycle.
   reg         configure;
-  reg  [5:0]  hitmap_local;
+  reg         active;
+  reg  [1:0]  option;
   wire [7:0]  decoded_active;
   wire [15:0] decoded_option;
 
-  always @(posedge clk) begin
-    configure <= !rst && start_next;
-    if (start_next)
-      hitmap_local <= hitmap_next;
-  end
-
   fit_decode pattern_decode (
-    .hitmap (hitmap_local),
+    .hitmap (hitmap_next),
     .active (decoded_active),
     .option (decoded_option)
   );
 
-  wire       active = decoded_active[UNIT];
-  wire [1:0] option = decoded_option[2 * UNIT +: 2];
+  always @(posedge clk) begin
+    configure <= !rst && start_next;
+    if (start_next) begin
+      active <= decoded_active[UNIT];
+      option <= decoded_option[2 * UNIT +: 2];
+    end
+  end
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire unused_decode = &{1'b0, decoded_active, decoded_option};
@@ -162,6 +164,7 @@ module fit_row_unit #(
   reg  [1:0]  option_held;
   reg  [9:0]  address;
   reg  [59:0] select;
+  reg  [35:0] role_list;
 
   wire [1:0]  next_beat = (beat == last_beat) ? 2'd0 : beat + 2'd1;
 
@@ -184,14 +187,17 @@ module fit_row_unit #(
       local_row   <= 4'd0;
       option_held <= option;
       address     <= {sector, OPTION_TABLE[28 + 6 * option +: 6]};
+      role_list   <= option_roles_held[36 * option +: 36];
       select      <= SELECT_TABLE[60 * {option, 2'd0} +: 60];
     end else if (issuing) begin
       beats_left    <= beats_left - 5'd1;
       beat          <= next_beat;
       address[5:0]  <= address[5:0] + 6'd1;
       select        <= SELECT_TABLE[60 * {option_held, next_beat} +: 60];
-      if (beat == last_beat)
+      if (beat == last_beat) begin
         local_row <= local_row + 4'd1;
+        role_list <= {3'd0, role_list[35:3]};
+      end
     end
   end
 
@@ -204,11 +210,7 @@ module fit_row_unit #(
   // cycles behind the beat's address.
   localparam integer TOKEN_STAGES = 9;
 
-  // The role is picked from the held table by option and row, all local
-  // registers, so no load of the configure cycle depends on the decode
-  wire [2:0]  issue_role  = (local_row < 4'd12) ? option_roles_held[36 * option_held + 3 * local_row +: 3]
-                                                : 3'd0;
-  wire [10:0] issue_token = {local_row, issue_role, local_row == 4'd0,
+  wire [10:0] issue_token = {local_row, role_list[2:0], local_row == 4'd0,
                              beat == last_beat, beat == 2'd0, issuing};
 
   reg  [10:0] token [1:TOKEN_STAGES];
