@@ -365,10 +365,14 @@ module fit_row_unit #(
   reg         row_bad;
 
   // An invpt row starts from seed x 2^21, which adds exactly seed x 32 after
-  // the shift by 16.
-  wire [39:0] row_start = (token[8][6:4] == 3'd0) ? {{11{seed[7]}}, seed, 21'd0} : 40'd0;
+  // the shift by 16. The start value is registered from token[7], a cycle
+  // ahead of its use, because the seed comes from the engine across the
+  // unit. The engine copies the seed in cycle 6, before the first token[7]
+  // of a candidate in cycle 8 and after the last of the one before.
+  reg  [39:0] row_start;
 
   always @(posedge clk) begin
+    row_start      <= (token[7][6:4] == 3'd0) ? {{11{seed[7]}}, seed, 21'd0} : 40'd0;
     sum_01         <= {product_0[34], product_0} + {product_1[34], product_1};
     sum_23         <= {product_2[34], product_2} + {product_3[34], product_3};
     product_4_held <= product_4;
