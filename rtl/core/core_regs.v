@@ -144,7 +144,6 @@ module core_regs (
     reg        hit_roles, hit_coef_a, hit_coef_b, coef_in_range;
     reg        role_row;
     reg [35:0] role_select;
-    reg        cut_field;
     reg [2:0]  cut;
     reg [1:0]  field;
     reg        read_id, read_control, read_status;
@@ -180,7 +179,6 @@ module core_regs (
         for (row = 0; row < 36; row = row + 1)
             role_select[row] <= is_roles && (request_addr[3:2] != 2'b11)
                              && ({26'd0, request_addr[5:0]} == row_address(row));
-        cut_field     <= is_cut;
         cut           <= {offset[5], offset[3:2]};
         field         <= offset[1:0];
 
@@ -256,7 +254,10 @@ module core_regs (
     wire [11:0] bus_z0_max    = z0_mem[read_cut]    & {12{written[4*read_cut+2]}};
     wire [11:0] bus_chi2_max  = chi2_mem[read_cut]  & {12{written[4*read_cut+3]}};
 
-    reg [31:0] cut_value;
+    reg [12:0] cut_invpt;
+    reg [11:0] cut_tanl, cut_z0, cut_chi2;
+    reg [1:0]  cut_weight;
+    reg [3:0]  cut_pick;
     reg [8:0]  role_values;
     reg [1:0]  role_size;
 
@@ -266,13 +267,15 @@ module core_regs (
         role_of_row = (q < 4'd12) ? table_rows[3*q +: 3] : 3'd0;
     endfunction
 
+    // The four fields are registered apart and the field is picked in the
+    // answer mux, so the table read has no select behind it
     always @(posedge clk) begin
-        case (read_field)
-            2'd0:    cut_value <= {19'd0, bus_invpt_max};
-            2'd1:    cut_value <= {20'd0, bus_tanl_max};
-            2'd2:    cut_value <= {20'd0, bus_z0_max};
-            default: cut_value <= {14'd0, cut_mult[2*read_cut +: 2], 4'd0, bus_chi2_max};
-        endcase
+        cut_invpt   <= bus_invpt_max;
+        cut_tanl    <= bus_tanl_max;
+        cut_z0      <= bus_z0_max;
+        cut_chi2    <= bus_chi2_max;
+        cut_weight  <= cut_mult[2*read_cut +: 2];
+        cut_pick    <= {4{is_cut}} & (4'b0001 << read_field);
         role_values <= {role_of_row(roles[107:72], request_addr[3:0]),
                         role_of_row(roles[71:36],  request_addr[3:0]),
                         role_of_row(roles[35:0],   request_addr[3:0])};
@@ -293,7 +296,10 @@ module core_regs (
                            | ({32{read_duplicates}} & duplicate_tracks)
                            | ({32{read_parity_a}}   & {16'd0, parity_errors_a})
                            | ({32{read_parity_b}}   & {16'd0, parity_errors_b})
-                           | ({32{cut_field}}       & cut_value)
+                           | ({32{cut_pick[0]}}     & {19'd0, cut_invpt})
+                           | ({32{cut_pick[1]}}     & {20'd0, cut_tanl})
+                           | ({32{cut_pick[2]}}     & {20'd0, cut_z0})
+                           | ({32{cut_pick[3]}}     & {14'd0, cut_weight, 4'd0, cut_chi2})
                            | ({32{role_row}}        & {29'd0, role_value});
 
     // -----------------------------------------------------------------------
