@@ -218,18 +218,19 @@ module core_regs (
     reg [31:0] written;
 
     reg        select_held;
-    reg        held_score4, held_score6, held_score8, held_dup, held_cut;
+    reg        held_score4, held_score6, held_score8, held_dup;
     reg [2:0]  held_cut_index;
-    reg [1:0]  held_field;
     reg [31:0] held_data;
     wire       select_commit;
 
-    // The field of a held cut write is decoded when it is held, so the
-    // commit reaches each table's write enable through one gate. select_held
+    // The field and entry of a held cut write are decoded when it is held,
+    // so the commit reaches each write enable through one gate. select_held
     // is cleared by the reset, so no table is written in reset.
-    reg  [3:0] held_cut_field;
+    reg  [3:0]  held_cut_field;
+    reg  [31:0] held_written;
 
-    wire cut_write = select_commit && held_cut;
+    integer bit_index;
+
 
     always @(posedge clk) begin
         if (select_commit && held_cut_field[0]) invpt_mem[held_cut_index] <= held_data[12:0];
@@ -238,10 +239,17 @@ module core_regs (
         if (select_commit && held_cut_field[3]) chi2_mem[held_cut_index]  <= held_data[11:0];
     end
 
-    assign cut_limits = {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
-                         z0_mem[cut_select]    & {12{written[4*cut_select+2]}},
-                         tanl_mem[cut_select]  & {12{written[4*cut_select+1]}},
-                         invpt_mem[cut_select] & {13{written[4*cut_select]}}};
+    // The decision unit's select is registered here, beside the table, and
+    // the limits a second time in the decision unit
+    reg [2:0] limit_select;
+
+    always @(posedge clk)
+        limit_select <= cut_select;
+
+    assign cut_limits = {chi2_mem[limit_select]  & {12{written[4*limit_select+3]}},
+                         z0_mem[limit_select]    & {12{written[4*limit_select+2]}},
+                         tanl_mem[limit_select]  & {12{written[4*limit_select+1]}},
+                         invpt_mem[limit_select] & {13{written[4*limit_select]}}};
 
     // -----------------------------------------------------------------------
     // Read mux
@@ -342,10 +350,9 @@ module core_regs (
             held_score6    <= write_score6;
             held_score8    <= write_score8;
             held_dup       <= write_dup;
-            held_cut       <= write_cut;
             held_cut_field <= {4{write_cut}} & (4'b0001 << field);
+            held_written   <= {32{write_cut}} & (32'd1 << {cut, field});
             held_cut_index <= cut;
-            held_field     <= field;
             held_data      <= decoded_data;
         end
 
@@ -438,11 +445,12 @@ module core_regs (
             if (select_commit && held_score8) score_dof8 <= held_data;
             if (select_commit && held_dup)    dup_word   <= held_data[2:0];
 
-            if (cut_write) begin
-                written[{held_cut_index, held_field}] <= 1'b1;
-                if (held_field == 2'd3)
-                    cut_mult[2*held_cut_index +: 2] <= held_data[17:16];
-            end
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                if (select_commit && held_written[bit_index])
+                    written[bit_index] <= 1'b1;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                if (select_commit && held_written[4*bit_index+3])
+                    cut_mult[2*bit_index +: 2] <= held_data[17:16];
         end
     end
 

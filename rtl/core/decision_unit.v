@@ -206,20 +206,17 @@ module decision_unit (
     // -----------------------------------------------------------------------
     // Cuts, one per cycle in cycles 2 to 9
     // -----------------------------------------------------------------------
-    // cut_limits is {chi2_max, z0_max, tanl_max, invpt_max} of cut_select,
-    // registered twice ahead of its compare, once by the register unit's
-    // table and once by the compares. The register unit writes the table
-    // and cut_mult only at the end of cycle 23, so one slot uses one
-    // setting.
-    reg [48:0] limits_far;
+    // cut_limits is {chi2_max, z0_max, tanl_max, invpt_max} of cut_select
+    // a cycle before, because the register unit registers the select beside
+    // its table, and the limits are registered once more here ahead of
+    // their compare. The register unit writes the table and cut_mult only
+    // at the end of cycle 23, so one slot uses one setting.
     reg [48:0] limits;
 
     assign cut_select = core_cycle[2:0];
 
-    always @(posedge clk) begin
-        limits_far <= cut_limits;
-        limits     <= limits_far;
-    end
+    always @(posedge clk)
+        limits <= cut_limits;
 
     wire pass_now_a = (abs_invpt_a <= limits[12:0]) && (abs_tanl_a <= limits[24:13])
                    && (abs_z0_a <= limits[36:25]) && (word_a[24:13] <= limits[48:37]);

@@ -559,7 +559,60 @@ and the duplicate counter, placed 3 ns away from its slot tap.
 | 3 | slot tap 2 resync through link B's read strobe into the spy capture | 8.32 of 9.62 ns |
 | 4 | chain B selector record into the duplicate filter's stub compare | 8.84 of 9.95 ns |
 
-## 16. Not done
+## 16. Core clock paths of the running state and after
+
+The release run of section 15 put two paths of the running-state change
+set among the worst: the decision unit's armed-run flop into the
+synchronous reset of the frame bits, and the duplicate counter's enable
+decoded from a distant slot tap. `scripts/setup_paths.py` lists the worst
+endpoints of one clock from the routed SDF (its worst path equals
+nextpnr's critical path on all four seeds of section 15), so every
+recurring path of a run was visible at once, not one a run. Over the four
+seeds of section 15 the recurring stems were the frame bits, the
+decision unit's counters, the spy capture word select, the duplicate
+filter's stub compare, the row units' role list, the bus error OR, the
+decision history address, the engine's coefficient strobes and the
+trigger-control command into the slot timer.
+
+The mends were laid out in three full runs on this netlist family, with
+the hard sites of `flow/hard_sites.txt` unchanged (every multiplier and
+block RAM name of the new netlists is in the list). The core_clk Fmax in
+MHz is listed below.
+
+| Run | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|---|
+| Section 15 | 56d356a | 91.35 | 99.87 | 103.95 | 100.48 | | |
+| 1 | 69fbafc | 95.55 | 105.69 | 103.39 | 99.84 | 102.97 | 101.95 |
+| 2 | eeca9b6 | 105.00 | 103.20 | 105.76 | 104.71 | 102.47 | 105.81 |
+| 3 | 6a5e78e | 100.32 | 112.65 | 115.22 | 108.41 | | |
+
+Run 1 carries the decision unit's frame-type copies and registered
+counter events, the registered late base and history offset, the held
+cut-field decode, the duplicate filter's local record copy, the row
+units' reset kept off their issue registers, the engine's registered RAM
+strobe flags and the registered unit bus errors. Run 2 adds the slot
+timer's registered resync command and the residual unit's read answer
+without the request decode; its row units picked each role through a
+48-to-1 select (eight LUT levels on seeds 1, 5 and 6), and that netlist
+failed the fit engine testbench, so run 2 gives timing only. Run 3 has
+the row units decode the hit map with `start_next` and load the role list
+from a copy of the role table taken with it, and the invpt start value
+registered a cycle ahead of the accumulator. Its seed 3 reaches 115.22
+MHz, above the 111.3 MHz of commit 9d702af.
+
+The worst endpoints of run 3 were the spy capture word select (all four
+seeds, -0.35 to -1.64 ns against 8.33 ns), the playback payload into the
+link receivers' CRC terms (seed 1, -1.22 ns), the registered resync
+command into the slot taps through the grid decode (seed 2, -0.54 ns), the
+cut limits into the decision unit's compare (seed 4, -0.76 ns) and the
+chi-square square of a row unit (seed 3, -0.32 ns). eth_tx_clk missed
+125 MHz on seeds 2 and 4 of run 3 (122.74 and 119.20 MHz) and on four of
+six seeds of run 1. Its worst path on those seeds runs through three
+LUTs of the Ethernet transmit side with 7.1 to 7.5 ns of route, so the
+eth_tx logic is spread over the die on those placements; on 56d356a all
+four seeds met 125 MHz.
+
+## 17. Not done
 
 core_clk misses 120 MHz on every seed of every run (best 111.3 MHz, commit
 9d702af, and 104.0 MHz on 56d356a). eth_tx_clk, which missed on most
