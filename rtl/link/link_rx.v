@@ -678,14 +678,33 @@ module link_rx #(
     reg  [7:0] now;
 
     wire       pass     = running && (read_pointer != pointer_synced);
-    wire       read_now = (core_cycle == cfg_c);
+
+    // The read is decoded a cycle ahead, because cfg_c comes from the slot
+    // timer across the die. Only a resync breaks the count of core_cycle,
+    // and the timer loads the new cfg_c in the resync cycle itself, so a
+    // read there (C = 0) is decoded from cfg_c directly. While the timer
+    // waits for its first grid it holds cycle 0 with the reset C of 12, so
+    // no read falls due.
+    reg  last_cycle;
+    reg  read_due;
+
+    // Cycle 23 follows cycle 22 unless resync is high
+    wire       slot_ending     = last_cycle && !resync;
+    wire [4:0] cycle_following = slot_ending ? 5'd0 : core_cycle + 5'd1;
+
+    always @(posedge clk) begin
+        last_cycle <= (core_cycle == 5'd22);
+        read_due   <= (cycle_following == cfg_c);
+    end
+
+    wire read_now = resync ? (cfg_c == 5'd0) : read_due;
 
     // The entry address is registered from the slot of the next cycle,
     // because it drives every column of the slot buffer. It is wrong only
     // in the resync cycle, whose read finds every entry cleared. A read there
     // (C = 0) is missing either way, but its rd_payload comes from another
     // stale entry than (0 - K) mod 8.
-    wire [2:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[2:0] + 3'd1 : core_slot[2:0];
+    wire [2:0] slot_ahead = slot_ending ? core_slot[2:0] + 3'd1 : core_slot[2:0];
 
     reg  [2:0] read_entry;
 
@@ -706,7 +725,7 @@ module link_rx #(
             if (!link_up || resync) begin
                 valid <= 8'd0;
             end else begin
-                if (read_now)
+                if (read_due)
                     valid[read_entry] <= 1'b0;
                 if (pass)
                     valid[read_pointer] <= 1'b1;
@@ -789,7 +808,7 @@ module link_rx #(
         end else begin
             if (resync)
                 grid_start <= 1'b1;
-            else if (core_cycle == 5'd23)
+            else if (slot_ending)
                 grid_start <= 1'b0;
             judging <= read_now;
         end
