@@ -173,8 +173,16 @@ strobe still runs. In lockstep runs with such reads both units then wrote
 some words of the capture from the next payload or into the next entry,
 and not the same words, so their RAM contents differed. No test covers it.
 
-## 7. Not run
+## 7. Whole design
 
-No whole-design place and route was run with these changes, so the routed
-slack of these paths in the whole design is not known. The four-state run
-and the smoke test on the synthesized netlist were not run.
+The change was laid out once in the whole design, in run 5 of the run
+record "Whole-design place and route", section 16 (commit 76f6d94, six
+seeds). core_clk fell to 97.6 to 107.8 MHz, and the worst endpoint of
+seeds 3 and 5 was the new capture word register, loaded from the burst
+state through three or four LUTs over routes across the EBR row (-1.92
+and -1.82 ns against 8.33 ns). The unit spreads over the whole EBR row of
+its memories, so a path that is short out of context is long there. The
+RTL of the tree went back to the spy memory before this change (commit
+172dc84). The changed unit stays on the branch at commit 87d23f3, where
+`tb/spy/run.sh` and the runs above can be repeated. The four-state run and
+the smoke test on the synthesized netlist were not run with it.
