@@ -144,6 +144,7 @@ module core_regs (
     reg        hit_roles, hit_coef_a, hit_coef_b, coef_in_range;
     reg        role_row;
     reg [35:0] role_select;
+    reg        cut_field;
     reg [2:0]  cut;
     reg [1:0]  field;
     reg        read_id, read_control, read_status;
@@ -179,6 +180,7 @@ module core_regs (
         for (row = 0; row < 36; row = row + 1)
             role_select[row] <= is_roles && (request_addr[3:2] != 2'b11)
                              && ({26'd0, request_addr[5:0]} == row_address(row));
+        cut_field     <= is_cut;
         cut           <= {offset[5], offset[3:2]};
         field         <= offset[1:0];
 
@@ -218,19 +220,18 @@ module core_regs (
     reg [31:0] written;
 
     reg        select_held;
-    reg        held_score4, held_score6, held_score8, held_dup;
+    reg        held_score4, held_score6, held_score8, held_dup, held_cut;
     reg [2:0]  held_cut_index;
+    reg [1:0]  held_field;
     reg [31:0] held_data;
     wire       select_commit;
 
-    // The field and entry of a held cut write are decoded when it is held,
-    // so the commit reaches each write enable through one gate. select_held
+    // The field of a held cut write is decoded when it is held, so the
+    // commit reaches each table's write enable through one gate. select_held
     // is cleared by the reset, so no table is written in reset.
-    reg  [3:0]  held_cut_field;
-    reg  [31:0] held_written;
+    reg  [3:0] held_cut_field;
 
-    integer bit_index;
-
+    wire cut_write = select_commit && held_cut;
 
     always @(posedge clk) begin
         if (select_commit && held_cut_field[0]) invpt_mem[held_cut_index] <= held_data[12:0];
@@ -239,17 +240,10 @@ module core_regs (
         if (select_commit && held_cut_field[3]) chi2_mem[held_cut_index]  <= held_data[11:0];
     end
 
-    // The decision unit's select is registered here, beside the table, and
-    // the limits a second time in the decision unit
-    reg [2:0] limit_select;
-
-    always @(posedge clk)
-        limit_select <= cut_select;
-
-    assign cut_limits = {chi2_mem[limit_select]  & {12{written[4*limit_select+3]}},
-                         z0_mem[limit_select]    & {12{written[4*limit_select+2]}},
-                         tanl_mem[limit_select]  & {12{written[4*limit_select+1]}},
-                         invpt_mem[limit_select] & {13{written[4*limit_select]}}};
+    assign cut_limits = {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
+                         z0_mem[cut_select]    & {12{written[4*cut_select+2]}},
+                         tanl_mem[cut_select]  & {12{written[4*cut_select+1]}},
+                         invpt_mem[cut_select] & {13{written[4*cut_select]}}};
 
     // -----------------------------------------------------------------------
     // Read mux
@@ -262,10 +256,7 @@ module core_regs (
     wire [11:0] bus_z0_max    = z0_mem[read_cut]    & {12{written[4*read_cut+2]}};
     wire [11:0] bus_chi2_max  = chi2_mem[read_cut]  & {12{written[4*read_cut+3]}};
 
-    reg [12:0] cut_invpt;
-    reg [11:0] cut_tanl, cut_z0, cut_chi2;
-    reg [1:0]  cut_weight;
-    reg [3:0]  cut_pick;
+    reg [31:0] cut_value;
     reg [8:0]  role_values;
     reg [1:0]  role_size;
 
@@ -275,15 +266,13 @@ module core_regs (
         role_of_row = (q < 4'd12) ? table_rows[3*q +: 3] : 3'd0;
     endfunction
 
-    // The four fields are registered apart and the field is picked in the
-    // answer mux, so the table read has no select behind it
     always @(posedge clk) begin
-        cut_invpt   <= bus_invpt_max;
-        cut_tanl    <= bus_tanl_max;
-        cut_z0      <= bus_z0_max;
-        cut_chi2    <= bus_chi2_max;
-        cut_weight  <= cut_mult[2*read_cut +: 2];
-        cut_pick    <= {4{is_cut}} & (4'b0001 << read_field);
+        case (read_field)
+            2'd0:    cut_value <= {19'd0, bus_invpt_max};
+            2'd1:    cut_value <= {20'd0, bus_tanl_max};
+            2'd2:    cut_value <= {20'd0, bus_z0_max};
+            default: cut_value <= {14'd0, cut_mult[2*read_cut +: 2], 4'd0, bus_chi2_max};
+        endcase
         role_values <= {role_of_row(roles[107:72], request_addr[3:0]),
                         role_of_row(roles[71:36],  request_addr[3:0]),
                         role_of_row(roles[35:0],   request_addr[3:0])};
@@ -304,10 +293,7 @@ module core_regs (
                            | ({32{read_duplicates}} & duplicate_tracks)
                            | ({32{read_parity_a}}   & {16'd0, parity_errors_a})
                            | ({32{read_parity_b}}   & {16'd0, parity_errors_b})
-                           | ({32{cut_pick[0]}}     & {19'd0, cut_invpt})
-                           | ({32{cut_pick[1]}}     & {20'd0, cut_tanl})
-                           | ({32{cut_pick[2]}}     & {20'd0, cut_z0})
-                           | ({32{cut_pick[3]}}     & {14'd0, cut_weight, 4'd0, cut_chi2})
+                           | ({32{cut_field}}       & cut_value)
                            | ({32{role_row}}        & {29'd0, role_value});
 
     // -----------------------------------------------------------------------
@@ -350,9 +336,10 @@ module core_regs (
             held_score6    <= write_score6;
             held_score8    <= write_score8;
             held_dup       <= write_dup;
+            held_cut       <= write_cut;
             held_cut_field <= {4{write_cut}} & (4'b0001 << field);
-            held_written   <= {32{write_cut}} & (32'd1 << {cut, field});
             held_cut_index <= cut;
+            held_field     <= field;
             held_data      <= decoded_data;
         end
 
@@ -445,12 +432,11 @@ module core_regs (
             if (select_commit && held_score8) score_dof8 <= held_data;
             if (select_commit && held_dup)    dup_word   <= held_data[2:0];
 
-            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
-                if (select_commit && held_written[bit_index])
-                    written[bit_index] <= 1'b1;
-            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
-                if (select_commit && held_written[4*bit_index+3])
-                    cut_mult[2*bit_index +: 2] <= held_data[17:16];
+            if (cut_write) begin
+                written[{held_cut_index, held_field}] <= 1'b1;
+                if (held_field == 2'd3)
+                    cut_mult[2*held_cut_index +: 2] <= held_data[17:16];
+            end
         end
     end
 

@@ -247,15 +247,15 @@ module dup_filter #(
     end
 
     // Data loads
-    // Twelve registered copies of the slot end, one per group of data bits,
+    // Nine registered copies of the slot end, one per group of data bits,
     // so no enable is decoded from the slot timing. A copy also fires in
     // the first cycle of a resync when the old grid stood at cycle 22,
     // which changes only data that the cleared valid bits mask.
-    wire [11:0] data_load;
+    wire [8:0] data_load;
 
     genvar copy;
     generate
-        for (copy = 0; copy < 12; copy = copy + 1) begin : gen_load
+        for (copy = 0; copy < 9; copy = copy + 1) begin : gen_load
             fit_tap load_copy (
                 .clk (clk),
                 .d   (core_cycle == 5'd22),
@@ -265,7 +265,6 @@ module dup_filter #(
     endgenerate
 
     localparam integer LANE_LOAD = 8;
-    localparam integer WORD_LOAD = 9;
 
     // Track word and DAQ fields, read only under the flags above
     reg [255:0] daq_record;
@@ -274,13 +273,10 @@ module dup_filter #(
 
     integer lane, part;
     always @(posedge clk) begin
-        for (part = 0; part < 3; part = part + 1)
-            if (resync)
-                track_word[32*part +: 32] <= 32'd0;
-            else if (data_load[WORD_LOAD + part])
-                track_word[32*part +: 32] <= !is_track ? 32'd0
-                                           : fallback ? default_word[32*part +: 32]
-                                                      : selected_word[32*part +: 32];
+        if (resync)
+            track_word <= 96'd0;
+        else if (slot_end)
+            track_word <= !is_track ? 96'd0 : fallback ? default_word : selected_word;
 
         for (part = 0; part < 8; part = part + 1)
             if (data_load[part])

@@ -108,9 +108,7 @@ module fit_engine (
   reg  [17:0] request_word;
 
   // Request capture. The RAM strobes are decoded from registered go
-  // flags, because the 80 strobes sit in the row units across the die. A
-  // strobe in the first cycle of a reset is harmless: the row units drop a
-  // write in their own reset, and the answer of a read is cleared.
+  // flags, because the 80 strobes sit in the row units across the die.
   always @(posedge clk) begin
     request  <= coef_req && !engine_rst;
     write_go <= coef_req && !engine_rst && !run && coef_we;
@@ -134,8 +132,8 @@ module fit_engine (
   integer ram;
   always @(posedge clk) begin
     for (ram = 0; ram < 40; ram = ram + 1) begin
-      port_write[ram] <= write_go && request_ram == ram[5:0];
-      port_read[ram]  <= read_go && request_ram == ram[5:0];
+      port_write[ram] <= !engine_rst && write_go && request_ram == ram[5:0];
+      port_read[ram]  <= !engine_rst && read_go && request_ram == ram[5:0];
     end
     port_busy    <= !engine_rst && read_go;
     port_address <= request_address;

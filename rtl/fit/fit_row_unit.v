@@ -166,11 +166,7 @@ module fit_row_unit #(
   reg  [59:0] select;
   reg  [35:0] role_list;
 
-  // row_end holds beat == last_beat, set with each beat, so the row step
-  // enables come from a flop
-  reg         row_end;
-
-  wire [1:0]  next_beat = row_end ? 2'd0 : beat + 2'd1;
+  wire [1:0]  next_beat = (beat == last_beat) ? 2'd0 : beat + 2'd1;
 
   // Only issuing carries the reset. configure is low in reset, and the
   // other registers are read only while issuing, so the unit reset is kept
@@ -188,7 +184,6 @@ module fit_row_unit #(
       beats_left  <= OPTION_TABLE[5 * option +: 5];
       beat        <= 2'd0;
       last_beat   <= OPTION_TABLE[20 + 2 * option +: 2];
-      row_end     <= OPTION_TABLE[20 + 2 * option +: 2] == 2'd0;
       local_row   <= 4'd0;
       option_held <= option;
       address     <= {sector, OPTION_TABLE[28 + 6 * option +: 6]};
@@ -199,8 +194,7 @@ module fit_row_unit #(
       beat          <= next_beat;
       address[5:0]  <= address[5:0] + 6'd1;
       select        <= SELECT_TABLE[60 * {option_held, next_beat} +: 60];
-      row_end       <= next_beat == last_beat;
-      if (row_end) begin
+      if (beat == last_beat) begin
         local_row <= local_row + 4'd1;
         role_list <= {3'd0, role_list[35:3]};
       end
@@ -217,7 +211,7 @@ module fit_row_unit #(
   localparam integer TOKEN_STAGES = 9;
 
   wire [10:0] issue_token = {local_row, role_list[2:0], local_row == 4'd0,
-                             row_end, beat == 2'd0, issuing};
+                             beat == last_beat, beat == 2'd0, issuing};
 
   reg  [10:0] token [1:TOKEN_STAGES];
 
