@@ -585,6 +585,8 @@ MHz is listed below.
 | 1 | 69fbafc | 95.55 | 105.69 | 103.39 | 99.84 | 102.97 | 101.95 |
 | 2 | eeca9b6 | 105.00 | 103.20 | 105.76 | 104.71 | 102.47 | 105.81 |
 | 3 | 6a5e78e | 100.32 | 112.65 | 115.22 | 108.41 | | |
+| 4 | 8ec9cb8 | 107.42 | 113.56 | 104.74 | 104.77 | | |
+| 5 | 76f6d94 | 99.74 | 105.32 | 97.56 | 105.37 | 98.50 | 107.77 |
 
 Run 1 carries the decision unit's frame-type copies and registered
 counter events, the registered late base and history offset, the held
@@ -611,6 +613,32 @@ six seeds of run 1. Its worst path on those seeds runs through three
 LUTs of the Ethernet transmit side with 7.1 to 7.5 ns of route, so the
 eth_tx logic is spread over the die on those placements; on 56d356a all
 four seeds met 125 MHz.
+
+Run 4 adds the slot timer's armed flags cleared by the resync command
+itself, the cut limits registered twice and compared in cycles 2 to 9, and
+the register block's cut fields picked in the answer mux. Its worst
+endpoints were again the spy capture word select (seeds 1 and 4, -0.98 and
+-1.21 ns), the playback payload into link A's CRC terms (seed 3, -1.21 ns),
+the duplicate filter's track word enable from its slot tap (seed 3,
+-0.74 ns), the cut multiplier write (seed 3, -0.65 ns) and the cut select
+round trip between the decision unit and the register block (seed 2,
+-0.44 ns). Seed 2 reached 113.56 MHz, but eth_rxc missed 125 MHz on it
+(123.29 MHz).
+
+Run 5 adds the spy memory with every input registered beside it (run
+record "Spy memories: registered inputs out of context"), the link
+receiver's read cycle decoded a cycle ahead and its judgement regrouped,
+and the mends of the run 4 paths (the duplicate filter's track word from
+registered slot-end copies, the cut multiplier and written flags from a
+one-hot decoded when the write is held, the engine's RAM strobes without
+the engine reset, the row step from a registered last-beat flag and the
+cut select registered beside the cut table). It fell to 97.6 to
+107.8 MHz. The worst endpoints of four of its six seeds were inside the
+new spy memory, its capture word loaded from the burst state through three
+or four LUTs across the EBR row (-0.95 to -1.92 ns), and the residual
+unit's kphi address copies into the table read (seeds 1, 4 and 5, -0.96 to
+-1.69 ns). The spy memory therefore went back to its earlier form
+(commit 172dc84).
 
 ## 17. Not done
 
