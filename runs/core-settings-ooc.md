@@ -79,44 +79,36 @@ synchronous reset from one flop across the unit. The late and duplicate
 events are registered before their counters, the late distance takes its
 delay part from a register loaded in the slot before, the history read
 offset comes registered from the slot timer with the other cfg values,
-the cut limits are registered twice and compared in cycles 2 to 9, and a
-load of the frame bits is no longer masked by resync and resync_soon,
-whose frame_we stays low. In the register block the field of a held cut
-write is decoded when it is held, the wait limit of a held write is a
-flop, and the four fields of a cut table read are registered apart and
-picked in the answer mux.
+and a load of the frame bits is no longer masked by resync and
+resync_soon, whose frame_we stays low. In the register block the field of
+a held cut write is decoded when it is held and the wait limit of a held
+write is a flop.
 
 The units were run with `flow/ooc_unit.sh TOP 160 SEED`. The core clock
 Fmax in MHz is listed below: before the change set (from section 2), on
-b858cf7, and on the RTL of commits 4c3ac1f (decision unit) and 8ec9cb8
-(register block).
+b858cf7, and on the RTL of the tree (decision unit on commit 43e2fa3,
+register block on 4c3ac1f, whose register block is that of the tree).
 
 | Unit | Seed | Before | b858cf7 | After |
 |---|---|---|---|---|
-| decision_unit | 1 | 178.1 | 171.4 | 172.9 |
-| decision_unit | 2 | 173.9 | 133.1 | 180.3 |
-| decision_unit | 3 | 179.3 | 154.5 | 177.2 |
-| core_regs | 1 | 161.3 | 155.5 | 160.4 |
-| core_regs | 2 | 172.6 | 172.4 | 159.1 |
-| core_regs | 3 | 188.3 | 168.0 | 164.2 |
+| decision_unit | 1 | 178.1 | 171.4 | 180.1 |
+| decision_unit | 2 | 173.9 | 133.1 | 174.8 |
+| decision_unit | 3 | 179.3 | 154.5 | 170.4 |
+| core_regs | 1 | 161.3 | 155.5 | 179.0 |
+| core_regs | 2 | 172.6 | 172.4 | 155.1 |
+| core_regs | 3 | 188.3 | 168.0 | 180.9 |
 
 The decision unit is back above 160 MHz on every seed, and no worst path
-starts in the frame-type copies or the counters. The register block's
-worst path on all three seeds is now the bus answer mux, from a read
-select flop over a 2.6 to 3.4 ns route through four LUTs into
-`answer_data`, and seed 2 misses the 160 MHz target of these runs by
-0.9 MHz. On 4c3ac1f, before the cut read change, the register block
-reached 179.0, 155.1 and 180.9 MHz, and seed 2 ended at the cut table
-read, from `read_cut` through the LUT RAM and the field select.
+starts in the frame-type copies or the counters. The register block's seed 2 misses the 160 MHz target of these runs;
+its worst path is the bus read of the cut table, from the registered
+request address through the LUT RAM read and the field select into
+`cut_value`, logic that the change set did not alter. A version that
+registered the four fields apart and picked the field in the answer mux
+(commit 8ec9cb8) gave 160.4, 159.1 and 164.2 MHz, with the answer mux as
+the worst path on every seed, and was taken back with the other changes of
+runs 4 and 5 of the whole-design record.
 
-```
-posedge clk -> posedge clk: 6.28 ns
-    clk-to  0.40  unit.read_parity_a_TRELLIS_FF_Q
-    route   3.41  unit.cut_weight_LUT4_C_Z_LUT4_B_Z_LUT4_Z_20_B_LUT4_Z_1_D[1]
-    ...
-    setup   0.00  unit.answer_data_TRELLIS_FF_Q
-```
-
-`tb/core/run.sh` passes on 8ec9cb8 (tb_regs, tb_core on eleven cases in
-Icarus and Verilator, every planted fault caught; the `idle_frame` fault
-now plants an idle status of 0x00 in the frame group function).
+`tb/core/run.sh` passes on the RTL of the tree (tb_regs, tb_core on
+eleven cases in Icarus and Verilator, every planted fault caught; the
+`idle_frame` fault now plants an idle status of 0x00 in the frame group
+function).

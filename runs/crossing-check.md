@@ -166,7 +166,26 @@ The row covers the reset-control bits into the reset pins of the link
 input cells at the right edge of the die. Its bound is not eased, and the
 RTL was not changed.
 
-## 8. Checked and not checked
+## 8. Commit 43e2fa3
+
+`make crossings` ran on the four seeds of the release run of commit
+43e2fa3 (RTL of 6a5e78e, `runs/full-pnr.md`, section 17), with the list
+unchanged. The results are listed below.
+
+| Seed | Endpoints | Result |
+|---|---|---|
+| 1 | 986 | two failures: JRSTN into the JTAG bridge, 8.37 ns against 8.0 ns, and the unlisted capture of link B's status synchroniser |
+| 2 | 985 | one failure: the unlisted capture of link B's status synchroniser |
+| 3 | 986 | two failures: JRSTN into the JTAG bridge, 8.27 ns against 8.0 ns, and the unlisted capture |
+| 4 | 986 | one failure: the unlisted capture |
+
+The unlisted capture is `linkb_rx.status_sync.capture` bit 3, whose launch
+synthesis named after `adopt_now` of the linkb_sclk domain (2.03 to
+2.34 ns), so no row of the list matches it. Earlier runs saw the same
+naming on link A. The reset-control row of section 7 passes on every
+seed. The bounds are not eased, and the RTL was not changed.
+
+## 9. Checked and not checked
 
 A scratch copy of the 58e2a97 report with one JTAG request pin at 17.2 ns
 failed the JTAG request row. `scripts/check_crossings.py --self-test`

@@ -587,6 +587,7 @@ MHz is listed below.
 | 3 | 6a5e78e | 100.32 | 112.65 | 115.22 | 108.41 | | |
 | 4 | 8ec9cb8 | 107.42 | 113.56 | 104.74 | 104.77 | | |
 | 5 | 76f6d94 | 99.74 | 105.32 | 97.56 | 105.37 | 98.50 | 107.77 |
+| 6 | 172dc84 | 108.50 | 100.45 | 105.35 | 99.56 | 90.65 | 99.12 |
 
 Run 1 carries the decision unit's frame-type copies and registered
 counter events, the registered late base and history offset, the held
@@ -640,13 +641,73 @@ unit's kphi address copies into the table read (seeds 1, 4 and 5, -0.96 to
 -1.69 ns). The spy memory therefore went back to its earlier form
 (commit 172dc84).
 
-## 17. Not done
+Run 6, with the spy memory of run 4 and everything else of run 5, reached
+90.7 to 108.5 MHz. Runs 4 to 6 thus gave no seed above the 115.22 MHz of
+run 3 while each removed the worst paths of the run before, so the
+placement moved more than the mends gained. The tree went back to the RTL
+of run 3 (commit 1e7f1b4), and seed 3, its best seed, became the committed
+seed.
 
-core_clk misses 120 MHz on every seed of every run (best 111.3 MHz, commit
-9d702af, and 104.0 MHz on 56d356a). eth_tx_clk, which missed on most
-earlier seeds, meets 125 MHz on all four seeds of 56d356a. The fixed
-hard sites come from one placement of one netlist, so a later netlist
-whose multiplier and block RAM names change falls back to regions for
-those cells, with the loop of section 14 possible again. Hold is checked
-from the routed SDF (`runs/hold-check.md`) and the crossings by signal
-(`runs/crossing-check.md`), and both checks rest on nextpnr's own delays.
+## 17. Release run of commit 43e2fa3
+
+`make full` ran on commit 43e2fa3, which carries the RTL of run 3
+(6a5e78e) and sets the committed seed to 3. Synthesis gives 40,194 LUT4,
+5,002 CCU2C, 50,719 flip-flops, 123 DP16KD and 80 MULT18X18D, and every
+multiplier and block RAM sits on its site of `flow/hard_sites.txt`. The
+seeds took 11 to 13 minutes side by side and gave exactly the figures of
+run 3, because the netlist and options are the same. The routed
+frequencies in MHz are listed below.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 120 | 100.32 | 112.65 | 115.22 | 108.41 |
+| eth_tx_clk | 125 | 148.43 | 122.74 | 131.30 | 119.20 |
+| eth_rxc | 125 | 130.34 | 137.14 | 141.68 | 135.34 |
+| linka_sclk | 100 | 113.53 | 116.36 | 117.32 | 117.10 |
+| linkb_sclk | 100 | 112.63 | 122.71 | 111.50 | 116.37 |
+| out_sclk | 100 | 139.00 | 133.56 | 132.07 | 125.98 |
+
+Against section 15 (commit ff486d5, 91.35, 99.87, 103.95 and 100.48 MHz)
+core_clk gains 9.0, 12.8, 11.3 and 7.9 MHz on seeds 1 to 4, and seed 3
+passes the 111.3 MHz of commit 9d702af. eth_tx_clk misses 125 MHz on seeds
+2 and 4, where section 15 met it on all four. On the committed seed 3
+every clock but core_clk meets its target. Hold is met on all 10 clocks of
+every seed with the common clock path credited (worst 0.317 ns). Packed,
+seed 3 takes 56,153 TRELLIS_COMB (67 %), 50,717 TRELLIS_FF, 586
+TRELLIS_RAMW, 123 DP16KD and 80 MULT18X18D. The bitstream is 2,212,839
+bytes, and the multiboot image of seed 3 was built and passed its layout
+check. `full-pnr-6a5e78e-placement.png` shows seed 3.
+
+```
+seed 3: FAIL  $glbnet$core_clk: 115.22 MHz against 120.00 MHz
+release: FAIL, the committed seed 3 fails; no other seed passes
+multiboot: PASS, image of seed 3 built and its layout checked
+```
+
+The worst core_clk endpoints of each seed, from `scripts/setup_paths.py`,
+are listed below with their slack against 8.33 ns.
+
+| Seed | Worst endpoints | Slack, ns |
+|---|---|---|
+| 1 | spy capture word select from the spy's bus tap; playback payload into link B's CRC terms | -1.64, -1.22 |
+| 2 | registered resync command of the slot timer into the slot taps through the grid decode; row unit role list from its beat | -0.54, -0.32 |
+| 3 | spy capture word select from the spy bus state; chi-square square of a chain B row unit | -0.35, -0.32 |
+| 4 | spy capture word select from a slot tap's resync; cut limits into the decision unit's compare | -0.89, -0.76 |
+
+No worst endpoint starts in the decision unit's frame-type copies or
+counters. The worst endpoint of seed 2 starts in the slot timer's
+registered resync command, added here, whose flag also masks the armed
+flags in the grid decode; run 4 moved it off that decode, but that RTL was
+taken back with the rest of runs 4 to 6.
+
+## 18. Not done
+
+core_clk misses 120 MHz on every seed of every run (best 115.22 MHz, seed 3
+of commit 43e2fa3, RTL of 6a5e78e). eth_tx_clk misses 125 MHz on seeds 2
+and 4 of that run. The fixed hard sites come from one placement of one
+netlist, so a later netlist whose multiplier and block RAM names change
+falls back to regions for those cells, with the loop of section 14
+possible again. No run without the fixed sites was made on this RTL. Hold
+is checked from the routed SDF (`runs/hold-check.md`) and the crossings by
+signal (`runs/crossing-check.md`), and both checks rest on nextpnr's own
+delays.
