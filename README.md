@@ -118,12 +118,12 @@ and 531 s. CIRUN
 | Pin and bank plan | frozen, proved by a trial placement; trigger-control pins captured in their I/O registers | `runs/pin-plan-placement.md`, `runs/tc-pins-iologic.md` |
 | Integer model | fit, selection, duplicates, decisions, frames and DAQ records; pytest suite passes | `model/`, `tests/model/` |
 | Resolution and correct drop | 1/pT 3.60e-4 /GeV, phi0 81.6 urad, tan lambda 1.55e-3, z0 694 um RMS; correct drop 94.1 % | `runs/model-resolution.md` (100,000 candidates, seed 1) |
-| Whole-design place and route | `make full` on a fresh checkout of ff486d5 (RTL of 56d356a): all four seeds route and pack in 11 to 12 minutes each and meet every clock but core_clk, which reaches 91.4, 99.9, 104.0 and 100.5 MHz against 120 on seeds 1 to 4; eth_tx 125.6 to 131.5 MHz against 125; release verdict FAIL on core_clk. Best core_clk so far 111.3 MHz (commit 9d702af, seed 1) | `runs/full-pnr.md`, sections 14 and 15 |
-| Utilisation | commit 56d356a: 40,201 LUT4, 4,995 CCU2C, 49,410 FF, 123 DP16KD, 80 MULT18X18D; packed 56,142 of 83,640 TRELLIS_COMB (67 %) on seed 1 | `runs/full-pnr.md`, section 15 |
-| Hold | met on all 10 clocks of all four seeds of 56d356a with common clock path pessimism removed (worst 0.317 ns); JTCK fails by up to 132 ps without that credit | `runs/full-pnr.md`, section 15, `runs/hold-check.md` |
-| Clock crossings | checked by signal against the bounds of the clock and reset plan; on 56d356a seeds 2 and 3 pass all 986 cross-domain endpoints, and seeds 1 and 4 have the reset-control bits into the link B input cells at 8.01 and 7.78 ns against 7.7 ns (known issue 3) | `runs/crossing-check.md`, section 7, `make crossings` |
-| Units out of context | residual unit, selector, output transmitter, slot timer, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx and one fit engine (185.8 MHz, seed 1) at or above a third over their clocks; spy memories, Ethernet eth_rx, DAQ builder core clock, the whole fit chain, and on 56d356a the link receiver's and decision unit's core clock and the register block on some seeds below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/core-settings-ooc.md`, `runs/link-timing-ooc.md` |
-| Multiboot image and layout check | built by `make full` with two ecpmulti runs from the bitstream of seed 1 of 56d356a (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the flash map; the layout check passes and refuses a golden image at 0x400000. The field image takes 2,213,095 of its 3,145,728 bytes, and one with all 208 DP16KD written would take 2,410,125 | `runs/multiboot-layout.md`, section 7, `runs/full-pnr.md`, section 15 |
+| Whole-design place and route | `make full` on commit 43e2fa3 (RTL of 6a5e78e): all four seeds route and pack in 11 to 13 minutes; core_clk reaches 100.3, 112.7, 115.2 and 108.4 MHz against 120 on seeds 1 to 4 (91.4, 99.9, 104.0 and 100.5 on 56d356a); the committed seed 3 meets every other clock; eth_tx reaches 148.4, 122.7, 131.3 and 119.2 MHz against 125, missing on seeds 2 and 4; release verdict FAIL on core_clk | `runs/full-pnr.md`, sections 16 and 17 |
+| Utilisation | commit 43e2fa3: 40,194 LUT4, 5,002 CCU2C, 50,719 FF, 123 DP16KD, 80 MULT18X18D; packed 56,153 of 83,640 TRELLIS_COMB (67 %) on seed 3 | `runs/full-pnr.md`, section 17 |
+| Hold | met on all 10 clocks of all four seeds of 43e2fa3 with common clock path pessimism removed (worst 0.317 ns) | `runs/full-pnr.md`, section 17, `runs/hold-check.md` |
+| Clock crossings | checked by signal against the bounds of the clock and reset plan; on 43e2fa3 every seed fails the unlisted capture of link B's status synchroniser, whose launch synthesis named `adopt_now`, and seeds 1 and 3 have JRSTN into the JTAG bridge at 8.37 and 8.27 ns against 8.0 ns (known issue 3) | `runs/crossing-check.md`, section 8, `make crossings` |
+| Units out of context | residual unit, selector, output transmitter, slot timer, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx, one fit engine (185.8 MHz, seed 1) and the decision unit (180.1, 174.8, 170.4 MHz on 43e2fa3) at or above a third over their clocks; spy memories, Ethernet eth_rx, DAQ builder core clock, the whole fit chain, the link receiver's core clock and the register block on one seed below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/core-settings-ooc.md`, `runs/link-timing-ooc.md` |
+| Multiboot image and layout check | built by `make full` with two ecpmulti runs from the bitstream of seed 3 of 43e2fa3 (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the flash map; the layout check passes and refuses a golden image at 0x400000. An image with all 208 DP16KD written would take 2,410,125 of the 3,145,728 bytes of a region | `runs/multiboot-layout.md`, section 7, `runs/full-pnr.md`, section 17 |
 | Unit testbenches | fit, link, core, flash, spy, eth_frame, eth_request, daq, arbiter, primitives and DP16KD model pass | `make unit-test`, CI |
 | Top-level tests | every test of the test plan exists and runs; all 42 of one regression pass on commit c3f5190, `cuts_mid_run` passes on the same RTL, and `resync_tie` passes at four output PLL phases on c3f5190. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0. `run_clear` fails on b858cf7 at 2 of 49 write positions (known issue 23) | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md`, `runs/run-clear-test.md` |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
@@ -136,14 +136,18 @@ and 531 s. CIRUN
 Each entry says what is missing, failing or unchecked, and why.
 
 1. **core_clk misses 120 MHz in the whole design.** On the RTL of
-   6a5e78e it reaches P1, P2, P3 and P4 MHz on seeds 1 to 4; the committed
-   seed 3 gives P3 MHz, the best figure so far (the best before was
+   6a5e78e it reaches 100.3, 112.7, 115.2 and 108.4 MHz on seeds 1 to 4; the committed
+   seed 3 gives 115.2 MHz, the best figure so far (the best before was
    111.3 MHz, commit 9d702af, seed 1). The mends of the decision unit, the
    register block's held writes, the duplicate filter, the row units, the
    engine's coefficient strobes, the unit bus errors and the slot timer's
    command register took the paths of the running-state change set off the
    worst list (`runs/full-pnr.md`, section 16). The worst endpoints of the
-   release seeds are WORSTPATHS. Three later runs with more such changes
+   release seeds are the spy capture word select (seeds 1, 3 and 4, -0.35
+   to -1.64 ns against 8.33 ns), the playback payload into link B's CRC
+   terms (seed 1), the cut limits into the decision unit's compare (seed
+   4) and, on seed 2, the slot timer's registered resync command into the
+   slot taps (-0.54 ns), a register added by these mends. Three later runs with more such changes
    (runs 4 to 6 of that section, 97.6 to 113.6 MHz) gave no better seed, so
    their RTL was taken back. Every attempt so far left routes of 7 to 9 ns
    between units spread across the die. The target stays 120 MHz and is not
@@ -158,7 +162,10 @@ Each entry says what is missing, failing or unchecked, and why.
    list must then be generated again. The runs of section 16 reached
    115.2 MHz with this list, so the fixed sites were not found to cost the
    core clock, and no placement run without them was made on this RTL.
-   ETHTX
+   eth_tx meets 125 MHz on seeds 1 and 3 of 43e2fa3 (148.4 and 131.3 MHz)
+   and misses on seeds 2 and 4 (122.7 and 119.2 MHz), where all four seeds
+   of 56d356a met it; its worst path there runs through three LUTs of the
+   Ethernet transmit side over 7.1 to 7.5 ns of route.
 3. **Timing that no tool checks.** The hold check takes nextpnr's minimum
    delays as its only fast corner, and the SDF gives every primary clock
    network connection 0 ps, so skew on those networks is not seen. JTCK
@@ -166,9 +173,13 @@ Each entry says what is missing, failing or unchecked, and why.
    are not timed by nextpnr (the PLL lock outputs and the RAM-internal
    crossings of the slot buffer, DAQ FIFO, reply queue and reply buffer),
    and the trigger-control pad-to-register path inside the I/O cell has no
-   timing arc. On commit 56d356a the crossing check by signal passes on
-   seeds 2 and 3 and finds the reset-control bits of 0x000709 into the
-   link B input cells at 8.01 and 7.78 ns against 7.7 ns on seeds 1 and 4.
+   timing arc. On commit 43e2fa3 the crossing check by signal fails on
+   every seed at one capture of link B's status synchroniser, whose launch
+   register synthesis named `adopt_now`, so no row matches it (2.03 to
+   2.34 ns), and on seeds 1 and 3 at JRSTN into the JTAG bridge (8.37 and
+   8.27 ns against 8.0 ns). On 56d356a it found the reset-control bits of
+   0x000709 into the link B input cells over their 7.7 ns bound on two
+   seeds; that row passes on 43e2fa3.
    The MDIO command row takes every capture inside the MDIO master, because
    synthesis names those registers after other logic. Earlier netlists
    missed JRSTN into the JTAG bridge (8.44 and 8.14 ns against 8.0 ns), the
