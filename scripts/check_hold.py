@@ -129,6 +129,7 @@ class Design:
         self.fanout = {}            # pin -> [(pin, min)]
         self.arcs = {}              # instance -> [(from, to, min, max)]
         self.checks = []            # (data pin, clock pin, edge, hold)
+        self.setups = []            # (data pin, clock pin, edge, setup)
         self.split = set()          # sink pins and (instance, from, to) arcs whose rise and fall differ
         self.timescale = None
         self.inverted = 0
@@ -251,11 +252,14 @@ def read_sdf(path):
         elif kind == "setuphold":
             if not instance:
                 raise CheckError("%s: SETUPHOLD outside a cell instance" % where)
-            # the second triple is the hold limit, taken at its largest
+            # the first triple is the setup limit and the second the hold limit,
+            # each taken at its largest
+            setup = triple(match.group(5, 6, 7), scale, where, design)[1]
             hold = triple(match.group(8, 9, 10), scale, where, design)[1]
             data = design.pin(instance, unescape(match.group(2)))
             clock = design.pin(instance, unescape(match.group(4)))
             design.checks.append((data, clock, match.group(3), hold))
+            design.setups.append((data, clock, match.group(3), setup))
 
     if stack:
         raise CheckError("%s: file ends inside %s" % (path, stack[-1]))
@@ -638,9 +642,9 @@ def check(path, worst_paths):
 # ---------------------------------------------------------------------------
 # Self-test
 # ---------------------------------------------------------------------------
-def self_test():
-    """Run every case of tests/cases/hold and compare the outcome."""
-    listing = os.path.join(CASES, "cases.txt")
+def self_test(cases=CASES, script=__file__):
+    """Run every case of a case folder through a script and compare the outcome."""
+    listing = os.path.join(cases, "cases.txt")
     if not os.path.isfile(listing):
         print("FAIL  no case list at %s" % listing)
         return 1
@@ -656,9 +660,9 @@ def self_test():
             continue
         arguments, status, expected = [field.strip() for field in fields]
         total += 1
-        command = [sys.executable, os.path.abspath(__file__)]
+        command = [sys.executable, os.path.abspath(script)]
         for argument in shlex.split(arguments):
-            candidate = os.path.join(CASES, argument)
+            candidate = os.path.join(cases, argument)
             command.append(candidate if os.path.exists(candidate) else argument)
         try:
             run = subprocess.run(command, capture_output=True, text=True, timeout=120)
