@@ -67,6 +67,7 @@ done
 check pins      python3 scripts/check_pins.py
 check crossings python3 scripts/check_crossings.py --self-test
 check hold      python3 scripts/check_hold.py --self-test
+check setup-paths python3 scripts/setup_paths.py --self-test
 check release   python3 scripts/check_release.py --self-test
 check lint      scripts/lint.sh
 check model     python3 -m pytest -q tests/model
@@ -105,7 +106,7 @@ wait
 
 passed=0; failed=0; missed=0; failures=()
 for name in tool-yosys tool-nextpnr-ecp5 tool-verilator tool-iverilog tool-python3 \
-            pins crossings hold release lint model vectors prim fit-unit link-unit core-unit flash-unit arbiter-unit spy-unit \
+            pins crossings hold setup-paths release lint model vectors prim fit-unit link-unit core-unit flash-unit arbiter-unit spy-unit \
             eth-frame-unit eth-unit daq-unit dp16kd-model four-state tb-smoke tb-ci planted-faults \
             synth pack; do
     report "$name"
