@@ -44,7 +44,7 @@ It runs every CI check and ends with a line `N passed, M failed`: tool
 presence, the pin check, Verilator lint of the whole design, the model
 tests, the smoke test vectors, the primitive tests, the unit testbenches
 (the bus arbiter's among them), the DP16KD model test, the self-tests of
-the crossing, hold and release checks, the Icarus four-state run, the top-level
+the crossing, hold and release checks and of the setup path report, the Icarus four-state run, the top-level
 smoke test and CI case in Verilator, the planted-fault table, synthesis of
 the whole design with Yosys and `nextpnr-ecp5 --pack-only` for the device.
 The testbenches run from a pool of five slots beside synthesis. `.ci/run`
@@ -94,6 +94,9 @@ printing `build/full-summary.txt`, one line per seed and clock.
 
 `flow/ooc_unit.sh TOP FREQ SEED` times one unit alone with a register on
 every port, so that paths from its inputs and to its outputs are timed.
+`scripts/setup_paths.py build/pnr/seedN/routed.sdf` lists the worst setup
+endpoints of one clock (core_clk by default) from a routed SDF, grouped by
+register name, where nextpnr reports one path per clock.
 
 Stages are keyed on the content of their inputs, so a fresh checkout with
 an old `build/` redoes only what changed.
