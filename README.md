@@ -128,9 +128,9 @@ and 531 s. CIRUN
 | Units out of context | residual unit, selector, output transmitter, slot timer, DAQ builder eth_tx, flash controller, arbiter, Ethernet eth_tx, one fit engine (185.8 MHz, seed 1) and the decision unit (180.1, 174.8, 170.4 MHz on 43e2fa3) at or above a third over their clocks; spy memories, Ethernet eth_rx, DAQ builder core clock, the whole fit chain, the link receiver's core clock and the register block on one seed below (known issue 4) | `runs/fit-chain-ooc.md`, `runs/eth-timing-ooc.md`, `runs/core-timing-ooc.md`, `runs/core-settings-ooc.md`, `runs/link-timing-ooc.md` |
 | Multiboot image and layout check | built by `make full` with two ecpmulti runs from the bitstream of seed 3 of 43e2fa3 (2,212,839 bytes, 123 DP16KD written) in the 3 MiB regions of the flash map; the layout check passes and refuses a golden image at 0x400000. An image with all 208 DP16KD written would take 2,410,125 of the 3,145,728 bytes of a region | `runs/multiboot-layout.md`, section 7, `runs/full-pnr.md`, section 17 |
 | Unit testbenches | fit, link, core, flash, spy, eth_frame, eth_request, daq, arbiter, primitives and DP16KD model pass | `make unit-test`, CI |
-| Top-level tests | every test of the test plan exists and runs; all 42 of one regression pass on commit c3f5190, `cuts_mid_run` passes on the same RTL, and `resync_tie` passes at four output PLL phases on c3f5190. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0. `run_clear` fails on b858cf7 at 2 of 49 write positions (known issue 23) | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md`, `runs/run-clear-test.md` |
+| Top-level tests | every test of the test plan exists and runs; all 44 of one regression pass on commit 43e2fa3, among them `run_clear`, which fails on b858cf7 at 2 of its 49 write positions; `resync_tie` passed at four output PLL phases on c3f5190 and was not run on this RTL. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0 | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md`, `runs/run-clear-test.md` |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
-| Line coverage | 99.1 % of the RTL lines over 42 tests on commit c3f5190 (95.9 % with the constant functions) against 90 % | `make coverage`, `tb/top/README.rst`, sections 17 and 18 |
+| Line coverage | 99.1 % of the RTL lines over 44 tests on commit 43e2fa3 (95.9 % with the constant functions) against 90 % | `make coverage`, `tb/top/README.rst`, sections 17 and 18 |
 | Smoke test on the synthesized netlist | passes on commit c3f5190 (178 passed, 0 failed; 20-minute build) | `make netlist` |
 | Four-state run in Icarus | no unknown control output after reset (5 passed, 0 failed), and the planted unknown is caught | `scripts/four_state.sh`, CI |
 
@@ -210,7 +210,10 @@ Each entry says what is missing, failing or unchecked, and why.
    were laid out in run 5 of `runs/full-pnr.md`, section 16 (commit
    76f6d94), with no better seed, and taken back with the other changes of
    that run; they stay on the branch at commit e4f5446, and their
-   out-of-context figures are not recorded. The register block reaches 179.0, 155.1
+   out-of-context figures are not recorded in the tree. A later version on
+   that branch (commit cb12d29, record at bb01152) reaches 177.3, 172.0 and
+   164.2 MHz out of context; it was not laid out with the whole design on
+   more than one seed and is not in the tree. The register block reaches 179.0, 155.1
    and 180.9 MHz, its seed 2 ending at the bus read of the cut table, which
    the change set did not alter, and the decision unit 180.1, 174.8 and 170.4 MHz, above its target on
    every seed
@@ -222,7 +225,10 @@ Each entry says what is missing, failing or unchecked, and why.
    output transmitter's and the flash controller's figures were taken before
    `flow/ooc_unit.sh` registered every port.
 6. **Top-level tests.** Every test of the test plan exists and runs.
-   REGRESSION `cuts_mid_run` writes one cut limit (cut 7
+   On commit 43e2fa3 all 44 tests of one regression passed
+   (`tb/top/README.rst`, section 18). `resync_tie`, which runs in Icarus
+   at four output PLL phases, passed on c3f5190 and was not run on the
+   present RTL. `cuts_mid_run` writes one cut limit (cut 7
    `invpt_max`) and `dup_shared` in mid-run, not the other cut fields.
    `sync_damage` checks the output frames but not the DAQ records, and no
    test sends four damaged sync words in a row. A full coefficient set is
