@@ -107,13 +107,14 @@ Every unit of the board is built and is in the netlist, and every
 top-level test of the test plan exists and runs. The present RTL is that
 of commit 6a5e78e (the tree from commit 1e7f1b4 on carries it), and the
 release checks below ran on commit 43e2fa3: the release place and route,
-the regression and line coverage. Each figure names the commit it was made
+the regression, line coverage and the smoke test on the synthesized
+netlist. Each figure names the commit it was made
 on, and `runs/` holds the records. core_clk still misses 120 MHz on every
 seed (known issue 1), so no bitstream of this state is a release.
 
-Runs of `.ci/run` on clean clones of commits ff486d5 and 050243b with an
-empty HOME each ended with 29 passed, 0 failed and no listed miss, in 537 s
-and 531 s. CIRUN
+A run of `.ci/run` on a clean clone of commit aabb366 with an empty HOME
+ended with 30 passed, 0 failed and no listed miss, in 511 s. The commits
+after aabb366 change this README only.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -131,7 +132,7 @@ and 531 s. CIRUN
 | Top-level tests | every test of the test plan exists and runs; all 44 of one regression pass on commit 43e2fa3, among them `run_clear`, which fails on b858cf7 at 2 of its 49 write positions; `resync_tie` passed at four output PLL phases on c3f5190 and was not run on this RTL. Each of the tests of the running state, held selection writes, duplicate counter, register ranges, fresh-read join, sync words, error order and missing count fails on commit 911b8c0 | `tb/top/README.rst`, section 18, `runs/link-rule-tests.md`, `runs/settings-tests.md`, `runs/run-clear-test.md` |
 | Coefficient load over Ethernet | 3,261 words per ms written and 3,445 read back with block transfers (5,120 words per engine, smoke case, commit e9c38a7); a full set of 2 x 16 x 1,704 = 54,528 words takes about 16.7 ms and 15.8 ms at these rates, by extrapolation (known issue 6) | `tb/top/README.rst`, section 1 |
 | Line coverage | 99.1 % of the RTL lines over 44 tests on commit 43e2fa3 (95.9 % with the constant functions) against 90 % | `make coverage`, `tb/top/README.rst`, sections 17 and 18 |
-| Smoke test on the synthesized netlist | passes on commit c3f5190 (178 passed, 0 failed; 20-minute build) | `make netlist` |
+| Smoke test on the synthesized netlist | passes on the RTL of commit 43e2fa3 (178 passed, 0 failed; 23-minute build) | `make netlist` |
 | Four-state run in Icarus | no unknown control output after reset (5 passed, 0 failed), and the planted unknown is caught | `scripts/four_state.sh`, CI |
 
 ## Known issues
@@ -249,7 +250,9 @@ Each entry says what is missing, failing or unchecked, and why.
    `derived_reset` lacks a begin and end, so `removed_b` starts unknown in
    Icarus (Verilator runs are not affected).
 7. **Release checks.** The release place and route, the regression and
-   line coverage ran on commit 43e2fa3 (RTL of 6a5e78e). NETLIST The
+   line coverage ran on commit 43e2fa3 (RTL of 6a5e78e), and the smoke
+   test on the synthesized netlist on the same commit. `resync_tie` was not
+   run on this RTL. The
    release verdict fails on core_clk, so no bitstream is a release.
 8. **C limited to 17 and zero margins in the core pipeline.** C accepts 0 to
    17, not 0 to 23: with the residual hand-over at the end of the slot no
