@@ -240,10 +240,17 @@ module core_regs (
         if (select_commit && held_cut_field[3]) chi2_mem[held_cut_index]  <= held_data[11:0];
     end
 
-    assign cut_limits = {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
-                         z0_mem[cut_select]    & {12{written[4*cut_select+2]}},
-                         tanl_mem[cut_select]  & {12{written[4*cut_select+1]}},
-                         invpt_mem[cut_select] & {13{written[4*cut_select]}}};
+    // The limits are registered beside the table, so the decision unit's
+    // select crosses the die once and the limits cross it from a flop
+    reg [48:0] limits_read;
+
+    always @(posedge clk)
+        limits_read <= {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
+                        z0_mem[cut_select]    & {12{written[4*cut_select+2]}},
+                        tanl_mem[cut_select]  & {12{written[4*cut_select+1]}},
+                        invpt_mem[cut_select] & {13{written[4*cut_select]}}};
+
+    assign cut_limits = limits_read;
 
     // -----------------------------------------------------------------------
     // Read mux

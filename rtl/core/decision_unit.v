@@ -204,12 +204,12 @@ module decision_unit (
     );
 
     // -----------------------------------------------------------------------
-    // Cuts, one per cycle in cycles 1 to 8
+    // Cuts, one per cycle in cycles 2 to 9
     // -----------------------------------------------------------------------
     // cut_limits is {chi2_max, z0_max, tanl_max, invpt_max} of cut_select,
-    // registered a cycle ahead of its compare. The register unit writes the
-    // table and cut_mult only at the end of cycle 23, so one slot uses one
-    // setting.
+    // registered once beside the register unit's table and once here ahead
+    // of the compares. The register unit writes the table and cut_mult only
+    // at the end of cycle 23, so one slot uses one setting.
     reg [48:0] limits;
 
     assign cut_select = core_cycle[2:0];
@@ -228,7 +228,7 @@ module decision_unit (
         if (rst) begin
             pass_a <= 8'd0;
             pass_b <= 8'd0;
-        end else if (core_cycle >= 5'd1 && core_cycle <= 5'd8) begin
+        end else if (core_cycle >= 5'd2 && core_cycle <= 5'd9) begin
             pass_a <= {pass_now_a & count_a, pass_a[7:1]};
             pass_b <= {pass_now_b & count_b, pass_b[7:1]};
         end

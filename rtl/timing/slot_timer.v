@@ -81,9 +81,9 @@ module slot_timer (
     // The command is decoded from the pin register in the cycle of its
     // parity bit and registered once, because the pin is at the die edge.
     // The countdown takes it a cycle later with the BC boundary of that
-    // first cycle, and the armed flags of that cycle, which the command
-    // overrides, are masked, so every count is the same as without the
-    // register.
+    // first cycle, and the command clears the armed flags of that cycle as
+    // a countdown of 15 or 16 would, so every count is the same as without
+    // the register.
     reg [4:0] bcs_to_resync;
     reg       resync_armed;
     reg       soon_armed;
@@ -116,12 +116,12 @@ module slot_timer (
             soon_armed    <= 1'b0;
         end else begin
             bcs_to_resync <= bcs_following;
-            resync_armed  <= (bcs_following == 5'd1);
-            soon_armed    <= (bcs_following == 5'd9);
+            resync_armed  <= (bcs_following == 5'd1) && !resync_command;
+            soon_armed    <= (bcs_following == 5'd9) && !resync_command;
         end
 
-    wire resync_next = bc_next_first && resync_armed && !command_taken;
-    wire soon_next   = bc_next_first && soon_armed && !command_taken;
+    wire resync_next = bc_next_first && resync_armed;
+    wire soon_next   = bc_next_first && soon_armed;
 
     // -----------------------------------------------------------------------
     // Slot counters
@@ -138,7 +138,7 @@ module slot_timer (
     // grid starts on a BC start, either at a resync or as soon as the phase
     // is found, and bc_next_first is never set before phase_locked.
     reg  slot_next;
-    wire grid_start = bc_next_first && (resync_armed && !command_taken || !running);
+    wire grid_start = bc_next_first && (resync_armed || !running);
     wire grid_zero  = rst || grid_start;
     wire advance    = running && slot_next;
 
