@@ -110,18 +110,23 @@ module core_regs (
         else
             request <= bus_req;
 
-    // The cut table's bus read port has its own copy of the address, to
-    // keep it off the fan-out of the decode
-    reg [2:0] read_cut;
-    reg [1:0] read_field;
-
     always @(posedge clk) begin
         request_we   <= bus_we;
         request_addr <= bus_addr;
         request_data <= bus_wdata;
-        read_cut     <= {bus_addr[5], bus_addr[3:2]};
-        read_field   <= bus_addr[1:0];
     end
+
+    // The cut table's bus read port has its own copy of the address, to
+    // keep it off the fan-out of the decode. It loads only with a request,
+    // because synthesis merges a plain copy back into request_addr.
+    reg [2:0] read_cut;
+    reg [1:0] read_field;
+
+    always @(posedge clk)
+        if (bus_req) begin
+            read_cut   <= {bus_addr[5], bus_addr[3:2]};
+            read_field <= bus_addr[1:0];
+        end
 
     // Row role of size n = 4 + addr[5:4] and row q = addr[3:0], q below 12
     wire [7:0] offset      = request_addr[7:0];
@@ -144,7 +149,8 @@ module core_regs (
     reg        hit_roles, hit_coef_a, hit_coef_b, coef_in_range;
     reg        role_row;
     reg [35:0] role_select;
-    reg        cut_field;
+    reg        cut_shown;
+    reg [31:0] written;
     reg [2:0]  cut;
     reg [1:0]  field;
     reg        read_id, read_control, read_status;
@@ -180,7 +186,7 @@ module core_regs (
         for (row = 0; row < 36; row = row + 1)
             role_select[row] <= is_roles && (request_addr[3:2] != 2'b11)
                              && ({26'd0, request_addr[5:0]} == row_address(row));
-        cut_field     <= is_cut;
+        cut_shown     <= is_cut && written[{offset[5], offset[3:0]}];
         cut           <= {offset[5], offset[3:2]};
         field         <= offset[1:0];
 
@@ -217,7 +223,6 @@ module core_regs (
     reg [11:0] tanl_mem  [0:7];
     reg [11:0] z0_mem    [0:7];
     reg [11:0] chi2_mem  [0:7];
-    reg [31:0] written;
 
     reg        select_held;
     reg        held_score4, held_score6, held_score8, held_dup, held_cut;
@@ -258,11 +263,8 @@ module core_regs (
     // The cut and row-role tables are read with the decode, from the
     // registered request, and the rest of the mux follows a cycle later.
     // Only one request is open at a time, so no write can fall between.
-    wire [12:0] bus_invpt_max = invpt_mem[read_cut] & {13{written[4*read_cut]}};
-    wire [11:0] bus_tanl_max  = tanl_mem[read_cut]  & {12{written[4*read_cut+1]}};
-    wire [11:0] bus_z0_max    = z0_mem[read_cut]    & {12{written[4*read_cut+2]}};
-    wire [11:0] bus_chi2_max  = chi2_mem[read_cut]  & {12{written[4*read_cut+3]}};
-
+    // The written flag of a cut field is taken with the decode into
+    // cut_shown, so the table read carries no mask.
     reg [31:0] cut_value;
     reg [8:0]  role_values;
     reg [1:0]  role_size;
@@ -275,10 +277,10 @@ module core_regs (
 
     always @(posedge clk) begin
         case (read_field)
-            2'd0:    cut_value <= {19'd0, bus_invpt_max};
-            2'd1:    cut_value <= {20'd0, bus_tanl_max};
-            2'd2:    cut_value <= {20'd0, bus_z0_max};
-            default: cut_value <= {14'd0, cut_mult[2*read_cut +: 2], 4'd0, bus_chi2_max};
+            2'd0:    cut_value <= {19'd0, invpt_mem[read_cut]};
+            2'd1:    cut_value <= {20'd0, tanl_mem[read_cut]};
+            2'd2:    cut_value <= {20'd0, z0_mem[read_cut]};
+            default: cut_value <= {14'd0, cut_mult[2*read_cut +: 2], 4'd0, chi2_mem[read_cut]};
         endcase
         role_values <= {role_of_row(roles[107:72], request_addr[3:0]),
                         role_of_row(roles[71:36],  request_addr[3:0]),
@@ -300,7 +302,7 @@ module core_regs (
                            | ({32{read_duplicates}} & duplicate_tracks)
                            | ({32{read_parity_a}}   & {16'd0, parity_errors_a})
                            | ({32{read_parity_b}}   & {16'd0, parity_errors_b})
-                           | ({32{cut_field}}       & cut_value)
+                           | ({32{cut_shown}}       & cut_value)
                            | ({32{role_row}}        & {29'd0, role_value});
 
     // -----------------------------------------------------------------------
