@@ -586,6 +586,15 @@ module tb_regs;
         expect_slot_write(24'h000411, 32'd123);
         expect_read(24'h000411, 32'd123);
 
+        // unwritten fields read zero while the table keeps the old limits
+        expect_read(24'h000410, 32'd0);
+        expect_read(24'h000412, 32'd0);
+        expect_read(24'h000413, 32'd0);
+        expect_slot_write(24'h00042F, 32'h0003_004D);
+        expect_read(24'h00042F, 32'h0003_004D);
+        expect_read(24'h00042C, 32'd0);
+        expect_read(24'h00041F, 32'd0);
+
         if (errors == 0 && checks > 0)
             $display("PASS %0d checks", checks);
         else
