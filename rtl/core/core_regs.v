@@ -182,25 +182,11 @@ module core_regs (
         hit_coef_b    <= is_coef_b;
         coef_in_range <= (request_addr[15:13] != 3'b111) && (request_addr[15:13] != 3'b110)
                       && (request_addr[15:13] != 3'b101);
-        role_row      <= is_roles && (request_addr[3:2] != 2'b11);
         for (row = 0; row < 36; row = row + 1)
             role_select[row] <= is_roles && (request_addr[3:2] != 2'b11)
                              && ({26'd0, request_addr[5:0]} == row_address(row));
-        cut_shown     <= is_cut && written[{offset[5], offset[3:0]}];
         cut           <= {offset[5], offset[3:2]};
         field         <= offset[1:0];
-
-        read_id         <= is_global && (offset == 8'h00);
-        read_control    <= is_global && (offset == 8'h02);
-        read_status     <= is_global && (offset == 8'h04);
-        read_score4     <= is_select && (offset == 8'h00);
-        read_score6     <= is_select && (offset == 8'h01);
-        read_score8     <= is_select && (offset == 8'h02);
-        read_dup        <= is_select && (offset == 8'h03);
-        read_late       <= is_select && (offset == 8'h04);
-        read_parity_a   <= is_select && (offset == 8'h05);
-        read_parity_b   <= is_select && (offset == 8'h06);
-        read_duplicates <= is_select && (offset == 8'h07);
 
         write_control   <= request_we && is_global && (offset == 8'h02);
         write_clear     <= request_we && is_global && (offset == 8'h03) && request_data[0];
@@ -210,6 +196,42 @@ module core_regs (
         write_dup       <= request_we && is_select && (offset == 8'h03) && dup_in_range;
         write_cut       <= request_we && is_cut && cut_in_range;
     end
+
+    // Each read flag carries the request and its direction, so the answer
+    // register takes the read mux with no further gate. The flags are reset
+    // to keep a request from before a reset off the answer.
+    wire request_read = request && !request_we;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_id         <= 1'b0;
+            read_control    <= 1'b0;
+            read_status     <= 1'b0;
+            read_score4     <= 1'b0;
+            read_score6     <= 1'b0;
+            read_score8     <= 1'b0;
+            read_dup        <= 1'b0;
+            read_late       <= 1'b0;
+            read_parity_a   <= 1'b0;
+            read_parity_b   <= 1'b0;
+            read_duplicates <= 1'b0;
+            cut_shown       <= 1'b0;
+            role_row        <= 1'b0;
+        end else begin
+            read_id         <= request_read && is_global && (offset == 8'h00);
+            read_control    <= request_read && is_global && (offset == 8'h02);
+            read_status     <= request_read && is_global && (offset == 8'h04);
+            read_score4     <= request_read && is_select && (offset == 8'h00);
+            read_score6     <= request_read && is_select && (offset == 8'h01);
+            read_score8     <= request_read && is_select && (offset == 8'h02);
+            read_dup        <= request_read && is_select && (offset == 8'h03);
+            read_late       <= request_read && is_select && (offset == 8'h04);
+            read_parity_a   <= request_read && is_select && (offset == 8'h05);
+            read_parity_b   <= request_read && is_select && (offset == 8'h06);
+            read_duplicates <= request_read && is_select && (offset == 8'h07);
+            cut_shown       <= request_read && is_cut && written[{offset[5], offset[3:0]}];
+            role_row        <= request_read && is_roles && (request_addr[3:2] != 2'b11);
+        end
 
     wire hit_coef = hit_coef_a | hit_coef_b;
 
@@ -365,7 +387,12 @@ module core_regs (
 
     wire coef_start = decoded && hit_coef && !run && coef_in_range;
     wire coef_ack   = coef_engine_b ? coef_b_ack : coef_a_ack;
-    wire [17:0] coef_rdata = coef_engine_b ? coef_b_rdata : coef_a_rdata;
+
+    // A coefficient read answers with the data of the engine that acks
+    wire coef_read_a = coef_busy && !coef_we && !coef_engine_b && coef_a_ack;
+    wire coef_read_b = coef_busy && !coef_we && coef_engine_b && coef_b_ack;
+    wire [31:0] coef_value = {14'd0, ({18{coef_read_a}} & coef_a_rdata)
+                                   | ({18{coef_read_b}} & coef_b_rdata)};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -392,7 +419,7 @@ module core_regs (
         end else begin
             answer_ack  <= 1'b0;
             answer_err  <= 1'b0;
-            answer_data <= 32'd0;
+            answer_data <= read_value | coef_value;
             coef_a_req  <= 1'b0;
             coef_b_req  <= 1'b0;
 
@@ -400,9 +427,8 @@ module core_regs (
             if (coef_busy) begin
                 coef_wait <= coef_wait + 4'd1;
                 if (coef_ack) begin
-                    coef_busy   <= 1'b0;
-                    answer_ack  <= 1'b1;
-                    answer_data <= coef_we ? 32'd0 : {14'd0, coef_rdata};
+                    coef_busy  <= 1'b0;
+                    answer_ack <= 1'b1;
                 end else if (coef_wait == COEF_TIMEOUT) begin
                     coef_busy  <= 1'b0;
                     answer_err <= 1'b1;
@@ -423,8 +449,7 @@ module core_regs (
                     coef_addr     <= decoded_addr[9:0];
                     coef_wdata    <= decoded_data[16:0];
                 end else if (!select_write) begin
-                    answer_ack  <= 1'b1;
-                    answer_data <= decoded_we ? 32'd0 : read_value;
+                    answer_ack <= 1'b1;
                 end
             end
 
