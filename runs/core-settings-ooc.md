@@ -112,3 +112,76 @@ runs 4 and 5 of the whole-design record.
 eleven cases in Icarus and Verilator, every planted fault caught; the
 `idle_frame` fault now plants an idle status of 0x00 in the frame group
 function).
+
+## 5. Bus read of the cut table
+
+On 2f6979b, which registers the cut limits beside the table, the register
+block reached 173.46, 154.97 and 162.81 MHz on seeds 1 to 3. The worst
+path of seed 2 starts at `read_cut` and ends at `cut_value` through four
+LUTs and no RAM cell. These LUTs take the written flag of the field out
+of the 32 `written` bits and then pick the field. The first net
+carries the name `offset[2]`, because synthesis had merged the separate
+bus read address `read_cut` back into `request_addr`, so the table address
+shared the fan-out of the whole decode.
+
+```
+posedge clk -> posedge clk: 6.45 ns
+    clk-to  0.40  unit.read_cut_TRELLIS_FF_Q
+    route   2.71  unit.offset[2]
+    ...
+    setup   0.00  unit.cut_value_TRELLIS_FF_Q_6
+```
+
+The written flag is now decoded with the other read flags into
+`cut_shown`, which replaces `cut_field` in the answer mux, and the table
+read carries no mask. `read_cut` and `read_field` load only when `bus_req`
+is asserted, which keeps them apart from `request_addr` after synthesis.
+That change (8c6889b) took the table off the worst path but left seed 1
+at 159.95 MHz, limited by the answer mux behind a read flag with a
+3.35 ns route. Each read flag now also carries the request and its
+direction and is reset, and a coefficient read answers with the data of
+the engine that acks. The answer register then loads the OR of the read
+terms every cycle, and the decode of error, coefficient start and held
+selection write no longer sits in front of its 32 bits. Every read is
+still answered in the same cycle as before.
+
+The units were run with `flow/ooc_unit.sh core_regs 160 SEED`. The core
+clock Fmax in MHz is listed below.
+
+| Commit  | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF   |
+|---------|--------|--------|--------|------|------|
+| 2f6979b | 173.46 | 154.97 | 162.81 | 749  | 1196 |
+| 8c6889b | 159.95 | 185.74 | 169.95 | 733  | 1204 |
+| 6b13f71 | 177.59 | 169.98 | 169.66 | 699  | 1204 |
+
+The cell counts include the wrapper registers, and every version uses
+26 TRELLIS_DPR16X4. The worst paths of 6b13f71 are listed below.
+
+| Seed | Delay   | Worst path                                                              |
+|------|---------|-------------------------------------------------------------------------|
+| 1    | 5.63 ns | `request_addr[0]` through the cut write range check to `write_cut`      |
+| 2    | 5.88 ns | wrapper register of `rst` through the row-role write enable to `roles`  |
+| 3    | 5.89 ns | a 32-bit read flag through the answer mux to `answer_data[2]`           |
+
+```
+posedge clk -> posedge clk: 5.88 ns
+    clk-to  0.40  held_rst_TRELLIS_FF_Q
+    route   2.09  held_rst
+    logic   0.18  unit.decoded_we_LUT4_C
+    route   2.74  unit.decoded_we_LUT4_C_Z[1]
+    logic   0.18  unit.roles_TRELLIS_FF_Q_63_CE_LUT4_Z
+    route   0.29  unit.roles_TRELLIS_FF_Q_63_CE
+    setup   0.00  unit.roles_TRELLIS_FF_Q_65
+```
+
+In the design `rst` comes from the unit's own reset tap (`tap_rst`).
+tb_regs now also reads the unwritten fields of cuts 0 and 7 after a reset
+while the table still holds the old limits (799 checks). A written flag
+taken from the wrong field or with bit 5 of the offset dropped fails
+those checks, as two edited copies of the RTL showed. `tb/core/run.sh`
+(tb_regs, tb_core on eleven cases in Icarus and Verilator, every planted
+fault caught) and `scripts/lint.sh` pass on 6b13f71.
+
+Not run: the whole design's place and route with this register block,
+the top-level tests and the release checks. The figures above are out of
+context only.
