@@ -110,18 +110,23 @@ module core_regs (
         else
             request <= bus_req;
 
-    // The cut table's bus read port has its own copy of the address, to
-    // keep it off the fan-out of the decode
-    reg [2:0] read_cut;
-    reg [1:0] read_field;
-
     always @(posedge clk) begin
         request_we   <= bus_we;
         request_addr <= bus_addr;
         request_data <= bus_wdata;
-        read_cut     <= {bus_addr[5], bus_addr[3:2]};
-        read_field   <= bus_addr[1:0];
     end
+
+    // The cut table's bus read port has its own copy of the address, to
+    // keep it off the fan-out of the decode. It loads only with a request,
+    // because synthesis merges a plain copy back into request_addr.
+    reg [2:0] read_cut;
+    reg [1:0] read_field;
+
+    always @(posedge clk)
+        if (bus_req) begin
+            read_cut   <= {bus_addr[5], bus_addr[3:2]};
+            read_field <= bus_addr[1:0];
+        end
 
     // Row role of size n = 4 + addr[5:4] and row q = addr[3:0], q below 12
     wire [7:0] offset      = request_addr[7:0];
@@ -144,7 +149,8 @@ module core_regs (
     reg        hit_roles, hit_coef_a, hit_coef_b, coef_in_range;
     reg        role_row;
     reg [35:0] role_select;
-    reg        cut_field;
+    reg        cut_shown;
+    reg [31:0] written;
     reg [2:0]  cut;
     reg [1:0]  field;
     reg        read_id, read_control, read_status;
@@ -176,25 +182,11 @@ module core_regs (
         hit_coef_b    <= is_coef_b;
         coef_in_range <= (request_addr[15:13] != 3'b111) && (request_addr[15:13] != 3'b110)
                       && (request_addr[15:13] != 3'b101);
-        role_row      <= is_roles && (request_addr[3:2] != 2'b11);
         for (row = 0; row < 36; row = row + 1)
             role_select[row] <= is_roles && (request_addr[3:2] != 2'b11)
                              && ({26'd0, request_addr[5:0]} == row_address(row));
-        cut_field     <= is_cut;
         cut           <= {offset[5], offset[3:2]};
         field         <= offset[1:0];
-
-        read_id         <= is_global && (offset == 8'h00);
-        read_control    <= is_global && (offset == 8'h02);
-        read_status     <= is_global && (offset == 8'h04);
-        read_score4     <= is_select && (offset == 8'h00);
-        read_score6     <= is_select && (offset == 8'h01);
-        read_score8     <= is_select && (offset == 8'h02);
-        read_dup        <= is_select && (offset == 8'h03);
-        read_late       <= is_select && (offset == 8'h04);
-        read_parity_a   <= is_select && (offset == 8'h05);
-        read_parity_b   <= is_select && (offset == 8'h06);
-        read_duplicates <= is_select && (offset == 8'h07);
 
         write_control   <= request_we && is_global && (offset == 8'h02);
         write_clear     <= request_we && is_global && (offset == 8'h03) && request_data[0];
@@ -204,6 +196,42 @@ module core_regs (
         write_dup       <= request_we && is_select && (offset == 8'h03) && dup_in_range;
         write_cut       <= request_we && is_cut && cut_in_range;
     end
+
+    // Each read flag carries the request and its direction, so the answer
+    // register takes the read mux with no further gate. The flags are reset
+    // to keep a request from before a reset off the answer.
+    wire request_read = request && !request_we;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_id         <= 1'b0;
+            read_control    <= 1'b0;
+            read_status     <= 1'b0;
+            read_score4     <= 1'b0;
+            read_score6     <= 1'b0;
+            read_score8     <= 1'b0;
+            read_dup        <= 1'b0;
+            read_late       <= 1'b0;
+            read_parity_a   <= 1'b0;
+            read_parity_b   <= 1'b0;
+            read_duplicates <= 1'b0;
+            cut_shown       <= 1'b0;
+            role_row        <= 1'b0;
+        end else begin
+            read_id         <= request_read && is_global && (offset == 8'h00);
+            read_control    <= request_read && is_global && (offset == 8'h02);
+            read_status     <= request_read && is_global && (offset == 8'h04);
+            read_score4     <= request_read && is_select && (offset == 8'h00);
+            read_score6     <= request_read && is_select && (offset == 8'h01);
+            read_score8     <= request_read && is_select && (offset == 8'h02);
+            read_dup        <= request_read && is_select && (offset == 8'h03);
+            read_late       <= request_read && is_select && (offset == 8'h04);
+            read_parity_a   <= request_read && is_select && (offset == 8'h05);
+            read_parity_b   <= request_read && is_select && (offset == 8'h06);
+            read_duplicates <= request_read && is_select && (offset == 8'h07);
+            cut_shown       <= request_read && is_cut && written[{offset[5], offset[3:0]}];
+            role_row        <= request_read && is_roles && (request_addr[3:2] != 2'b11);
+        end
 
     wire hit_coef = hit_coef_a | hit_coef_b;
 
@@ -217,7 +245,6 @@ module core_regs (
     reg [11:0] tanl_mem  [0:7];
     reg [11:0] z0_mem    [0:7];
     reg [11:0] chi2_mem  [0:7];
-    reg [31:0] written;
 
     reg        select_held;
     reg        held_score4, held_score6, held_score8, held_dup, held_cut;
@@ -258,11 +285,8 @@ module core_regs (
     // The cut and row-role tables are read with the decode, from the
     // registered request, and the rest of the mux follows a cycle later.
     // Only one request is open at a time, so no write can fall between.
-    wire [12:0] bus_invpt_max = invpt_mem[read_cut] & {13{written[4*read_cut]}};
-    wire [11:0] bus_tanl_max  = tanl_mem[read_cut]  & {12{written[4*read_cut+1]}};
-    wire [11:0] bus_z0_max    = z0_mem[read_cut]    & {12{written[4*read_cut+2]}};
-    wire [11:0] bus_chi2_max  = chi2_mem[read_cut]  & {12{written[4*read_cut+3]}};
-
+    // The written flag of a cut field is taken with the decode into
+    // cut_shown, so the table read carries no mask.
     reg [31:0] cut_value;
     reg [8:0]  role_values;
     reg [1:0]  role_size;
@@ -275,10 +299,10 @@ module core_regs (
 
     always @(posedge clk) begin
         case (read_field)
-            2'd0:    cut_value <= {19'd0, bus_invpt_max};
-            2'd1:    cut_value <= {20'd0, bus_tanl_max};
-            2'd2:    cut_value <= {20'd0, bus_z0_max};
-            default: cut_value <= {14'd0, cut_mult[2*read_cut +: 2], 4'd0, bus_chi2_max};
+            2'd0:    cut_value <= {19'd0, invpt_mem[read_cut]};
+            2'd1:    cut_value <= {20'd0, tanl_mem[read_cut]};
+            2'd2:    cut_value <= {20'd0, z0_mem[read_cut]};
+            default: cut_value <= {14'd0, cut_mult[2*read_cut +: 2], 4'd0, chi2_mem[read_cut]};
         endcase
         role_values <= {role_of_row(roles[107:72], request_addr[3:0]),
                         role_of_row(roles[71:36],  request_addr[3:0]),
@@ -300,7 +324,7 @@ module core_regs (
                            | ({32{read_duplicates}} & duplicate_tracks)
                            | ({32{read_parity_a}}   & {16'd0, parity_errors_a})
                            | ({32{read_parity_b}}   & {16'd0, parity_errors_b})
-                           | ({32{cut_field}}       & cut_value)
+                           | ({32{cut_shown}}       & cut_value)
                            | ({32{role_row}}        & {29'd0, role_value});
 
     // -----------------------------------------------------------------------
@@ -363,7 +387,12 @@ module core_regs (
 
     wire coef_start = decoded && hit_coef && !run && coef_in_range;
     wire coef_ack   = coef_engine_b ? coef_b_ack : coef_a_ack;
-    wire [17:0] coef_rdata = coef_engine_b ? coef_b_rdata : coef_a_rdata;
+
+    // A coefficient read answers with the data of the engine that acks
+    wire coef_read_a = coef_busy && !coef_we && !coef_engine_b && coef_a_ack;
+    wire coef_read_b = coef_busy && !coef_we && coef_engine_b && coef_b_ack;
+    wire [31:0] coef_value = {14'd0, ({18{coef_read_a}} & coef_a_rdata)
+                                   | ({18{coef_read_b}} & coef_b_rdata)};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -390,7 +419,7 @@ module core_regs (
         end else begin
             answer_ack  <= 1'b0;
             answer_err  <= 1'b0;
-            answer_data <= 32'd0;
+            answer_data <= read_value | coef_value;
             coef_a_req  <= 1'b0;
             coef_b_req  <= 1'b0;
 
@@ -398,9 +427,8 @@ module core_regs (
             if (coef_busy) begin
                 coef_wait <= coef_wait + 4'd1;
                 if (coef_ack) begin
-                    coef_busy   <= 1'b0;
-                    answer_ack  <= 1'b1;
-                    answer_data <= coef_we ? 32'd0 : {14'd0, coef_rdata};
+                    coef_busy  <= 1'b0;
+                    answer_ack <= 1'b1;
                 end else if (coef_wait == COEF_TIMEOUT) begin
                     coef_busy  <= 1'b0;
                     answer_err <= 1'b1;
@@ -421,8 +449,7 @@ module core_regs (
                     coef_addr     <= decoded_addr[9:0];
                     coef_wdata    <= decoded_data[16:0];
                 end else if (!select_write) begin
-                    answer_ack  <= 1'b1;
-                    answer_data <= decoded_we ? 32'd0 : read_value;
+                    answer_ack <= 1'b1;
                 end
             end
 
