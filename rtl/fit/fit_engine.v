@@ -159,6 +159,7 @@ module fit_engine (
   // residual tree whose second level sits in every unit. The first beat
   // reads the unit copy in cycle 2, two registers after cycle 0.
   wire [431:0] residual_half;
+  wire [863:0] unit_roles;
 
   genvar half;
   generate
@@ -180,6 +181,16 @@ module fit_engine (
         .rst  (unit_rst[unit])
       );
 
+      // Each unit has its own copy of the role table, so its role list is
+      // loaded beside the unit and not beside the register block. The
+      // table can be written only while run is clear, so no candidate of a
+      // run sees the copy's cycle of delay.
+      fit_tap #(.WIDTH(108)) roles_copy (
+        .clk (clk),
+        .d   (roles),
+        .q   (unit_roles[108 * unit +: 108])
+      );
+
       fit_row_unit #(
         .UNIT (unit)
       ) row_unit (
@@ -188,7 +199,7 @@ module fit_engine (
         .start_next   (start_next),
         .hitmap_next  (hitmap_next),
         .sector       (sector),
-        .roles        (roles),
+        .roles        (unit_roles[108 * unit +: 108]),
         .residuals    (residual_half[216 * (unit / 4) +: 216]),
         .seed         (row_seed),
         .port_busy    (port_busy),

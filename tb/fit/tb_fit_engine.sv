@@ -263,14 +263,17 @@ module tb_fit_engine;
         OP_RUN:
           run = word[0];
 
-        // The hit map and the roles come with start_next, the other candidate
-        // inputs in the cycle after it, and the residuals are held until the last beat
+        // The roles come a cycle ahead of start_next, because each row unit
+        // takes them through its own register. The hit map comes with
+        // start_next, the other candidate inputs in the cycle after it, and
+        // the residuals are held until the last beat
         OP_CANDIDATE: begin
-          while ((cycle - origin) % SLOT != SLOT - 1)
+          while ((cycle - origin) % SLOT != SLOT - 2)
             tick();
+          roles = word[107:0];
+          tick();
           start_next  = 1'b1;
           hitmap_next = word[329:324];
-          roles       = word[107:0];
           tick();
           start_next = 1'b0;
           hitmap_next = 6'($urandom);
