@@ -470,26 +470,20 @@ module spy_memory (
             // Word selects are written out per word, because a variable
             // part-select becomes a shifter in synthesis. The capture word is
             // picked a cycle ahead and registered, so the 8-to-1 select stays
-            // off the EBR data input. The pick is the word that the next
-            // burst cycle writes, burst_word + 1 while running and word 0
-            // between bursts (burst_word returns to 0 after word 7), so it
-            // comes from the burst state alone. The payload is final by the
-            // cycle that starts a burst.
+            // off the EBR data input. capture_pick is one-hot at the word that
+            // the next burst cycle writes: it rests at word 0 between bursts
+            // (burst_word returns to 0 after word 7) and turns with every
+            // cycle of running_next. The payload is final by the cycle that
+            // starts a burst.
             reg [35:0] capture_word;
+            reg [7:0]  capture_pick;
 
-            wire [2:0] capture_pick = burst_word + {2'd0, running};
+            integer select;
 
             always @(posedge clk)
-                case (capture_pick)
-                    3'd0:    capture_word <= capture_source[index][287:252];
-                    3'd1:    capture_word <= capture_source[index][251:216];
-                    3'd2:    capture_word <= capture_source[index][215:180];
-                    3'd3:    capture_word <= capture_source[index][179:144];
-                    3'd4:    capture_word <= capture_source[index][143:108];
-                    3'd5:    capture_word <= capture_source[index][107:72];
-                    3'd6:    capture_word <= capture_source[index][71:36];
-                    default: capture_word <= capture_source[index][35:0];
-                endcase
+                for (select = 0; select < 8; select = select + 1)
+                    if (capture_pick[select])
+                        capture_word <= capture_source[index][287 - 36 * select -: 36];
 
             // The fetch select is registered from the next burst state
             wire start_taken   = start && !capture_now && !fetch_now;
@@ -499,10 +493,14 @@ module spy_memory (
             reg fetch_reading;
 
             always @(posedge clk or posedge rst)
-                if (rst)
+                if (rst) begin
                     fetch_reading <= 1'b0;
-                else
+                    capture_pick  <= 8'd1;
+                end else begin
                     fetch_reading <= running_next && fetching_next;
+                    if (running_next)
+                        capture_pick <= {capture_pick[6:0], capture_pick[7]};
+                end
 
             wire [ENTRY_BITS+2:0] read_address =
                 fetch_reading ? {burst_entry, burst_word}
