@@ -267,15 +267,18 @@ module core_regs (
         if (select_commit && held_cut_field[3]) chi2_mem[held_cut_index]  <= held_data[11:0];
     end
 
-    // The limits are registered beside the table, so the decision unit's
-    // select crosses the die once and the limits cross it from a flop
+    // The select and the limits are registered beside the table, so both
+    // cross the die from flop to flop
+    reg [2:0]  select_read;
     reg [48:0] limits_read;
 
-    always @(posedge clk)
-        limits_read <= {chi2_mem[cut_select]  & {12{written[4*cut_select+3]}},
-                        z0_mem[cut_select]    & {12{written[4*cut_select+2]}},
-                        tanl_mem[cut_select]  & {12{written[4*cut_select+1]}},
-                        invpt_mem[cut_select] & {13{written[4*cut_select]}}};
+    always @(posedge clk) begin
+        select_read <= cut_select;
+        limits_read <= {chi2_mem[select_read]  & {12{written[4*select_read+3]}},
+                        z0_mem[select_read]    & {12{written[4*select_read+2]}},
+                        tanl_mem[select_read]  & {12{written[4*select_read+1]}},
+                        invpt_mem[select_read] & {13{written[4*select_read]}}};
+    end
 
     assign cut_limits = limits_read;
 

@@ -204,12 +204,13 @@ module decision_unit (
     );
 
     // -----------------------------------------------------------------------
-    // Cuts, one per cycle in cycles 2 to 9
+    // Cuts, one per cycle in cycles 3 to 10
     // -----------------------------------------------------------------------
     // cut_limits is {chi2_max, z0_max, tanl_max, invpt_max} of cut_select,
-    // registered once beside the register unit's table and once here ahead
-    // of the compares. The register unit writes the table and cut_mult only
-    // at the end of cycle 23, so one slot uses one setting.
+    // whose select and limits are registered beside the register unit's
+    // table, and the limits once more here ahead of the compares. The
+    // register unit writes the table and cut_mult only at the end of cycle
+    // 23, so one slot uses one setting.
     reg [48:0] limits;
 
     assign cut_select = core_cycle[2:0];
@@ -228,7 +229,7 @@ module decision_unit (
         if (rst) begin
             pass_a <= 8'd0;
             pass_b <= 8'd0;
-        end else if (core_cycle >= 5'd2 && core_cycle <= 5'd9) begin
+        end else if (core_cycle >= 5'd3 && core_cycle <= 5'd10) begin
             pass_a <= {pass_now_a & count_a, pass_a[7:1]};
             pass_b <= {pass_now_b & count_b, pass_b[7:1]};
         end

@@ -423,8 +423,9 @@ module tb_regs;
             expect_read(24'h000411 + 4 * j, j * 300 + 7);
             expect_read(24'h000412 + 4 * j, 4095 - j * 17);
             expect_read(24'h000413 + 4 * j, ((j % 4) << 16) | (j * 500));
-            // the limits are those of the select one cycle before
+            // the limits are those of the select two cycles before
             cut_select = j;
+            @(posedge clk);
             @(posedge clk);
             #1;
             checks = checks + 1;
