@@ -678,19 +678,42 @@ module link_rx #(
     reg  [7:0] now;
 
     wire       pass     = running && (read_pointer != pointer_synced);
-    wire       read_now = (core_cycle == cfg_c);
 
-    // The entry address is registered from the slot of the next cycle,
-    // because it drives every column of the slot buffer. It is wrong only
-    // in the resync cycle, whose read finds every entry cleared. A read there
-    // (C = 0) is missing either way, but its rd_payload comes from another
-    // stale entry than (0 - K) mod 8.
-    wire [2:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[2:0] + 3'd1 : core_slot[2:0];
+    // The read is decoded a cycle ahead, because cfg_c comes from the slot
+    // timer across the die. Only a resync breaks the count of core_cycle,
+    // and the timer loads the new cfg_c in the resync cycle itself, so a
+    // read there (C = 0) is decoded from cfg_c directly. While the timer
+    // waits for its first grid it holds cycle 0 with the reset C of 12, so
+    // no read falls due.
+    reg  last_cycle;
+    reg  read_due;
+
+    // Cycle 23 follows cycle 22 unless resync is high
+    wire       slot_ending     = last_cycle && !resync;
+    wire [4:0] cycle_following = slot_ending ? 5'd0 : core_cycle + 5'd1;
+
+    always @(posedge clk) begin
+        last_cycle <= (core_cycle == 5'd22);
+        read_due   <= (cycle_following == cfg_c);
+    end
+
+    wire read_now = resync ? (cfg_c == 5'd0) : read_due;
+
+    // The entry and the slot number it must carry are registered from the
+    // slot of the next cycle, because they drive every column of the slot
+    // buffer and the read checks. They are wrong only in the resync cycle,
+    // whose read finds every entry cleared. A read there (C = 0) is missing
+    // either way, but its rd_payload comes from another stale entry than
+    // (0 - K) mod 8.
+    wire [7:0] slot_ahead = slot_ending ? core_slot[7:0] + 8'd1 : core_slot[7:0];
 
     reg  [2:0] read_entry;
+    reg  [7:0] expected_number;
 
-    always @(posedge clk)
-        read_entry <= slot_ahead - cfg_k;
+    always @(posedge clk) begin
+        read_entry      <= slot_ahead[2:0] - cfg_k;
+        expected_number <= slot_ahead - {5'd0, cfg_k};
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -706,7 +729,7 @@ module link_rx #(
             if (!link_up || resync) begin
                 valid <= 8'd0;
             end else begin
-                if (read_now)
+                if (read_due)
                     valid[read_entry] <= 1'b0;
                 if (pass)
                     valid[read_pointer] <= 1'b1;
@@ -758,23 +781,36 @@ module link_rx #(
     reg        joined;
     reg        judging;
     reg        strobe_pending;
-    reg        read_valid;
-    reg        read_written;
+    reg        playback_read;
+    reg        playback_clean;
+    reg        live_written;
+    reg        live_read;
+    reg        live_in_sector;
     reg        read_candidate;
-    reg        read_playback;
     reg        read_type_ok;
     reg        read_sector_ok;
     reg [63:0] read_crc_terms;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
     reg        live_clean;
-    reg [7:0]  live_number;
+    reg        live_fits;
     reg [8:0]  join_slot;
+    reg [8:0]  window_from_read;
+    reg [8:0]  window_from_join;
 
-    wire [7:0] playback_type = pb_payload[279:272];
-    reg  [7:0] read_expected;
-    reg  [8:0] window_from_read;
-    reg  [8:0] window_from_join;
+    // The fields of the judgement hold every check that needs neither the
+    // CRC of a played-back entry nor the join state. A played-back entry's
+    // slot number is tested in the read cycle. A live entry's slot number
+    // is tested apart from its other checks (live_fits), because the live
+    // fields already follow the slot buffer read.
+    wire [7:0] playback_type  = pb_payload[279:272];
+    wire       type_ok_now    = pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
+    wire       sector_ok_now  = pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
+                                          : !read_word[288] || (read_word[259] == CHAIN[0]);
+    wire       playback_now   = pb_active && !resync && !grid_start
+                                && (pb_payload[287:280] == expected_number);
+    wire       live_valid_now = !resync && running && valid[read_entry];
+    wire       live_clean_now = live_valid_now && read_word[290] && read_word[289];
 
     // The read fields are taken in every cycle and used only in the cycle
     // after a read, so read_now enables nothing but judging and the payload.
@@ -789,27 +825,27 @@ module link_rx #(
         end else begin
             if (resync)
                 grid_start <= 1'b1;
-            else if (core_cycle == 5'd23)
+            else if (slot_ending)
                 grid_start <= 1'b0;
             judging <= read_now;
         end
 
     always @(posedge clk) begin
-        read_playback   <= pb_active;
-        read_valid      <= !resync && (pb_active ? !grid_start : running && valid[read_entry]);
-        read_expected   <= core_slot[7:0] - {5'd0, cfg_k};
-        read_written    <= read_word[290];
+        playback_read   <= playback_now;
+        playback_clean  <= playback_now && type_ok_now && sector_ok_now;
+        live_written    <= !pb_active && live_valid_now && read_word[290];
+        live_read       <= !pb_active && live_clean_now;
+        live_in_sector  <= !pb_active && live_clean_now && sector_ok_now;
+        live_clean      <= live_clean_now;
+        live_fits       <= (read_word[287:280] == expected_number);
         read_candidate  <= pb_active ? (playback_type == 8'h01) : read_word[288];
-        read_type_ok    <= pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
-        read_sector_ok  <= pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
-                                     : !read_word[288] || (read_word[259] == CHAIN[0]);
-        live_clean      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289];
-        live_number     <= read_word[287:280];
+        read_type_ok    <= type_ok_now;
+        read_sector_ok  <= sector_ok_now;
+        window_from_read <= core_slot - cfg_win_off;
+        window_from_join <= join_slot - cfg_win_off;
         read_crc_terms  <= {playback_crc[3] ^ crc_start_term ^ pb_payload[15:0], playback_crc[2],
                             playback_crc[1], playback_crc[0]};
         read_payload    <= pb_active ? pb_payload : read_word[287:0];
-        window_from_read <= core_slot - cfg_win_off;
-        window_from_join <= join_slot - cfg_win_off;
         read_slot       <= core_slot;
         read_margin     <= now - stamp[read_entry];
     end
@@ -820,11 +856,9 @@ module link_rx #(
 
     assign rd_record = rd_payload[271:16];
 
-    // Slot number and window checks of the entry, from its registered copy.
-    // The window ages are against the read slot and against J.
-    wire [8:0] age_from_read = read_payload[271:263] - window_from_read;
-    wire [8:0] age_from_join = read_payload[271:263] - window_from_join;
-    wire       read_fits       = read_valid && (read_payload[287:280] == read_expected);
+    // The window ages are against the read slot and against J
+    wire [8:0] age_from_read   = read_payload[271:263] - window_from_read;
+    wire [8:0] age_from_join   = read_payload[271:263] - window_from_join;
     wire       read_window_new = !age_from_read[8];
     wire       read_window_old = !age_from_join[8];
 
@@ -853,7 +887,7 @@ module link_rx #(
     reg [2:0] guard_reads;
 
     always @(posedge clk) begin
-        live_fresh  <= live_clean && (live_number == read_expected);
+        live_fresh  <= live_clean && live_fits;
         judged_slot <= read_slot;
     end
 
@@ -863,12 +897,6 @@ module link_rx #(
     wire window_ok = !guarded || (join_armed ? read_window_new : read_window_old);
 
     wire join_now  = link_up && rd_strobe && join_armed && live_fresh;
-    // The CRC test of a played-back entry is kept to the last gate
-    wire entry_fits    = read_fits && read_written;
-    wire live_hit      = entry_fits && read_type_ok && (joined || join_armed);
-    wire live_use      = live_hit && read_sector_ok && (!read_candidate || window_ok);
-    wire playback_fits = read_fits && read_type_ok && read_sector_ok;
-    wire use_record    = read_playback ? playback_fits && playback_crc_ok : live_use;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -905,9 +933,16 @@ module link_rx #(
     reg read_sector_failed;
     reg read_dropped;
 
-    wire crc_passed = !read_playback || playback_crc_ok;
-    wire type_fits  = (read_playback ? read_fits : entry_fits) && crc_passed;
-    wire sector_due = read_playback ? read_fits && playback_crc_ok : live_hit;
+    // Each result is a playback term, which ends in the CRC zero test, or a
+    // live term, which ends in the join and window tests. The two meet only
+    // in the last gate.
+    wire join_ready  = joined || (fresh_count == 3'd7);
+    wire live_hit    = live_fits && live_read && join_ready;
+    wire live_good   = live_fits && live_in_sector && join_ready && (!read_candidate || window_ok);
+    wire use_record  = playback_clean && playback_crc_ok || live_good;
+
+    wire type_fits   = playback_read && playback_crc_ok || live_fits && live_written;
+    wire sector_fits = playback_read && read_type_ok && playback_crc_ok || live_hit;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -924,10 +959,10 @@ module link_rx #(
 
     always @(posedge clk)
         if (judge) begin
-            read_crc_failed    <= read_playback && read_fits && !playback_crc_ok;
+            read_crc_failed    <= playback_read && !playback_crc_ok;
             read_type_failed   <= type_fits && !read_type_ok;
-            read_sector_failed <= sector_due && read_type_ok && !read_sector_ok;
-            read_dropped       <= !read_playback && live_hit && read_sector_ok && read_candidate && !window_ok;
+            read_sector_failed <= sector_fits && !read_sector_ok;
+            read_dropped       <= live_fits && live_in_sector && join_ready && read_candidate && !window_ok;
         end
 
     assign rd_strobe    = strobe_pending && !resync;
@@ -1052,7 +1087,7 @@ module link_rx #(
         end else begin
             was_running    <= running;
             margin_restart <= counter_clear || (running && !was_running);
-            margin_taken   <= judge && !read_playback && live_hit && joined;
+            margin_taken   <= judge && live_fits && live_read && joined;
             if (margin_restart)
                 margin_minimum <= 8'hFF;
             else if (margin_taken && margin_value < margin_minimum)
