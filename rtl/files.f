@@ -20,6 +20,7 @@ rtl/io/flash_io.v
 rtl/io/tc_phy.v
 rtl/timing/tc_decoder.v
 rtl/timing/slot_timer.v
+rtl/link/link_copy.v
 rtl/link/link_lane.v
 rtl/link/link_rx.v
 rtl/link/out_tx.v

@@ -532,19 +532,37 @@ module link_rx #(
 
     // Entry flags above the payload: written frame, type 0x00 or 0x01,
     // candidate. Entries skipped by a write or a fill have no written flag.
-    (* ram_style = "distributed" *)
-    reg  [290:0] slot_buffer [0:7];
+    //
+    // The buffer is kept in four column groups, and the core reads each
+    // group with a copy of the entry of its own, because one address
+    // register cannot reach all 73 RAMs in a core cycle. Group 3 holds the
+    // flags and the slot number.
     wire [290:0] write_word = {store_real, checked_type_ok, checked_candidate, frame};
+    wire [290:0] read_word;
+    wire [2:0]   buffer_entry [0:3];
 
-    integer initial_entry;
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : buffer_groups
+            localparam integer LOW  = 72 * group;
+            localparam integer BITS = (group == 3) ? 75 : 72;
 
-    initial
-        for (initial_entry = 0; initial_entry < 8; initial_entry = initial_entry + 1)
-            slot_buffer[initial_entry] = 291'd0;
+            (* ram_style = "distributed" *)
+            reg [BITS-1:0] columns [0:7];
 
-    always @(posedge sclk)
-        if (store)
-            slot_buffer[store_entry] <= write_word;
+            integer initial_entry;
+
+            initial
+                for (initial_entry = 0; initial_entry < 8; initial_entry = initial_entry + 1)
+                    columns[initial_entry] = {BITS{1'b0}};
+
+            always @(posedge sclk)
+                if (store)
+                    columns[store_entry] <= write_word[LOW +: BITS];
+
+            assign read_word[LOW +: BITS] = columns[buffer_entry[group]];
+        end
+    endgenerate
 
     // =======================================================================
     // Core clock domain
@@ -707,13 +725,39 @@ module link_rx #(
     // (0 - K) mod 8.
     wire [7:0] slot_ahead = slot_ending ? core_slot[7:0] + 8'd1 : core_slot[7:0];
 
+    // The entry is worked out in gates, because a carry chain for three
+    // bits and its routing are slower than two LUT levels. The valid bits
+    // take a one-hot copy of it.
+    wire [2:0] low_ahead  = {core_slot[2] ^ (slot_ending && core_slot[1] && core_slot[0]),
+                             core_slot[1] ^ (slot_ending && core_slot[0]),
+                             core_slot[0] ^ slot_ending};
+    wire [1:0] borrow     = {(!low_ahead[1] && cfg_k[1]) || (!(low_ahead[1] ^ cfg_k[1]) && !low_ahead[0] && cfg_k[0]),
+                             !low_ahead[0] && cfg_k[0]};
+    wire [2:0] entry_ahead = low_ahead ^ cfg_k ^ {borrow, 1'b0};
+
     reg  [2:0] read_entry;
+    reg  [7:0] entry_select;
     reg  [7:0] expected_number;
 
     always @(posedge clk) begin
-        read_entry      <= slot_ahead[2:0] - cfg_k;
+        read_entry      <= entry_ahead;
+        entry_select    <= 8'd1 << entry_ahead;
         expected_number <= slot_ahead - {5'd0, cfg_k};
     end
+
+    assign buffer_entry[3] = read_entry;
+
+    generate
+        for (group = 0; group < 3; group = group + 1) begin : entry_copies
+            fit_tap #(
+                .WIDTH (3)
+            ) entry_copy (
+                .clk (clk),
+                .d   (entry_ahead),
+                .q   (buffer_entry[group])
+            );
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -730,7 +774,7 @@ module link_rx #(
                 valid <= 8'd0;
             end else begin
                 if (read_due)
-                    valid[read_entry] <= 1'b0;
+                    valid <= valid & ~entry_select;
                 if (pass)
                     valid[read_pointer] <= 1'b1;
             end
@@ -749,32 +793,20 @@ module link_rx #(
     // whose judgement or strobe falls in the resync cycle is withdrawn with
     // the rest of the pipeline.
     //
-    // In playback the entry comes from pb_payload, and its four CRC terms
-    // are registered with the read, so the judgement only XORs them and
-    // tests for zero. Read slot 0 of a grid is missing in playback because its
-    // entry is fetched during slot -1, before the resync sets K.
-    wire [290:0] read_word = slot_buffer[read_entry];
-    wire [15:0]  playback_crc [0:3];
-
-    generate
-        for (term = 0; term < 3; term = term + 1) begin : playback_crc_terms
-            crc16_update #(
-                .WIDTH      (72),
-                .DATA_SHIFT (200 - 72 * term)
-            ) crc_term (
-                .state      (16'h0000),
-                .data       (pb_payload[287-72*term -: 72]),
-                .next_state (playback_crc[term])
-            );
-        end
-    endgenerate
+    // In playback the entry comes from pb_payload. Its CRC is run over all
+    // 288 bits, received CRC included, so a good entry leaves zero, and the
+    // judgement only tests the registered syndrome. One XOR row per bit is
+    // shallower than the sum of four lane terms. Read slot 0 of a grid is
+    // missing in playback because its entry is fetched during slot -1,
+    // before the resync sets K.
+    wire [15:0]  playback_syndrome;
 
     crc16_update #(
-        .WIDTH      (56)
-    ) playback_crc_last (
-        .state      (16'h0000),
-        .data       (pb_payload[71:16]),
-        .next_state (playback_crc[3])
+        .WIDTH      (288)
+    ) playback_check (
+        .state      (16'hFFFF),
+        .data       (pb_payload),
+        .next_state (playback_syndrome)
     );
 
     reg        grid_start;
@@ -789,7 +821,7 @@ module link_rx #(
     reg        read_candidate;
     reg        read_type_ok;
     reg        read_sector_ok;
-    reg [63:0] read_crc_terms;
+    reg [15:0] read_syndrome;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
     reg        live_clean;
@@ -809,7 +841,7 @@ module link_rx #(
                                           : !read_word[288] || (read_word[259] == CHAIN[0]);
     wire       playback_now   = pb_active && !resync && !grid_start
                                 && (pb_payload[287:280] == expected_number);
-    wire       live_valid_now = !resync && running && valid[read_entry];
+    wire       live_valid_now = !resync && running && (|(valid & entry_select));
     wire       live_clean_now = live_valid_now && read_word[290] && read_word[289];
 
     // The read fields are taken in every cycle and used only in the cycle
@@ -843,16 +875,31 @@ module link_rx #(
         read_sector_ok  <= sector_ok_now;
         window_from_read <= core_slot - cfg_win_off;
         window_from_join <= join_slot - cfg_win_off;
-        read_crc_terms  <= {playback_crc[3] ^ crc_start_term ^ pb_payload[15:0], playback_crc[2],
-                            playback_crc[1], playback_crc[0]};
+        read_syndrome   <= playback_syndrome;
         read_payload    <= pb_active ? pb_payload : read_word[287:0];
         read_slot       <= core_slot;
         read_margin     <= now - stamp[read_entry];
     end
 
-    always @(posedge clk)
-        if (judging)
-            rd_payload <= read_payload;
+    // Each quarter of rd_payload is loaded by a copy of judging of its own,
+    // because one flop cannot reach all 288 enables in a cycle.
+    wire [3:0] payload_load;
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : payload_loads
+            link_copy load_copy (
+                .clk (clk),
+                .rst (rst),
+                .d   (read_now),
+                .q   (payload_load[quarter])
+            );
+
+            always @(posedge clk)
+                if (payload_load[quarter])
+                    rd_payload[72*quarter +: 72] <= read_payload[72*quarter +: 72];
+        end
+    endgenerate
 
     assign rd_record = rd_payload[271:16];
 
@@ -862,9 +909,7 @@ module link_rx #(
     wire       read_window_new = !age_from_read[8];
     wire       read_window_old = !age_from_join[8];
 
-    wire [15:0] read_syndrome   = read_crc_terms[15:0] ^ read_crc_terms[31:16] ^ read_crc_terms[47:32]
-                                ^ read_crc_terms[63:48];
-    wire        playback_crc_ok = (read_syndrome == 16'd0);
+    wire playback_crc_ok = (read_syndrome == 16'd0);
     wire judge           = judging && !resync;
 
     // -----------------------------------------------------------------------
@@ -1116,6 +1161,7 @@ module link_rx #(
     // registers are read from copies of the cycle before, so a read returns
     // the state of its request cycle.
     reg        answer_pending;
+    reg        read_request;
     reg [10:0] read_select;
     reg [2:0]  status_held;
     reg [8:0]  join_slot_held;
@@ -1127,13 +1173,21 @@ module link_rx #(
         skews_held     <= lane_skews;
     end
 
+    // The register select is decoded from the address alone and the hit
+    // gates the answer, so the region compare and the register decode run
+    // side by side.
+    integer decoded;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             answer_pending <= 1'b0;
+            read_request   <= 1'b0;
             read_select    <= 11'd0;
         end else begin
             answer_pending <= bus_hit;
-            read_select    <= (bus_hit && !bus_we && register < 8'd11) ? 11'd1 << register[3:0] : 11'd0;
+            read_request   <= bus_hit && !bus_we;
+            for (decoded = 0; decoded < 11; decoded = decoded + 1)
+                read_select[decoded] <= (register == decoded[7:0]);
         end
 
     // Counters narrower than 32 bits, as in some testbenches, read
@@ -1170,7 +1224,7 @@ module link_rx #(
             bus_rdata <= 32'd0;
         end else begin
             bus_ack   <= answer_pending;
-            bus_rdata <= read_value;
+            bus_rdata <= read_request ? read_value : 32'd0;
         end
 
 endmodule

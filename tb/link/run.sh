@@ -21,7 +21,8 @@ done
 
 lib=(rtl/lib/sync_bit.v rtl/lib/gray_counter.v rtl/lib/gray_to_binary.v rtl/lib/event_sync.v
      rtl/lib/crc16_update.v rtl/lib/sat_counter.v)
-for path in "${lib[@]}" rtl/lib/slot_tap.v rtl/link/link_lane.v rtl/link/link_rx.v rtl/link/out_tx.v \
+receiver=(rtl/link/link_rx.v rtl/link/link_lane.v rtl/link/link_copy.v rtl/fit/fit_tap.v)
+for path in "${lib[@]}" "${receiver[@]}" rtl/lib/slot_tap.v rtl/link/out_tx.v \
             rtl/timing/tc_decoder.v rtl/timing/slot_timer.v rtl/io/tc_phy.v sim/ecp5/IFS1P3DX.v; do
     if [ ! -f "$path" ]; then
         echo "FAIL  $path not found"
@@ -44,7 +45,7 @@ lint() {
     fi
 }
 
-lint link_rx    rtl/link/link_rx.v rtl/link/link_lane.v "${lib[@]}"
+lint link_rx    "${receiver[@]}" "${lib[@]}"
 lint out_tx     rtl/link/out_tx.v "${lib[@]}"
 lint slot_timer rtl/timing/slot_timer.v rtl/timing/tc_decoder.v rtl/lib/sync_bit.v \
     rtl/lib/sat_counter.v
@@ -102,12 +103,11 @@ tb=tb/link
 build tb_crc tb_crc "" $tb/tb_crc.sv rtl/lib/crc16_update.v
 build tb_timing tb_timing "" $tb/tb_timing.sv rtl/timing/slot_timer.v rtl/timing/tc_decoder.v \
     rtl/lib/sync_bit.v rtl/lib/sat_counter.v rtl/lib/slot_tap.v rtl/io/tc_phy.v sim/ecp5/IFS1P3DX.v
-build tb_link_rx tb_link_rx "" $tb/tb_link_rx.sv $tb/phy_models.sv rtl/link/link_rx.v \
-    rtl/link/link_lane.v "${lib[@]}"
+build tb_link_rx tb_link_rx "" $tb/tb_link_rx.sv $tb/phy_models.sv "${receiver[@]}" "${lib[@]}"
 build tb_link_rx_b tb_link_rx "+define+CHAIN1" $tb/tb_link_rx.sv $tb/phy_models.sv \
-    rtl/link/link_rx.v rtl/link/link_lane.v "${lib[@]}"
+    "${receiver[@]}" "${lib[@]}"
 build tb_link_rx_short tb_link_rx "+define+SHORT_COUNTERS" $tb/tb_link_rx.sv $tb/phy_models.sv \
-    rtl/link/link_rx.v rtl/link/link_lane.v "${lib[@]}"
+    "${receiver[@]}" "${lib[@]}"
 build tb_out_tx tb_out_tx "" $tb/tb_out_tx.sv $tb/phy_models.sv rtl/io/out_phy.v sim/ecp5/ECLKSYNCB.v \
     sim/ecp5/CLKDIVF.v sim/ecp5/ODDRX2F.v rtl/link/out_tx.v "${lib[@]}"
 

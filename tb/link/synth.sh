@@ -12,7 +12,7 @@ lib="rtl/lib/sync_bit.v rtl/lib/gray_counter.v rtl/lib/gray_to_binary.v rtl/lib/
 lib="$lib rtl/lib/crc16_update.v"
 
 yosys -q -l "$out/link_rx.log" -p "
-    read_verilog $lib rtl/link/link_lane.v rtl/link/link_rx.v
+    read_verilog $lib rtl/fit/fit_tap.v rtl/link/link_copy.v rtl/link/link_lane.v rtl/link/link_rx.v
     synth_ecp5 -top link_rx -nowidelut
     tee -o $out/link_rx_stat.txt stat"
 
