@@ -12,7 +12,7 @@ module link_lane #(
     input  wire        hunt,
     input  wire        cancel,
     input  wire        adopt,
-    input  wire [1:0]  adopt_entry,
+    input  wire [1:0]  adopt_take,
 
     output wire        locked,
     output wire        done,
@@ -155,10 +155,12 @@ module link_lane #(
     // The receiver names the report (entry 0 to 2 of moved, two cycles ago)
     // that all four lanes agreed on, so the sync word completed four to six
     // cycles before this one. The payload nibbles since then are rebuilt
-    // from the window for every entry, and the entry only selects.
-    wire [1:0] adopt_offset = (adopt_entry == 2'd0) ? offset_four :
-                              (adopt_entry == 2'd1) ? offset_five : offset_six;
-    wire [2:0] adopt_age    = {1'b0, adopt_entry} + 3'd4;
+    // from the window for every entry, and the entry only selects. The
+    // entry comes decoded (adopt_take is 01, 10 or 00 for entry 0, 1 or 2),
+    // so the 72 payload selects need no decode of their own.
+    wire [1:0] adopt_offset = adopt_take[0] ? offset_four :
+                              adopt_take[1] ? offset_five : offset_six;
+    wire [2:0] adopt_age    = adopt_take[0] ? 3'd4 : adopt_take[1] ? 3'd5 : 3'd6;
 
     wire [71:0] late_four_cycles  = {payload[55:0],
                                      aligned_nibble(window[18:12], offset_four),
@@ -239,16 +241,28 @@ module link_lane #(
     // -----------------------------------------------------------------------
     // Positions 1 to 18 carry payload nibbles 0 to 17. The old boundary's
     // frame end is withheld in the adopt cycle.
-    wire [3:0] aligned    = aligned_nibble(window[6:0], offset);
-    wire       in_payload = (position != 5'd0) && (position != 5'd19);
+    //
+    // in_payload is registered from the next position, because it enables
+    // all 72 payload flops. An adopt moves to position 5 to 7, a found sync
+    // word to position 1, and otherwise 18 and 19 lead out of the payload.
+    wire [3:0] aligned = aligned_nibble(window[6:0], offset);
+    reg        in_payload;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            in_payload <= 1'b0;
+        else
+            in_payload <= adopt || ((state == HUNT) && (|match))
+                          || ((position != 5'd18) && (position != 5'd19));
 
     always @(posedge clk)
         if (adopt) begin
-            case (adopt_entry)
-            2'd0:    payload <= late_four_cycles;
-            2'd1:    payload <= late_five_cycles;
-            default: payload <= late_six_cycles;
-            endcase
+            if (adopt_take[0])
+                payload <= late_four_cycles;
+            else if (adopt_take[1])
+                payload <= late_five_cycles;
+            else
+                payload <= late_six_cycles;
         end else if (in_payload) begin
             payload <= {payload[67:0], aligned};
         end

@@ -78,7 +78,7 @@ module link_rx #(
     wire        hunting;
     wire        adopt_now;
     reg         adopt;
-    reg  [1:0]  adopt_entry  [0:3];
+    reg  [1:0]  adopt_take   [0:3];
     wire [3:0]  lane_locked;
     wire [3:0]  lane_done;
     wire [3:0]  lane_in_place;
@@ -86,10 +86,20 @@ module link_rx #(
     wire [20:0] lane_shift   [0:3];
     wire [6:0]  lane_phase   [0:3];
     wire [71:0] lane_payload [0:3];
+    wire [3:0]  lane_adopt;
 
+    // Each lane takes the move from a copy of adopt of its own, because
+    // adopt selects all 72 payload flops of every lane.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+            link_copy adopt_copy (
+                .clk (sclk),
+                .rst (link_rst),
+                .d   (adopt_now),
+                .q   (lane_adopt[lane])
+            );
+
             link_lane #(
                 .SYNC_WORD   (8'hF0 | (8'h01 << lane))
             ) aligner (
@@ -97,9 +107,9 @@ module link_rx #(
                 .rst         (link_rst),
                 .nibble      (data[4*lane+3:4*lane]),
                 .hunt        (hunting),
-                .cancel      (adopt),
-                .adopt       (adopt),
-                .adopt_entry (adopt_entry[lane]),
+                .cancel      (lane_adopt[lane]),
+                .adopt       (lane_adopt[lane]),
+                .adopt_take  (adopt_take[lane]),
                 .locked      (lane_locked[lane]),
                 .done        (lane_done[lane]),
                 .in_place    (lane_in_place[lane]),
@@ -194,7 +204,7 @@ module link_rx #(
             locked_decided  <= 1'b0;
             adopt           <= 1'b0;
             for (taken = 0; taken < 4; taken = taken + 1)
-                adopt_entry[taken] <= 2'd0;
+                adopt_take[taken] <= 2'b01;
         end else begin
             hunt_seen       <= hunting;
             hunt_compared   <= hunt_seen;
@@ -204,7 +214,7 @@ module link_rx #(
             locked_decided  <= locked_compared;
             adopt           <= adopt_now;
             for (taken = 0; taken < 4; taken = taken + 1)
-                adopt_entry[taken] <= entry_taken[taken];
+                adopt_take[taken] <= {entry_taken[taken] == 2'd1, entry_taken[taken] == 2'd0};
         end
 
     // -----------------------------------------------------------------------
@@ -326,9 +336,28 @@ module link_rx #(
     wire [7:0] phase_sum      [0:3];
     wire [7:0] phase_less_80  [0:3];
     wire [7:0] phase_less_160 [0:3];
-    wire [6:0] phase_max_01 = (phase_relative[0] > phase_relative[1]) ? phase_relative[0] : phase_relative[1];
-    wire [6:0] phase_max_23 = (phase_relative[2] > phase_relative[3]) ? phase_relative[2] : phase_relative[3];
     wire [6:0] skew_value [0:3];
+
+    // Latest phase from all six pairwise compares side by side. A lane
+    // wins against a lower lane only if it is larger, so exactly one lane
+    // wins, and the winner's phase is the maximum.
+    reg [3:0] phase_wins;
+    reg [6:0] phase_maximum;
+
+    integer first, second;
+
+    always @* begin
+        phase_wins = 4'hF;
+        for (first = 0; first < 4; first = first + 1)
+            for (second = first + 1; second < 4; second = second + 1)
+                if (phase_relative[first] >= phase_relative[second])
+                    phase_wins[second] = 1'b0;
+                else
+                    phase_wins[first] = 1'b0;
+        phase_maximum = 7'd0;
+        for (first = 0; first < 4; first = first + 1)
+            phase_maximum = phase_maximum | ({7{phase_wins[first]}} & phase_relative[first]);
+    end
 
     genvar skew_lane;
     generate
@@ -350,7 +379,7 @@ module link_rx #(
             phase_relative[lane_index] <= (phase_sum[lane_index] >= 8'd160) ? phase_less_160[lane_index][6:0]
                                         : (phase_sum[lane_index] >= 8'd80)  ? phase_less_80[lane_index][6:0]
                                         : phase_sum[lane_index][6:0];
-        phase_latest <= (phase_max_01 > phase_max_23) ? phase_max_01 : phase_max_23;
+        phase_latest <= phase_maximum;
         for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
             lane_skew_bits[4*lane_index +: 4] <= (skew_value[lane_index] > 7'd15) ? 4'd15
                                                 : skew_value[lane_index][3:0];
