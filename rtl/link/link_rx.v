@@ -875,9 +875,12 @@ module link_rx #(
 
     // The read fields are taken in every cycle and used only in the cycle
     // after a read, so read_now enables nothing but judging and the payload.
-    // rd_payload is loaded at C + 1 from its copy, one cycle before the
-    // strobe, to keep read_now off its 288 enables.
-    reg [287:0] read_payload;
+    // rd_payload is loaded at C + 1 from its copies, one cycle before the
+    // strobe, to keep read_now off its 288 enables. The live and the
+    // played-back payload are both registered and picked at the load, to
+    // keep pb_active off 288 selects in the read cycle.
+    reg [287:0] read_live;
+    reg [287:0] read_played;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -905,14 +908,17 @@ module link_rx #(
         window_from_read <= core_slot - cfg_win_off;
         window_from_join <= join_slot - cfg_win_off;
         read_syndrome   <= playback_syndrome;
-        read_payload    <= pb_active ? pb_payload : read_word[287:0];
+        read_live       <= read_word[287:0];
+        read_played     <= pb_payload;
         read_slot       <= core_slot;
         read_margin     <= now - stamp[read_entry];
     end
 
-    // Each quarter of rd_payload is loaded by a copy of judging of its own,
-    // because one flop cannot reach all 288 enables in a cycle.
+    // Each quarter of rd_payload is loaded by a copy of judging and picks
+    // its source by a copy of pb_active, because one flop cannot reach all
+    // 288 enables or selects in a cycle.
     wire [3:0] payload_load;
+    wire [3:0] payload_played;
 
     genvar quarter;
     generate
@@ -924,17 +930,25 @@ module link_rx #(
                 .q   (payload_load[quarter])
             );
 
+            fit_tap source_copy (
+                .clk (clk),
+                .d   (pb_active),
+                .q   (payload_played[quarter])
+            );
+
             always @(posedge clk)
                 if (payload_load[quarter])
-                    rd_payload[72*quarter +: 72] <= read_payload[72*quarter +: 72];
+                    rd_payload[72*quarter +: 72] <= payload_played[quarter] ? read_played[72*quarter +: 72]
+                                                                            : read_live[72*quarter +: 72];
         end
     endgenerate
 
     assign rd_record = rd_payload[271:16];
 
-    // The window ages are against the read slot and against J
-    wire [8:0] age_from_read   = read_payload[271:263] - window_from_read;
-    wire [8:0] age_from_join   = read_payload[271:263] - window_from_join;
+    // The window ages are against the read slot and against J. Only a
+    // live entry is tested.
+    wire [8:0] age_from_read   = read_live[271:263] - window_from_read;
+    wire [8:0] age_from_join   = read_live[271:263] - window_from_join;
     wire       read_window_new = !age_from_read[8];
     wire       read_window_old = !age_from_join[8];
 
