@@ -823,38 +823,19 @@ module link_rx #(
     // the rest of the pipeline.
     //
     // In playback the entry comes from pb_payload. Its CRC is run over all
-    // 288 bits, received CRC included, so a good entry leaves zero. The CRC
-    // is split into three terms of 96 bits, each three LUT levels deep, and
-    // the judgement XORs the registered terms and tests for zero. Read slot
-    // 0 of a grid is missing in playback because its entry is fetched
-    // during slot -1, before the resync sets K.
-    wire [15:0] playback_term [0:2];
+    // 288 bits, received CRC included, so a good entry leaves zero, and the
+    // judgement only tests the registered syndrome. One XOR row per bit is
+    // shallower than the sum of four lane terms. Read slot 0 of a grid is
+    // missing in playback because its entry is fetched during slot -1,
+    // before the resync sets K.
+    wire [15:0]  playback_syndrome;
 
     crc16_update #(
-        .WIDTH       (96),
-        .STATE_SHIFT (192),
-        .DATA_SHIFT  (192)
-    ) playback_first (
+        .WIDTH      (288)
+    ) playback_check (
         .state      (16'hFFFF),
-        .data       (pb_payload[287:192]),
-        .next_state (playback_term[0])
-    );
-
-    crc16_update #(
-        .WIDTH      (96),
-        .DATA_SHIFT (96)
-    ) playback_middle (
-        .state      (16'h0000),
-        .data       (pb_payload[191:96]),
-        .next_state (playback_term[1])
-    );
-
-    crc16_update #(
-        .WIDTH      (96)
-    ) playback_last (
-        .state      (16'h0000),
-        .data       (pb_payload[95:0]),
-        .next_state (playback_term[2])
+        .data       (pb_payload),
+        .next_state (playback_syndrome)
     );
 
     reg        grid_start;
@@ -869,7 +850,7 @@ module link_rx #(
     reg        read_candidate;
     reg        read_type_ok;
     reg        read_sector_ok;
-    reg [47:0] read_crc_terms;
+    reg [15:0] read_syndrome;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
     reg        live_clean;
@@ -926,7 +907,7 @@ module link_rx #(
         read_sector_ok  <= sector_ok_now;
         window_from_read <= core_slot - cfg_win_off;
         window_from_join <= join_slot - cfg_win_off;
-        read_crc_terms  <= {playback_term[2], playback_term[1], playback_term[0]};
+        read_syndrome   <= playback_syndrome;
         read_live       <= read_word[287:0];
         read_played     <= pb_payload;
         read_slot       <= core_slot;
@@ -971,8 +952,7 @@ module link_rx #(
     wire       read_window_new = !age_from_read[8];
     wire       read_window_old = !age_from_join[8];
 
-    wire [15:0] read_syndrome   = read_crc_terms[15:0] ^ read_crc_terms[31:16] ^ read_crc_terms[47:32];
-    wire        playback_crc_ok = (read_syndrome == 16'd0);
+    wire playback_crc_ok = (read_syndrome == 16'd0);
     wire judge           = judging && !resync;
 
     // -----------------------------------------------------------------------
