@@ -221,3 +221,96 @@ against 4,575, 3,079, 234 and 75 for 1bb0a8e. The core clock misses
 160 MHz on seeds 1 and 3 (153.7 and 156.7 MHz), as 1bb0a8e did on seed 1
 (127.0 MHz, the `judging` fan-out to `rd_payload`). The whole design was
 not placed and routed for this change.
+
+## 8. Core clock at 160 MHz
+
+The receiver of 2f6979b was timed again with
+`OOC_CLOCKS="data=sclk" flow/ooc_unit.sh link_rx 160 SEED` on seeds 1 to 3
+and gave the figures of section 7. Seeds 1 and 3 ended at `rd_missing`,
+six LUT levels from the registered CRC terms, and seed 2 ran seven LUT
+levels from the bus address through the region compare into the register
+select.
+
+    posedge clk -> posedge clk: 6.06 ns
+        clk-to  0.40  held_bus_addr_TRELLIS_FF_Q_23
+        logic   0.18  unit.bus_hit_LUT4_Z
+        ...
+        setup   0.00  held_bus_we_LUT4_B_Z_LUT4_D_1_Z_LUT4_D_Z_TRELLIS_FF_DI_3
+
+The read decode of f95c1be and the judgement fields of e4f5446 were taken
+first (23dff0d). They moved the worst path into the read cycle, where the
+valid bit of the entry, an 8-to-1 select behind `read_entry`, met the
+written and type flags in one cone (7.12 ns on seed 3). Every later run
+ended at a path that the previous change had exposed, and each was mended
+without a change at the ports.
+
+- The valid bits use a one-hot copy of the entry (`entry_select`), and the
+  entry is worked out in gates, because two 3-bit carry chains with their
+  routing had reached 6.85 ns.
+- The slot buffer is kept in four column groups, each read with its own
+  copy of the entry (`fit_tap`). One `read_entry` had needed 5.73 ns of
+  routing to its 73 RAMs.
+- The playback CRC is one 288-bit XOR row per syndrome bit, received CRC
+  included, into a 16-bit register. Summed from four lane terms in the read
+  cycle it took six or seven LUT levels, as one row four or five. Three
+  96-bit terms summed in the judgement were tried in c9c7812 and taken back
+  in ef42c19, because they still took four or five levels and seed 2 fell
+  to 155.0 MHz.
+- `rd_payload` is loaded in quarters from four reset copies of `judging`
+  (`link_copy`), after a 6.01 ns route from `judging` to the 288 enables.
+- The live and the played-back payload are registered apart, and each
+  quarter picks its source at the load from a copy of `pb_active`, after a
+  5.20 ns route from `pb_active` to the 288 selects of the read cycle.
+- The register select is decoded from the address alone, and the hit
+  gates the answer.
+
+The sclk logic did not change at first, but its figures moved with the
+placement (104.7 MHz on seed 3 of 23dff0d, `adopt` placed 7.4 ns from a
+lane). Each lane now takes `adopt` from a reset copy of its own and the
+report entry decoded (`adopt_take`), registers `in_payload` from the next
+position, and the latest lane phase comes from six pairwise compares side
+by side.
+
+The routed Fmax per clock is listed below in MHz. The sclk target is
+133 MHz and the core target 160 MHz.
+
+| Receiver | sclk, seed 1 | sclk, seed 2 | sclk, seed 3 | core, seed 1 | core, seed 2 | core, seed 3 |
+|---|---|---|---|---|---|---|
+| 2f6979b | 146.9 | 146.9 | 143.1 | 153.7 | 165.0 | 156.7 |
+| 23dff0d | 148.6 | 143.4 | 104.7 | 151.4 | 168.0 | 140.4 |
+| f175e42 | 154.8 | 148.4 | 153.5 | 160.8 | 170.2 | 122.9 |
+| ef42c19 | 153.5 | 165.9 | 145.4 | 168.4 | 169.3 | 157.7 |
+
+The core clock of ef42c19 misses 160 MHz on seed 3 by 2.3 MHz. Its worst
+core path on every seed is the playback CRC row from a `pb_payload` input
+to `read_syndrome`, four or five LUT levels with one long input route.
+
+    posedge clk -> posedge clk: 6.34 ns
+        clk-to  0.40  held_pb_payload_TRELLIS_FF_Q
+        route   3.16  held_pb_payload[128]
+        ...
+        setup   0.00  unit.read_syndrome_TRELLIS_FF_Q_9
+
+The worst sclk paths of ef42c19 are a lane's sync search into its offset
+(seed 1, 6.52 ns), the phase maximum (seed 2, 6.03 ns) and a lane CRC term
+(seed 3, 6.88 ns). Seed 1 has 4,725 LUT4, 3,348 FF, 242 CCU2C and 75
+DPR16X4, against 4,570, 3,077, 230 and 75 for 2f6979b.
+
+`tb/link/run.sh` passed on every commit, with all planted faults caught
+and its output identical to that of 2f6979b. The receivers of 23dff0d,
+f175e42, 1b9a057 and c9c7812 were also run in lockstep with that of
+2f6979b, every output compared in every core cycle, in a copy of
+`tb_link_rx` (the eleven passing settings of `tb/link/run.sh` and C = 5).
+Those of f175e42, 1b9a057 and c9c7812 were run the same way in a random
+testbench of four seeds of 2,000,000 core cycles (playback entries with
+good and bad CRC, bus requests, resyncs with random K and C, core resets).
+No output differed. Neither testbench is kept. The random one drives the slot timer's
+sequence, on which the read decode of f95c1be relies: the cycle steps by
+one and wraps after 23 except at a resync, stays at 0 with C = 12 from a
+reset to the first grid, and K and C change only in the resync cycle. It
+never locks the lanes, so the live path was compared only in `tb_link_rx`,
+with K = 2.
+
+Not checked: the whole design was not placed and routed for these
+changes, and no top-level test, hold check or four-state run was made.
+`scripts/lint.sh` is clean (56 files).
