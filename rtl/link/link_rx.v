@@ -78,7 +78,7 @@ module link_rx #(
     wire        hunting;
     wire        adopt_now;
     reg         adopt;
-    reg  [1:0]  adopt_entry  [0:3];
+    reg  [1:0]  adopt_take   [0:3];
     wire [3:0]  lane_locked;
     wire [3:0]  lane_done;
     wire [3:0]  lane_in_place;
@@ -86,10 +86,20 @@ module link_rx #(
     wire [20:0] lane_shift   [0:3];
     wire [6:0]  lane_phase   [0:3];
     wire [71:0] lane_payload [0:3];
+    wire [3:0]  lane_adopt;
 
+    // Each lane takes the move from a copy of adopt of its own, because
+    // adopt selects all 72 payload flops of every lane.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+            link_copy adopt_copy (
+                .clk (sclk),
+                .rst (link_rst),
+                .d   (adopt_now),
+                .q   (lane_adopt[lane])
+            );
+
             link_lane #(
                 .SYNC_WORD   (8'hF0 | (8'h01 << lane))
             ) aligner (
@@ -97,9 +107,9 @@ module link_rx #(
                 .rst         (link_rst),
                 .nibble      (data[4*lane+3:4*lane]),
                 .hunt        (hunting),
-                .cancel      (adopt),
-                .adopt       (adopt),
-                .adopt_entry (adopt_entry[lane]),
+                .cancel      (lane_adopt[lane]),
+                .adopt       (lane_adopt[lane]),
+                .adopt_take  (adopt_take[lane]),
                 .locked      (lane_locked[lane]),
                 .done        (lane_done[lane]),
                 .in_place    (lane_in_place[lane]),
@@ -194,7 +204,7 @@ module link_rx #(
             locked_decided  <= 1'b0;
             adopt           <= 1'b0;
             for (taken = 0; taken < 4; taken = taken + 1)
-                adopt_entry[taken] <= 2'd0;
+                adopt_take[taken] <= 2'b01;
         end else begin
             hunt_seen       <= hunting;
             hunt_compared   <= hunt_seen;
@@ -204,7 +214,7 @@ module link_rx #(
             locked_decided  <= locked_compared;
             adopt           <= adopt_now;
             for (taken = 0; taken < 4; taken = taken + 1)
-                adopt_entry[taken] <= entry_taken[taken];
+                adopt_take[taken] <= {entry_taken[taken] == 2'd1, entry_taken[taken] == 2'd0};
         end
 
     // -----------------------------------------------------------------------
@@ -326,9 +336,28 @@ module link_rx #(
     wire [7:0] phase_sum      [0:3];
     wire [7:0] phase_less_80  [0:3];
     wire [7:0] phase_less_160 [0:3];
-    wire [6:0] phase_max_01 = (phase_relative[0] > phase_relative[1]) ? phase_relative[0] : phase_relative[1];
-    wire [6:0] phase_max_23 = (phase_relative[2] > phase_relative[3]) ? phase_relative[2] : phase_relative[3];
     wire [6:0] skew_value [0:3];
+
+    // Latest phase from all six pairwise compares side by side. A lane
+    // wins against a lower lane only if it is larger, so exactly one lane
+    // wins, and the winner's phase is the maximum.
+    reg [3:0] phase_wins;
+    reg [6:0] phase_maximum;
+
+    integer first, second;
+
+    always @* begin
+        phase_wins = 4'hF;
+        for (first = 0; first < 4; first = first + 1)
+            for (second = first + 1; second < 4; second = second + 1)
+                if (phase_relative[first] >= phase_relative[second])
+                    phase_wins[second] = 1'b0;
+                else
+                    phase_wins[first] = 1'b0;
+        phase_maximum = 7'd0;
+        for (first = 0; first < 4; first = first + 1)
+            phase_maximum = phase_maximum | ({7{phase_wins[first]}} & phase_relative[first]);
+    end
 
     genvar skew_lane;
     generate
@@ -350,7 +379,7 @@ module link_rx #(
             phase_relative[lane_index] <= (phase_sum[lane_index] >= 8'd160) ? phase_less_160[lane_index][6:0]
                                         : (phase_sum[lane_index] >= 8'd80)  ? phase_less_80[lane_index][6:0]
                                         : phase_sum[lane_index][6:0];
-        phase_latest <= (phase_max_01 > phase_max_23) ? phase_max_01 : phase_max_23;
+        phase_latest <= phase_maximum;
         for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
             lane_skew_bits[4*lane_index +: 4] <= (skew_value[lane_index] > 7'd15) ? 4'd15
                                                 : skew_value[lane_index][3:0];
@@ -532,19 +561,37 @@ module link_rx #(
 
     // Entry flags above the payload: written frame, type 0x00 or 0x01,
     // candidate. Entries skipped by a write or a fill have no written flag.
-    (* ram_style = "distributed" *)
-    reg  [290:0] slot_buffer [0:7];
+    //
+    // The buffer is kept in four column groups, and the core reads each
+    // group with a copy of the entry of its own, because one address
+    // register cannot reach all 73 RAMs in a core cycle. Group 3 holds the
+    // flags and the slot number.
     wire [290:0] write_word = {store_real, checked_type_ok, checked_candidate, frame};
+    wire [290:0] read_word;
+    wire [2:0]   buffer_entry [0:3];
 
-    integer initial_entry;
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : buffer_groups
+            localparam integer LOW  = 72 * group;
+            localparam integer BITS = (group == 3) ? 75 : 72;
 
-    initial
-        for (initial_entry = 0; initial_entry < 8; initial_entry = initial_entry + 1)
-            slot_buffer[initial_entry] = 291'd0;
+            (* ram_style = "distributed" *)
+            reg [BITS-1:0] columns [0:7];
 
-    always @(posedge sclk)
-        if (store)
-            slot_buffer[store_entry] <= write_word;
+            integer initial_entry;
+
+            initial
+                for (initial_entry = 0; initial_entry < 8; initial_entry = initial_entry + 1)
+                    columns[initial_entry] = {BITS{1'b0}};
+
+            always @(posedge sclk)
+                if (store)
+                    columns[store_entry] <= write_word[LOW +: BITS];
+
+            assign read_word[LOW +: BITS] = columns[buffer_entry[group]];
+        end
+    endgenerate
 
     // =======================================================================
     // Core clock domain
@@ -678,19 +725,68 @@ module link_rx #(
     reg  [7:0] now;
 
     wire       pass     = running && (read_pointer != pointer_synced);
-    wire       read_now = (core_cycle == cfg_c);
 
-    // The entry address is registered from the slot of the next cycle,
-    // because it drives every column of the slot buffer. It is wrong only
-    // in the resync cycle, whose read finds every entry cleared. A read there
-    // (C = 0) is missing either way, but its rd_payload comes from another
-    // stale entry than (0 - K) mod 8.
-    wire [2:0] slot_ahead = (core_cycle == 5'd23) ? core_slot[2:0] + 3'd1 : core_slot[2:0];
+    // The read is decoded a cycle ahead, because cfg_c comes from the slot
+    // timer across the die. Only a resync breaks the count of core_cycle,
+    // and the timer loads the new cfg_c in the resync cycle itself, so a
+    // read there (C = 0) is decoded from cfg_c directly. While the timer
+    // waits for its first grid it holds cycle 0 with the reset C of 12, so
+    // no read falls due.
+    reg  last_cycle;
+    reg  read_due;
+
+    // Cycle 23 follows cycle 22 unless resync is high
+    wire       slot_ending     = last_cycle && !resync;
+    wire [4:0] cycle_following = slot_ending ? 5'd0 : core_cycle + 5'd1;
+
+    always @(posedge clk) begin
+        last_cycle <= (core_cycle == 5'd22);
+        read_due   <= (cycle_following == cfg_c);
+    end
+
+    wire read_now = resync ? (cfg_c == 5'd0) : read_due;
+
+    // The entry and the slot number it must carry are registered from the
+    // slot of the next cycle, because they drive every column of the slot
+    // buffer and the read checks. They are wrong only in the resync cycle,
+    // whose read finds every entry cleared. A read there (C = 0) is missing
+    // either way, but its rd_payload comes from another stale entry than
+    // (0 - K) mod 8.
+    wire [7:0] slot_ahead = slot_ending ? core_slot[7:0] + 8'd1 : core_slot[7:0];
+
+    // The entry is worked out in gates, because a carry chain for three
+    // bits and its routing are slower than two LUT levels. The valid bits
+    // take a one-hot copy of it.
+    wire [2:0] low_ahead  = {core_slot[2] ^ (slot_ending && core_slot[1] && core_slot[0]),
+                             core_slot[1] ^ (slot_ending && core_slot[0]),
+                             core_slot[0] ^ slot_ending};
+    wire [1:0] borrow     = {(!low_ahead[1] && cfg_k[1]) || (!(low_ahead[1] ^ cfg_k[1]) && !low_ahead[0] && cfg_k[0]),
+                             !low_ahead[0] && cfg_k[0]};
+    wire [2:0] entry_ahead = low_ahead ^ cfg_k ^ {borrow, 1'b0};
 
     reg  [2:0] read_entry;
+    reg  [7:0] entry_select;
+    reg  [7:0] expected_number;
 
-    always @(posedge clk)
-        read_entry <= slot_ahead - cfg_k;
+    always @(posedge clk) begin
+        read_entry      <= entry_ahead;
+        entry_select    <= 8'd1 << entry_ahead;
+        expected_number <= slot_ahead - {5'd0, cfg_k};
+    end
+
+    assign buffer_entry[3] = read_entry;
+
+    generate
+        for (group = 0; group < 3; group = group + 1) begin : entry_copies
+            fit_tap #(
+                .WIDTH (3)
+            ) entry_copy (
+                .clk (clk),
+                .d   (entry_ahead),
+                .q   (buffer_entry[group])
+            );
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -706,8 +802,8 @@ module link_rx #(
             if (!link_up || resync) begin
                 valid <= 8'd0;
             end else begin
-                if (read_now)
-                    valid[read_entry] <= 1'b0;
+                if (read_due)
+                    valid <= valid & ~entry_select;
                 if (pass)
                     valid[read_pointer] <= 1'b1;
             end
@@ -726,61 +822,65 @@ module link_rx #(
     // whose judgement or strobe falls in the resync cycle is withdrawn with
     // the rest of the pipeline.
     //
-    // In playback the entry comes from pb_payload, and its four CRC terms
-    // are registered with the read, so the judgement only XORs them and
-    // tests for zero. Read slot 0 of a grid is missing in playback because its
-    // entry is fetched during slot -1, before the resync sets K.
-    wire [290:0] read_word = slot_buffer[read_entry];
-    wire [15:0]  playback_crc [0:3];
-
-    generate
-        for (term = 0; term < 3; term = term + 1) begin : playback_crc_terms
-            crc16_update #(
-                .WIDTH      (72),
-                .DATA_SHIFT (200 - 72 * term)
-            ) crc_term (
-                .state      (16'h0000),
-                .data       (pb_payload[287-72*term -: 72]),
-                .next_state (playback_crc[term])
-            );
-        end
-    endgenerate
+    // In playback the entry comes from pb_payload. Its CRC is run over all
+    // 288 bits, received CRC included, so a good entry leaves zero, and the
+    // judgement only tests the registered syndrome. One XOR row per bit is
+    // shallower than the sum of four lane terms. Read slot 0 of a grid is
+    // missing in playback because its entry is fetched during slot -1,
+    // before the resync sets K.
+    wire [15:0]  playback_syndrome;
 
     crc16_update #(
-        .WIDTH      (56)
-    ) playback_crc_last (
-        .state      (16'h0000),
-        .data       (pb_payload[71:16]),
-        .next_state (playback_crc[3])
+        .WIDTH      (288)
+    ) playback_check (
+        .state      (16'hFFFF),
+        .data       (pb_payload),
+        .next_state (playback_syndrome)
     );
 
     reg        grid_start;
     reg        joined;
     reg        judging;
     reg        strobe_pending;
-    reg        read_valid;
-    reg        read_written;
+    reg        playback_read;
+    reg        playback_clean;
+    reg        live_written;
+    reg        live_read;
+    reg        live_in_sector;
     reg        read_candidate;
-    reg        read_playback;
     reg        read_type_ok;
     reg        read_sector_ok;
-    reg [63:0] read_crc_terms;
+    reg [15:0] read_syndrome;
     reg [8:0]  read_slot;
     reg [7:0]  read_margin;
     reg        live_clean;
-    reg [7:0]  live_number;
+    reg        live_fits;
     reg [8:0]  join_slot;
+    reg [8:0]  window_from_read;
+    reg [8:0]  window_from_join;
 
-    wire [7:0] playback_type = pb_payload[279:272];
-    reg  [7:0] read_expected;
-    reg  [8:0] window_from_read;
-    reg  [8:0] window_from_join;
+    // The fields of the judgement hold every check that needs neither the
+    // CRC of a played-back entry nor the join state. A played-back entry's
+    // slot number is tested in the read cycle. A live entry's slot number
+    // is tested apart from its other checks (live_fits), because the live
+    // fields already follow the slot buffer read.
+    wire [7:0] playback_type  = pb_payload[279:272];
+    wire       type_ok_now    = pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
+    wire       sector_ok_now  = pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
+                                          : !read_word[288] || (read_word[259] == CHAIN[0]);
+    wire       playback_now   = pb_active && !resync && !grid_start
+                                && (pb_payload[287:280] == expected_number);
+    wire       live_valid_now = !resync && running && (|(valid & entry_select));
+    wire       live_clean_now = live_valid_now && read_word[290] && read_word[289];
 
     // The read fields are taken in every cycle and used only in the cycle
     // after a read, so read_now enables nothing but judging and the payload.
-    // rd_payload is loaded at C + 1 from its copy, one cycle before the
-    // strobe, to keep read_now off its 288 enables.
-    reg [287:0] read_payload;
+    // rd_payload is loaded at C + 1 from its copies, one cycle before the
+    // strobe, to keep read_now off its 288 enables. The live and the
+    // played-back payload are both registered and picked at the load, to
+    // keep pb_active off 288 selects in the read cycle.
+    reg [287:0] read_live;
+    reg [287:0] read_played;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -789,48 +889,70 @@ module link_rx #(
         end else begin
             if (resync)
                 grid_start <= 1'b1;
-            else if (core_cycle == 5'd23)
+            else if (slot_ending)
                 grid_start <= 1'b0;
             judging <= read_now;
         end
 
     always @(posedge clk) begin
-        read_playback   <= pb_active;
-        read_valid      <= !resync && (pb_active ? !grid_start : running && valid[read_entry]);
-        read_expected   <= core_slot[7:0] - {5'd0, cfg_k};
-        read_written    <= read_word[290];
+        playback_read   <= playback_now;
+        playback_clean  <= playback_now && type_ok_now && sector_ok_now;
+        live_written    <= !pb_active && live_valid_now && read_word[290];
+        live_read       <= !pb_active && live_clean_now;
+        live_in_sector  <= !pb_active && live_clean_now && sector_ok_now;
+        live_clean      <= live_clean_now;
+        live_fits       <= (read_word[287:280] == expected_number);
         read_candidate  <= pb_active ? (playback_type == 8'h01) : read_word[288];
-        read_type_ok    <= pb_active ? (playback_type[7:1] == 7'd0) : read_word[289];
-        read_sector_ok  <= pb_active ? (playback_type != 8'h01) || (pb_payload[259] == CHAIN[0])
-                                     : !read_word[288] || (read_word[259] == CHAIN[0]);
-        live_clean      <= !resync && running && valid[read_entry] && read_word[290] && read_word[289];
-        live_number     <= read_word[287:280];
-        read_crc_terms  <= {playback_crc[3] ^ crc_start_term ^ pb_payload[15:0], playback_crc[2],
-                            playback_crc[1], playback_crc[0]};
-        read_payload    <= pb_active ? pb_payload : read_word[287:0];
+        read_type_ok    <= type_ok_now;
+        read_sector_ok  <= sector_ok_now;
         window_from_read <= core_slot - cfg_win_off;
         window_from_join <= join_slot - cfg_win_off;
+        read_syndrome   <= playback_syndrome;
+        read_live       <= read_word[287:0];
+        read_played     <= pb_payload;
         read_slot       <= core_slot;
         read_margin     <= now - stamp[read_entry];
     end
 
-    always @(posedge clk)
-        if (judging)
-            rd_payload <= read_payload;
+    // Each quarter of rd_payload is loaded by a copy of judging and picks
+    // its source by a copy of pb_active, because one flop cannot reach all
+    // 288 enables or selects in a cycle.
+    wire [3:0] payload_load;
+    wire [3:0] payload_played;
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : payload_loads
+            link_copy load_copy (
+                .clk (clk),
+                .rst (rst),
+                .d   (read_now),
+                .q   (payload_load[quarter])
+            );
+
+            fit_tap source_copy (
+                .clk (clk),
+                .d   (pb_active),
+                .q   (payload_played[quarter])
+            );
+
+            always @(posedge clk)
+                if (payload_load[quarter])
+                    rd_payload[72*quarter +: 72] <= payload_played[quarter] ? read_played[72*quarter +: 72]
+                                                                            : read_live[72*quarter +: 72];
+        end
+    endgenerate
 
     assign rd_record = rd_payload[271:16];
 
-    // Slot number and window checks of the entry, from its registered copy.
-    // The window ages are against the read slot and against J.
-    wire [8:0] age_from_read = read_payload[271:263] - window_from_read;
-    wire [8:0] age_from_join = read_payload[271:263] - window_from_join;
-    wire       read_fits       = read_valid && (read_payload[287:280] == read_expected);
+    // The window ages are against the read slot and against J. Only a
+    // live entry is tested.
+    wire [8:0] age_from_read   = read_live[271:263] - window_from_read;
+    wire [8:0] age_from_join   = read_live[271:263] - window_from_join;
     wire       read_window_new = !age_from_read[8];
     wire       read_window_old = !age_from_join[8];
 
-    wire [15:0] read_syndrome   = read_crc_terms[15:0] ^ read_crc_terms[31:16] ^ read_crc_terms[47:32]
-                                ^ read_crc_terms[63:48];
-    wire        playback_crc_ok = (read_syndrome == 16'd0);
+    wire playback_crc_ok = (read_syndrome == 16'd0);
     wire judge           = judging && !resync;
 
     // -----------------------------------------------------------------------
@@ -853,7 +975,7 @@ module link_rx #(
     reg [2:0] guard_reads;
 
     always @(posedge clk) begin
-        live_fresh  <= live_clean && (live_number == read_expected);
+        live_fresh  <= live_clean && live_fits;
         judged_slot <= read_slot;
     end
 
@@ -863,12 +985,6 @@ module link_rx #(
     wire window_ok = !guarded || (join_armed ? read_window_new : read_window_old);
 
     wire join_now  = link_up && rd_strobe && join_armed && live_fresh;
-    // The CRC test of a played-back entry is kept to the last gate
-    wire entry_fits    = read_fits && read_written;
-    wire live_hit      = entry_fits && read_type_ok && (joined || join_armed);
-    wire live_use      = live_hit && read_sector_ok && (!read_candidate || window_ok);
-    wire playback_fits = read_fits && read_type_ok && read_sector_ok;
-    wire use_record    = read_playback ? playback_fits && playback_crc_ok : live_use;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -905,9 +1021,16 @@ module link_rx #(
     reg read_sector_failed;
     reg read_dropped;
 
-    wire crc_passed = !read_playback || playback_crc_ok;
-    wire type_fits  = (read_playback ? read_fits : entry_fits) && crc_passed;
-    wire sector_due = read_playback ? read_fits && playback_crc_ok : live_hit;
+    // Each result is a playback term, which ends in the CRC zero test, or a
+    // live term, which ends in the join and window tests. The two meet only
+    // in the last gate.
+    wire join_ready  = joined || (fresh_count == 3'd7);
+    wire live_hit    = live_fits && live_read && join_ready;
+    wire live_good   = live_fits && live_in_sector && join_ready && (!read_candidate || window_ok);
+    wire use_record  = playback_clean && playback_crc_ok || live_good;
+
+    wire type_fits   = playback_read && playback_crc_ok || live_fits && live_written;
+    wire sector_fits = playback_read && read_type_ok && playback_crc_ok || live_hit;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -924,10 +1047,10 @@ module link_rx #(
 
     always @(posedge clk)
         if (judge) begin
-            read_crc_failed    <= read_playback && read_fits && !playback_crc_ok;
+            read_crc_failed    <= playback_read && !playback_crc_ok;
             read_type_failed   <= type_fits && !read_type_ok;
-            read_sector_failed <= sector_due && read_type_ok && !read_sector_ok;
-            read_dropped       <= !read_playback && live_hit && read_sector_ok && read_candidate && !window_ok;
+            read_sector_failed <= sector_fits && !read_sector_ok;
+            read_dropped       <= live_fits && live_in_sector && join_ready && read_candidate && !window_ok;
         end
 
     assign rd_strobe    = strobe_pending && !resync;
@@ -1052,7 +1175,7 @@ module link_rx #(
         end else begin
             was_running    <= running;
             margin_restart <= counter_clear || (running && !was_running);
-            margin_taken   <= judge && !read_playback && live_hit && joined;
+            margin_taken   <= judge && live_fits && live_read && joined;
             if (margin_restart)
                 margin_minimum <= 8'hFF;
             else if (margin_taken && margin_value < margin_minimum)
@@ -1081,6 +1204,7 @@ module link_rx #(
     // registers are read from copies of the cycle before, so a read returns
     // the state of its request cycle.
     reg        answer_pending;
+    reg        read_request;
     reg [10:0] read_select;
     reg [2:0]  status_held;
     reg [8:0]  join_slot_held;
@@ -1092,13 +1216,21 @@ module link_rx #(
         skews_held     <= lane_skews;
     end
 
+    // The register select is decoded from the address alone and the hit
+    // gates the answer, so the region compare and the register decode run
+    // side by side.
+    integer decoded;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             answer_pending <= 1'b0;
+            read_request   <= 1'b0;
             read_select    <= 11'd0;
         end else begin
             answer_pending <= bus_hit;
-            read_select    <= (bus_hit && !bus_we && register < 8'd11) ? 11'd1 << register[3:0] : 11'd0;
+            read_request   <= bus_hit && !bus_we;
+            for (decoded = 0; decoded < 11; decoded = decoded + 1)
+                read_select[decoded] <= (register == decoded[7:0]);
         end
 
     // Counters narrower than 32 bits, as in some testbenches, read
@@ -1135,7 +1267,7 @@ module link_rx #(
             bus_rdata <= 32'd0;
         end else begin
             bus_ack   <= answer_pending;
-            bus_rdata <= read_value;
+            bus_rdata <= read_request ? read_value : 32'd0;
         end
 
 endmodule
