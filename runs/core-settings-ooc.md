@@ -86,8 +86,8 @@ write is a flop.
 
 The units were run with `flow/ooc_unit.sh TOP 160 SEED`. The core clock
 Fmax in MHz is listed below: before the change set (from section 2), on
-b858cf7, and on the RTL of the tree (decision unit on commit 43e2fa3,
-register block on 4c3ac1f, whose register block is that of the tree).
+b858cf7, and after the mends (decision unit on commit 43e2fa3, register
+block on 4c3ac1f). Sections 5 and 6 give the later figures.
 
 | Unit | Seed | Before | b858cf7 | After |
 |---|---|---|---|---|
@@ -108,7 +108,7 @@ registered the four fields apart and picked the field in the answer mux
 the worst path on every seed, and was taken back with the other changes of
 runs 4 and 5 of the whole-design record.
 
-`tb/core/run.sh` passes on the RTL of the tree (tb_regs, tb_core on
+`tb/core/run.sh` passed on commit 43e2fa3 (tb_regs, tb_core on
 eleven cases in Icarus and Verilator, every planted fault caught; the
 `idle_frame` fault now plants an idle status of 0x00 in the frame group
 function).
@@ -185,3 +185,33 @@ fault caught) and `scripts/lint.sh` pass on 6b13f71.
 Not run: the whole design's place and route with this register block,
 the top-level tests and the release checks. The figures above are out of
 context only.
+
+## 6. Cut select registered beside the table
+
+In the whole design the cut select of the decision unit (`core_cycle[2:0]`
+of its slot tap) ran across the die into the LUT RAM read of the cut
+table and on into `limits_read`, the worst core_clk endpoint of seed 4 of
+commit 0afcd8b at -1.14 ns (run record "Whole-design place and route",
+section 18). Commit 07586c3 registers the select beside the table as well
+(`select_read`), so the select and the limits both cross the die from flop
+to flop. The limits now reach the compare two cycles after the select,
+and the decision unit compares in cycles 3 to 10 instead of 2 to 9, still
+before the counter write of cycle 11. `tb_regs` takes the limits two
+cycles after it sets the select, and `tb/core/run.sh` passes.
+
+The block was run again with `flow/ooc_unit.sh core_regs 160 SEED` on the
+tree of commit bfa2b6a. The core clock Fmax in MHz is listed below.
+
+| Commit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 6b13f71 (section 5) | 177.59 | 169.98 | 169.66 |
+| bfa2b6a | 151.15 | 166.22 | 156.84 |
+
+Seeds 1 and 3 miss the 160 MHz of these runs. Neither worst path passes
+the new register. Seed 1 ends at `answer_data` from a read flag through
+four LUTs of the answer mux behind a 3.46 ns first route, the path family
+of seed 3 in section 5. Seed 3 ends at the clock enable of `roles` from the
+wrapper's register of `rst` (2.80 and 2.33 ns of route), and seed 2 at
+`role_values` from `request_addr`. In the whole design `rst` comes from
+the unit's own reset tap. The three added flops moved the placement of the
+block, and no further change to the answer mux was made.

@@ -186,3 +186,35 @@ RTL of the tree went back to the spy memory before this change (commit
 172dc84). The changed unit stays on the branch at commit 87d23f3, where
 `tb/spy/run.sh` and the runs above can be repeated. The four-state run and
 the smoke test on the synthesized netlist were not run with it.
+
+## 8. Capture pick from the burst state
+
+On commit 2f6979b the capture word select (`capture_pick`) was again the
+worst core_clk endpoint of seeds 1, 2 and 4 of the whole design (-0.96,
+-0.68 and -0.78 ns against 8.33 ns), its clock enable decoded from the
+resync of a slot tap or from `pb_active_b` through four or five LUTs. The
+pick is exactly the word that the next burst cycle writes, which is
+`burst_word + running`, so commit 5f138dc took it from the burst state
+alone and dropped the one-hot ring. A copy of `tb/spy/tb_spy_memory.sv`
+built against an edited unit that picked `burst_word` failed at the
+first capture (`input A entry 0 word 1`), and `tb/spy/run.sh` passed on
+the change.
+
+The unit was run with `flow/ooc_unit.sh spy_memory 160 SEED`. The core
+clock Fmax in MHz is listed below. The one-hot variant kept a one-hot
+copy of the burst word and an AND-OR select, and was not committed.
+
+| Version | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| b858cf7 (section 4), the spy memory of the tree | 141.4 | 149.0 | 144.5 |
+| 5f138dc, pick from `burst_word + running` | 148.3 | 150.4 | 149.4 |
+| One-hot copy of the burst word | 139.9 | 144.8 | 131.9 |
+
+Out of context the worst path of seeds 2 and 3 of 5f138dc ran from the
+burst word through five LUTs into `capture_word`. In the whole design
+(six seeds of commit 0afcd8b, run record "Whole-design place and route",
+section 18) that path was among the two worst core_clk endpoints of seeds
+1, 2 and 5 (-1.05, -2.08 and -2.45 ns), because the capture word flops
+spread over the EBR row of the memory, as in section 7. The tree went back
+to the one-hot pick (commit 6679f2d). The spy memories stay below 160 MHz
+out of context.
