@@ -700,14 +700,146 @@ registered resync command, added here, whose flag also masks the armed
 flags in the grid decode; run 4 moved it off that decode, but that RTL was
 taken back with the rest of runs 4 to 6.
 
-## 18. Not done
+## 18. Slot timer command, cut select, role copies and link receiver
 
-core_clk misses 120 MHz on every seed of every run (best 115.22 MHz, seed 3
-of commit 43e2fa3, RTL of 6a5e78e). eth_tx_clk misses 125 MHz on seeds 2
-and 4 of that run. The fixed hard sites come from one placement of one
-netlist, so a later netlist whose multiplier and block RAM names change
-falls back to regions for those cells, with the loop of section 14
-possible again. No run without the fixed sites was made on this RTL. Hold
-is checked from the routed SDF (`runs/hold-check.md`) and the crossings by
-signal (`runs/crossing-check.md`), and both checks rest on nextpnr's own
-delays.
+The change set laid out in this section was aimed at the worst core_clk
+paths of section 17 that start in logic of the running-state mends, and
+at the two units that fell below 160 MHz out of context. The slot timer
+clears its armed flags with the registered resync command at their D
+input, so the command no longer masks the grid decode (seed 2 of section
+17). The register block registers the cut select and the cut limits
+beside its table, and the decision unit compares in cycles 3 to 10 (seed
+4). Its bus read keeps the cut table off the decode
+(`runs/core-settings-ooc.md`, sections 5 and 6). Each row unit takes the
+role table through its own register, so its role list is loaded beside
+the unit (seed 4 of run A below had the role list of a chain B unit at X
+18 to 102 for a unit at X 115, with 9.79 ns of route). The link receiver
+computes the playback
+CRC syndrome in one XOR row per bit, reads the slot buffer in column
+groups with their own entry copies and loads `rd_payload` from copies of
+its controls (`runs/link-timing-ooc.md`, section 8). A capture pick of
+the spy memory from the burst state was laid out in run B and taken back
+(`runs/spy-timing-ooc.md`, section 8).
+
+Every netlist kept every multiplier and block RAM on its site of
+`flow/hard_sites.txt` (203 cells, none held in a region). The core_clk
+Fmax in MHz is listed below. Run A is commit 2f6979b (slot timer and cut
+limits), run B commit 0afcd8b (run A with the register block, the spy
+capture pick and the role copies), and run C commit bfa2b6a (run B with
+the link receiver and the cut select register, and without the spy
+capture pick). Seed 6 of run B was stopped at router iteration 312 with
+its overuse rising.
+
+| Run | Commit | Seeds | core_clk by seed | eth_tx_clk misses 125 MHz on |
+|---|---|---|---|---|
+| Section 17 | 43e2fa3 | 1 to 4 | 100.32, 112.65, 115.22, 108.41 | seeds 2 and 4 |
+| A | 2f6979b | 1 to 4 | 102.17, 111.01, 106.41, 90.83 | seed 2 (112.38) |
+| B | 0afcd8b | 1 to 5 | 103.17, 96.02, 93.37, 105.56, 90.57 | seeds 1, 2 and 4 |
+| C | bfa2b6a | 1 to 8 | 97.24, 107.70, 103.75, 94.46, 93.77, 108.67, 105.82, 95.96 | seeds 1, 2, 3, 5 and 6 |
+| C | bfa2b6a | 9 to 16 | 98.93, 79.69, 90.32, 93.35, 101.27, 107.41, 94.14, 88.32 | every seed but 10 |
+
+No seed of runs A to C reaches the 111.3 MHz of commit 9d702af, let alone
+the 115.22 MHz of section 17. Over its 16 seeds run C averages 97.6 MHz
+against 109.2 MHz for the four seeds of section 17. Run C has 40,271
+LUT4, 5,027 CCU2C and 53,049 flip-flops, against 40,194, 5,002 and 50,719
+in section 17; the role copies account for 1,728 of the new flip-flops.
+Seed 2 of run B also missed eth_rxc (94.36 MHz), and seeds 6, 9 and 12 of
+run C are below 125 MHz on eth_rxc as well. Hold is met on all 10 clocks
+of every routed seed (worst 0.317 ns).
+
+The worst core_clk endpoints, from `scripts/setup_paths.py`, moved as
+follows.
+
+| Stem | Section 17 | Run A | Run B | Run C |
+|---|---|---|---|---|
+| Slot timer command into the grid decode | seed 2 | none | none | none |
+| Cut select into the limits | seed 4 | none | seed 4 (`limits_read`) | none |
+| Role list of a row unit | none | seeds 2, 3, 4 (-0.31 to -2.68 ns) | seed 5 (-0.09 ns) | seeds 2 and 6 (-0.95 and -0.44 ns) |
+| Spy capture word select | seeds 1, 3, 4 | seeds 1, 2, 4 | seeds 1, 2, 5 (the new pick) | seeds 3, 4, 5, 6, 9, 11, 13, 16 |
+| Playback payload into a link receiver's CRC | seed 1 | none in the worst five | every seed | among the three worst of 14 of 16 seeds, the worst of seeds 4, 8, 10, 11, 12, 14, 15 and 16 (-0.98 to -4.22 ns) |
+| Start copy of a chain, into it or into its row units | none | none | seed 5 | seeds 1, 7, 9, 12 |
+
+The mends took their own paths off the list: no worst endpoint of runs A
+to C starts in the slot timer's command register or the frame-type
+copies, and the cut select left it once registered beside the table. The
+role copies moved the role list from the worst endpoint of seed 4 (-2.68
+ns) to at most -0.95 ns. The link receiver of section 8 of its out-of-context
+record computes the whole playback syndrome in the read cycle, one XOR
+row of about 144 inputs per bit in four to eight LUT levels, straight from
+`pb_payload` of the spy memory in the middle of the die. Out of context
+its port register sits beside it, but in the whole design that row is the
+worst core_clk path of half the seeds of run C, 10.4 ns on seed 8 and
+12.5 ns on seed 10. The syndrome cannot start from a local copy of the
+payload, because with C = 0 the read falls in cycle 0, the cycle after the
+payload is loaded. eth_tx_clk fails on most seeds of run C at the DAQ
+FIFO's head register, whose enable comes from the Ethernet transmitter's
+pop through three LUTs with 5.7 ns of route (seed 5, -0.68 ns).
+
+To see what the fixed sites cost, the netlist of run B was placed on
+seeds 1 to 3 with no floorplan at all (`FLOORPLAN=0`) beside run B. The
+placer's core_clk estimate was 71.7, 70.1 and 80.6 MHz, against 88.6,
+84.9 and 85.8 MHz with the fixed sites on the same seeds, and the placed
+wirelength 607,943, 632,980 and 554,062 against 500,269, 502,813 and
+497,605. None of the three finished routing in the 4,800 s allowed: router2
+still had 35,001, 19,434 and 11,102 overused wires at iterations 21, 12
+and 29, where every run with the fixed sites routed. The fixed sites
+therefore do not cost the core clock on these netlists; the free placement
+is worse in every figure.
+
+## 19. Release run of commit 2d94aab
+
+Because no seed of runs A to C came near section 17, the tree keeps the
+RTL of 6a5e78e with the slot timer change alone (commit 2d94aab), the one
+mend whose path was on a worst list of section 17, and `make full
+SEEDS="1 2 3 4 5 6 7 8"` ran on it (run D). Synthesis gives 40,192 LUT4,
+5,002 CCU2C, 50,719 flip-flops, 123 DP16KD and 80 MULT18X18D, and every
+multiplier and block RAM sits on its listed site. The routed frequencies
+in MHz are listed below.
+
+| Clock | Target | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 120 | 108.96 | 101.61 | 102.97 | 94.23 | 82.73 | 111.96 | 99.63 | 115.77 |
+| eth_tx_clk | 125 | 134.48 | 108.87 | 128.95 | 130.43 | 123.50 | 126.06 | 128.35 | 127.55 |
+| eth_rxc | 125 | 133.07 | 142.09 | 140.10 | 134.79 | 125.79 | 142.69 | 137.89 | 137.21 |
+| linka_sclk | 100 | 126.58 | 120.37 | 101.00 | 116.29 | 106.16 | 109.64 | 108.93 | 119.93 |
+| linkb_sclk | 100 | 120.50 | 125.39 | 118.16 | 119.89 | 115.97 | 118.34 | 115.61 | 120.34 |
+| out_sclk | 100 | 127.98 | 118.32 | 127.42 | 140.06 | 112.36 | 125.03 | 134.23 | 123.55 |
+
+Seed 8 reaches 115.77 MHz, the best core_clk figure of any run, and meets
+every other clock, so it became the committed seed (`flow/committed_seed`).
+Seed 6 also passes 111.3 MHz. eth_tx_clk misses on seeds 2 and 5. Hold is
+met on all 10 clocks of every seed (worst 0.263 ns). Packed, seed 8 takes
+56,151 TRELLIS_COMB (67 %) and 50,717 TRELLIS_FF, and the multiboot image
+of seed 8 was built and passed its layout check.
+`full-pnr-2d94aab-placement.png` shows seed 8.
+
+```
+seed 8: FAIL  $glbnet$core_clk: 115.77 MHz against 120.00 MHz
+release: FAIL, the committed seed 8 fails; no other seed passes
+multiboot: PASS, image of seed 8 built and its layout checked
+```
+
+The worst core_clk endpoints of seed 8, with their slack against
+8.33 ns, are the cut limits of the decision unit from the cut select of
+its slot tap through the register block's table (-0.31 ns), a row unit's
+role list from its beat (-0.27 ns) and the slot timer's next cycle and
+`resync_soon` from the trigger-control pin register (-0.04 ns). None starts
+in the slot timer's command register or in the frame-type copies and
+counters of the decision unit. The first two are the paths that the cut
+select register and the role copies of runs B and C took off the list. The
+crossing check by signal on seed 8 fails only at the unlisted capture of
+link B's status synchroniser (2.46 ns), as on 43e2fa3.
+
+## 20. Not done
+
+core_clk misses 120 MHz on every seed of every run (best 115.77 MHz, seed 8
+of commit 2d94aab). eth_tx_clk misses 125 MHz on seeds 2 and 5 of that run
+and on most seeds of run C. The placement varies by more than any one mend
+gains: the five netlists of sections 17 to 19 spread over 79.7 to 115.8 MHz,
+and the worst stems move between the spy capture pick, the link receivers'
+playback CRC, the row units' role lists and the start copies. The fixed
+hard sites come from one placement of one netlist, so a netlist whose
+multiplier and block RAM names change falls back to regions for those
+cells, with the loop of section 14 possible again. Hold is checked from
+the routed SDF (`runs/hold-check.md`) and the crossings by signal
+(`runs/crossing-check.md`), and both checks rest on nextpnr's own delays.
